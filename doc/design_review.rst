@@ -1,0 +1,203 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst
+   Findings against the plan, fixes and covering runs
+   ----------------------------------------------------------------------
+
+#############################
+dpi Design Review
+#############################
+
+1. Findings
+===========
+
+The design plan was worked through with concrete failing cases before
+design work began, and it was fixed where a case failed. Rows R1 to R15 are
+the findings of that review. Rows S1 to S5 come from a second reading of the
+fixed plan. The fixes are part of the dpi Specification and the dpi
+Classifier Interface. Bench runs are named by their ``+test=`` plusarg, and
+flow runs by their check.
+
+Every finding is listed below with its failing case, severity, fix and
+covering test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 29 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Flows F and G share a slot, and G's window reads the context while
+       F's record waits under back-pressure, so F is evicted after completing
+       and the late free then erases G.
+     - high
+     - The completing window's own context write closes the entry. Nothing
+       touches the context when a record leaves.
+     - ``eviction``, ``random``
+     - planned
+   * - R2
+     - With ``clk`` and ``hclk`` asynchronous in shift and capture, hold
+       across the lockup latches is never timed and a late ``hclk`` edge
+       loses a bit.
+     - high
+     - Both clocks use one tester waveform in shift and are timed together.
+       Only ``tck`` stays asynchronous.
+     - timing sign-off in shift (hold at FF), scan shift simulation
+     - planned
+   * - R3
+     - Slice views written under one mode's case analysis lose the arcs of
+       the other modes, and a top mbist SDC naming slice registers matches
+       nothing.
+     - high
+     - Slice views come from an SDC without case analysis on scan ports.
+       Each level's mbist SDC names only its own controller.
+     - timing sign-off of the top in shift and mbist
+     - planned
+   * - R4
+     - Two 4-word windows end 4 cycles apart and the second reads a vector
+       in the cycle the first writes it, and a 9-word window wraps the word
+       index.
+     - high
+     - Framing by ``s_axis_tlast`` and by count. A malformed window is
+       dropped whole with no context or vector access, so accepted windows
+       end at least 8 cycles apart.
+     - ``framing`` with the no-double-request assertion
+     - planned
+   * - R5
+     - With ``tck`` stopped during ``trst_n``, a synchronous TAP reset never
+       acts, and an unknown start bit of 1 runs March C- in the field.
+     - high
+     - ``trst_n`` sets the TAP registers asynchronously (released as in S2).
+       The core starts MBIST only on a start edge seen after its own reset.
+     - four-state reset simulation
+     - planned
+   * - R6
+     - ``hresetn`` during a table commit clears the staging data while the
+       core still samples it, so a corrupt entry is written.
+     - medium
+     - ``hresetn`` clears the request only, never the staging data.
+     - ``fabric_reset``
+     - planned
+   * - R7
+     - The kit's SRAM models OR each write into the old word, so March C-
+       w0 clears nothing and an evicted flow's vector leaks into the next.
+     - medium
+     - The project's own overwrite models of the three macros are used in
+       every simulation and named as the macros' models for sign-off.
+     - final-netlist MBIST simulation, ``eviction``
+     - planned
+   * - R8
+     - A second direction-0 window after the first clears rule bits and
+       turns a match into no match.
+     - medium
+     - A window of a direction already seen is dropped and counted.
+     - ``eviction``, ``random``
+     - planned
+   * - R9
+     - A window reads its slot, the flush clears it, and the window writes
+       its entry back, so the flow survives the flush.
+     - medium
+     - A flush stops the stream, drains the pipeline and then writes all 256
+       entries.
+     - ``flush`` (offsets 0 to 7)
+     - planned
+   * - R10
+     - Every table write costs the stream a word slot, so a rule reload
+       slows the stream below one window per 8 cycles.
+     - medium
+     - The throughput target holds without table writes, and each write
+       costs exactly one slot, a fill 256.
+     - ``workload`` (without and with a reload)
+     - planned
+   * - R11
+     - With ``rst_n`` low and ``hresetn`` high, a counter read waits for an
+       acknowledge that never comes and stalls the bus through the reset and
+       initialization.
+     - medium
+     - Every core-domain access while the core is not ready ends at once
+       with a two-cycle ERROR and no effect.
+     - ``core_reset``
+     - planned
+   * - R12
+     - A false path on ``scan_out`` removes its hold check, and ``scan_in``
+       bits into a slice reach arcs that no case analysis blocks.
+     - medium
+     - Each level gates its ``scan_out`` with ``test_mode``, and the top also
+       gates the ``scan_in`` bits to the slices, so no exception is needed.
+     - timing sign-off of both levels in func and mbist
+     - planned
+   * - R13
+     - With one source point per bump, ASAP7's thin M9 reads about 2.7% and
+       a 1.6% top share fails.
+     - high
+     - Each bump is a 16 um pad fed at points along the M9 straps. The 2.4%
+       at simulated power is split 0.4% slice and 2.0% top.
+     - static IR at both levels
+     - planned
+   * - R14
+     - Reading the 77 results one macro at a time takes about 73,600 core
+       cycles against the limit of 40,000.
+     - medium
+     - One 698-bit ``MBIST_RESULT`` register captures all results and the
+       done bits at once.
+     - final-netlist MBIST simulation, ``mbist``
+     - planned
+   * - R15
+     - A slice core sized from the synthesized cell area ends at 51 to 53%
+       utilization after scan swap, taps and routing growth.
+     - medium
+     - The core is sized from the scan-inserted area with taps plus 15% and
+       fixed at RTL freeze from the placed netlist.
+     - floorplan check of the flow
+     - planned
+   * - S1
+     - A later window of a completed flow finds the entry closed, starts the
+       flow again, and its new result replaces the one already sent.
+     - high
+     - A completed entry stays valid with both seen bits and done set, so
+       later windows are dropped. Another flow replaces a completed entry
+       without an evicted record, and software flushes before reusing flow
+       IDs.
+     - ``eviction``
+     - planned
+   * - S2
+     - A release synchronizer on ``trst_n`` makes the TAP miss the first two
+       ``tck`` edges after the release, against IEEE 1149.1.
+     - medium
+     - The TAP's asynchronous resets come straight from ``trst_n``, and
+       ``tms`` = 1 is required around the release.
+     - ``tap``, four-state reset simulation
+     - planned
+   * - S3
+     - An AHB write addressed during ``hresetn`` is lost but answered with
+       OKAY after the reset.
+     - medium
+     - A data-phase register that ``hresetn`` does not clear holds
+       ``ahb_hreadyout`` low in reset and gives the ERROR response after it.
+     - ``fabric_reset``
+     - planned
+   * - S4
+     - Capture relies on the tester's ``clk`` and ``hclk`` edges being
+       aligned within picoseconds.
+     - medium
+     - Each capture cycle pulses only one of ``clk`` and ``hclk``.
+     - scan shift simulation, timing sign-off in capture
+     - planned
+   * - S5
+     - ``scan_en`` is held constant in both scan modes, so its switching
+       before the capture pulse is never timed.
+     - medium
+     - ``scan_en`` is left free in capture with its 0 to 4 ns input delay.
+     - timing sign-off in capture
+     - planned
+
+2. Runs
+=======
+
+The status column says planned until the covering test or run has passed on
+the current design, and the runs table of the project records each run.

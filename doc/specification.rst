@@ -1,0 +1,536 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst
+   Datasheet of the dpi signature classifier
+   ----------------------------------------------------------------------
+
+#############################
+dpi Specification
+#############################
+
+1. Function
+===========
+
+The dpi block classifies network flows for a mobile gateway SoC. It matches
+the first 32 payload bytes of each direction of a flow against 1,024 rules.
+A rule holds a value byte and a mask byte for each of the 64 payload
+positions, and byte b matches when (b AND mask) equals (value AND mask). The
+first rule that matches both directions of a flow gives the flow its rule
+number and a 32-bit action, which leave the block as a 64-bit result record.
+A flow that no rule matches takes a default action, and a flow displaced
+from its context slot by another flow is reported as evicted.
+
+The block is built in ASAP7 for a core clock of 1.06 GHz (941 ps) and
+contains full scan, memory BIST on all 77 SRAM macros and an IEEE 1149.1 TAP.
+Everything seen at the ports and registers is defined in the dpi Classifier
+Interface.
+
+2. Block diagram
+================
+
+The design has two levels. The partition ``dpi_slice`` is hardened once and
+placed four times as ``u_slice0`` to ``u_slice3``. Slice k holds rules 256k
+to 256k + 255. The top level ``dpi_top`` contains the slices and the
+following units, from the ports inwards:
+
+* The stream unit registers each word, counts words, checks framing by
+  ``s_axis_tlast`` and computes the flow slot from word 0.
+* The context unit reads the 256-entry flow context at the slot, decides
+  each window (new, evict, drop or complete) and writes the entry back.
+* The request stage in the spine sends each word, its slot and the window
+  decision to all four slices, and interleaves table writes with the words.
+* Each slice has eight nibble lanes, each of two 256x128 table macros
+  (rules 0 to 127 and 128 to 255 of the slice). Per word the 2,048 lane bits
+  are ANDed into a word vector, the word vectors into a window vector, and the
+  window vector with the running vector of the flow, which is kept between
+  windows in two more 256x128 macros. A priority encoder gives the lowest
+  surviving rule.
+* The merge takes the lowest slice with a hit. Four 256x32 action macros,
+  one per slice, give the action of the rule.
+* A four-entry result FIFO feeds the result port.
+* The AHB-Lite slave on ``hclk`` holds the staging registers and passes core
+  accesses to ``clk`` through a four-phase handshake.
+* The TAP on ``tck`` starts the five MBIST controllers (one in each slice,
+  one at the top) and reads their results.
+
+The slice parameter RULES sets how many rules each slice implements. Its
+value is set after the first synthesis, within 192 to 256, to bring the slice
+nearest its cell estimate. It is kept here only.
+
+=========  =======  ============================================
+Parameter  Value    Range
+=========  =======  ============================================
+RULES      256      192 to 256, set after the first synthesis
+=========  =======  ============================================
+
+3. Pipeline and latency
+=======================
+
+The pipeline accepts one word per core cycle, so one window takes 8 cycles.
+Every per-window memory access has a fixed slot after the last word, and each
+context and vector read-modify-write ends within 8 cycles. Accepted windows
+end at least 8 cycles apart, so the next window of the same slot never sees a
+stale entry and no bypass exists.
+
+The stages are listed below in clock edges from e0, the edge that accepts
+word 7.
+
+=====  ======================================================  ==================
+Edge   Stage                                                   Place
+=====  ======================================================  ==================
+e0     stream input register                                   top, south edge
+e1     spine request register, ``req_*`` launched, context     spine centre
+       macro read at the slot
+e2     word 7 registered at the slice pins, context compare    slice east strip,
+       registered                                              spine
+e3     lane and vector macros read, window decision launched   slice, spine
+       on ``win_*``, context write
+e4     2,048 lane bits and stored vector registered            slice channels
+e5     partial AND of the lanes in each channel                slice channels
+e6     word vector, window vector and stored vector ANDed      slice centre
+e7     vector write-back, priority encode first stage          slice centre
+       (16 groups of 16)
+e8     priority encode second stage, ``res_*`` registered      slice
+e9     action macros read at each slice's rule, slice          spine centre
+       results registered
+e10    merge, action selected, record registered               spine centre
+e11    result output register (FIFO bypass when empty)         top, south edge
+=====  ======================================================  ==================
+
+The latency is 11 cycles against the limit of 14, which leaves 3 cycles for
+register stages that placement may show to be needed. A stage added on the
+way to or from one slice is added for all four, because the merge expects
+the four results in one cycle.
+
+4. Memories
+===========
+
+All 77 SRAMs are the kit's single-port fakeram macros. Each sits behind a
+wrapper (macro instance ``u_ram`` inside) that holds its MBIST multiplexers
+for address, data, write and chip enable, and its compare logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 8 16 26
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - ``u_slice*/u_lane{0..7}_{lo,hi}``
+     - fakeram_256x128
+     - 64
+     - 16.72 x 84
+     - lane tables
+   * - ``u_slice*/u_vec_{lo,hi}``
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84
+     - running vectors at the flow slot
+   * - ``u_ctx``
+     - fakeram_256x64
+     - 1
+     - 16.72 x 42
+     - flow contexts
+   * - ``u_act{0..3}``
+     - fakeram7_256x32
+     - 4
+     - 8.36 x 42
+     - actions, ``u_act{k}`` for slice k
+
+The macros have only a typical Liberty view. Every path through them is
+derated by 10%, and every figure that rests on them is an estimate. Their
+pins are on the west edge on M4, so they are placed R0 or MY only.
+
+The kit's behavioural models OR each write into the old word and give
+unknown read data while not enabled. The project therefore has its own
+models of the three macros with the kit's pin names, in which a write
+overwrites, and every simulation uses them. Read data are used only in the
+cycle after a read. Contexts and vectors have no reset value, and context
+initialization clears every entry after a core reset and after every MBIST
+run. Lane and action tables cannot be read back.
+
+5. Clocks
+=========
+
+The design has three clocks, asynchronous to each other in func and mbist.
+
+=======  ========  ==========  =============  ==============================
+Clock    Port      func/mbist  shift/capture  Domain
+=======  ========  ==========  =============  ==============================
+clk      ``clk``   941 ps      10 ns          core, slices, MBIST
+hclk     ``hclk``  1.876 ns    10 ns          AHB slave, staging registers
+tck      ``tck``   20 ns       20 ns          TAP
+=======  ========  ==========  =============  ==============================
+
+In shift the tester drives ``clk`` and ``hclk`` with one common waveform, so
+hold across every lockup latch is timed. In capture each capture cycle pulses
+either ``clk`` or ``hclk``, never both, so no capture relies on two tester
+edges being aligned. ``tck`` stays asynchronous in every mode.
+
+Clock gates are ICGx1 cells behind the clock gate wrapper, with SE driven by
+``scan_en``.
+
+6. Resets
+=========
+
+Each clock has its own active-low reset. ``rst_n`` and ``hresetn`` are
+asynchronous at the port, pass a two-flop synchronizer of their own domain
+and are then used synchronously, so no scan flip-flop needs an asynchronous
+pin. ``trst_n`` sets and releases the TAP registers directly, because IEEE
+1149.1 requires the TAP to reset with ``tck`` stopped and a release
+synchronizer would make the TAP miss its first ``tck`` edges. The TAP
+registers are off the chains, so this costs scan nothing.
+
+The minimum lengths and the scope of each reset follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Reset
+     - Minimum low
+     - Reason for the length
+     - Scope when applied alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - two synchronizer stages, one cycle for a metastable first sample and
+       one edge of the synchronous reset itself
+     - core, slices (two registers later), counters, FIFO, MBIST, then
+       context initialization
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - as ``rst_n`` in ``hclk``
+     - AHB data phase, request side of the handshake, ``hclk`` status copies
+   * - ``trst_n``
+     - 20 ns
+     - one ``tck`` period, the reset acts asynchronously
+     - TAP and ``MBIST_CTRL``
+
+The effects at the ports are given in the dpi Classifier Interface, section
+8. A domain in reset accepts no transfer at its ports. The core starts MBIST
+only on a start edge seen after its own reset, so a start bit left at 1 by
+the TAP never runs March C- in the field.
+
+7. Clock-domain crossings
+=========================
+
+Every crossing follows one of the schemes below, and none relies on the phase
+of two clocks. Every synchronizer is an instance of the two-flop synchronizer
+wrapper, with an instance name ending in ``_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - hclk
+     - clk
+     - core access request: opcode, address, data
+     - four-phase request and acknowledge, data held in ``hclk`` registers
+   * - clk
+     - hclk
+     - read data of core registers
+     - same handshake, data held until the acknowledge is seen
+   * - clk
+     - hclk
+     - core_ready, enable
+     - two-flop synchronizer each (quasi-static levels)
+   * - tck
+     - clk
+     - MBIST start and select
+     - two-flop synchronizer on start, select sampled on the start edge
+   * - clk
+     - tck
+     - MBIST done and results
+     - two-flop synchronizer on done, results held after done
+   * - ports
+     - clk, hclk
+     - ``rst_n``, ``hresetn``
+     - two-flop reset synchronizer
+
+A four-phase handshake, unlike a toggle, cannot raise a false request when
+one side is reset while the other runs. ``hresetn`` clears the request but
+never the staging data, because the core can still be sampling that data in
+the cycle after the reset arrives. The core sends its ready state to
+``hclk`` so that no AHB access waits for an acknowledge that will not come.
+
+8. Test modes
+=============
+
+8.1 Modes
+---------
+
+Each mode has its own SDC at each level. Clocks and case analysis per mode
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - func
+     - ``clk`` 941 ps, ``hclk`` 1.876 ns, ``tck`` 20 ns, asynchronous
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - mbist
+     - as func
+     - ``scan_en`` = 0, ``test_mode`` = 0, the level's own MBIST controller
+       active
+   * - shift
+     - ``clk`` and ``hclk`` 10 ns in one waveform, ``tck`` 20 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - capture
+     - ``clk`` or ``hclk`` 10 ns, one pulsed per capture cycle, ``tck`` 20 ns
+     - ``test_mode`` = 1 only
+
+In capture ``scan_en`` is not held by case analysis. It has an input delay of
+0 to 4 ns there, so its switching between the last shift and the capture
+pulse is timed. Each level signs off its own mbist mode and names only its
+own controller. The slice's timing views come from an SDC without case
+analysis on ``scan_en``, ``test_mode`` or ``scan_in``, so the top sees every
+arc of the slice in every mode.
+
+8.2 Scan chains
+---------------
+
+Every flip-flop except the TAP's becomes a scan flip-flop (SDFHx1) in the
+layout flow. The cell has only an inverting output, so a chain with an odd
+number of flip-flops inverts its data. Each slice has 8 chains and the top
+has 8, each within 2% of its level's mean length. Chains are ordered by
+placement after the first global placement and start and end at the level's
+pin edge. A DLLx1 lockup latch sits at every change between ``clk`` and
+``hclk`` on a top chain. The slices have ``clk`` only.
+
+The chains map to the scan ports as follows.
+
+=================  =====================================
+``scan_in/out``    Chains
+=================  =====================================
+7:0                top chains 0 to 7
+15+8k : 8+8k       slice k chains 0 to 7 (k = 0 to 3)
+=================  =====================================
+
+Each level ANDs every chain end with ``test_mode`` before its ``scan_out``
+pin, and the top also ANDs the ``scan_in`` bits that go to a slice. In func
+and mbist both ends of every chain are therefore constant at each level, and
+no timing exception is needed. In RTL the slice and top ``scan_out`` pins of
+their own chains are tied to 0, and the layout flow stitches the chains and
+inserts the gates at the chain ends.
+
+With ``test_mode`` = 1 every macro chip enable is held off and every MBIST
+controller is idle, so shift and capture never write a memory.
+
+8.3 MBIST and TAP
+-----------------
+
+Each slice has one controller for its 18 macros and the top has one for its
+5. A controller runs March C- (10N = 2,560 operations) on its macros in
+parallel and keeps a fail bit and the first failing address of each. The TAP
+starts the run through ``MBIST_CTRL`` and reads all 77 results and the five
+done bits in one 698-bit ``MBIST_RESULT`` scan. The register layouts and the
+run procedure are in the dpi Classifier Interface, section 9.
+
+The time from the start to the end of the result scan is planned at about
+18,000 core cycles against the limit of 40,000. At the nominal clocks one
+``tck`` period is 21.25 core cycles. The run takes at most 2,640 core cycles
+(130 ``tck``), the instruction scan about 8 ``tck`` and the result scan about
+701 ``tck``, which gives 839 ``tck`` or 17,830 core cycles.
+
+9. Floorplan and clocking
+=========================
+
+9.1 Slice
+---------
+
+The slice outline is a rectangle of 3:2, planned at 199 um wide and 299 um
+high (section 12). All pins, scan included, sit on the east edge, the long
+one, which faces the spine. They use M4 and M6 in one bit order that both
+levels read from one pin-order file. The slice has 387 pins (205 inputs,
+182 outputs). The slice routes on M1 to M6.
+
+The 18 macros stand in six columns of three, each column 16.72 um wide and
+272 um high with 10 um between macros. The columns pair up back to back with
+their pins facing three logic channels of about 25 um, and an 18 um strip
+along the east edge holds the port registers. From west to east the columns
+are placed as follows.
+
+======  ===========  =======================================
+Column  Orientation  Macros
+======  ===========  =======================================
+1       MY           lo lanes 0 to 2
+2       R0           lo lanes 3 to 5
+3       MY           lo lanes 6 and 7, ``u_vec_lo``
+4       R0           ``u_vec_hi``, hi lanes 6 and 7
+5       MY           hi lanes 0 to 2
+6       R0           hi lanes 3 to 5
+======  ===========  =======================================
+
+The west channel (columns 1 and 2) ANDs lo lanes 0 to 5, and the east channel
+(columns 5 and 6) ANDs hi lanes 0 to 5. Only two 128-bit partial vectors
+cross to the centre channel, on M5 and M6 over the macros. The centre channel
+holds the last lanes, the vector update and the priority encoder. The gaps
+between the macros of a column carry the request and table buses west on M4.
+
+9.2 Top
+-------
+
+A spine about 40 um wide runs north to south through the middle of the die.
+``u_slice0`` (south) and ``u_slice1`` (north) stand west of it in R0,
+``u_slice2`` (south) and ``u_slice3`` (north) east of it in MY, so every
+slice's pin edge faces the spine. The two slices on one side are 10 um apart,
+within the limit of 12 um. A strip about 20 um high along the south edge
+carries the ports to the spine.
+
+All ports sit on the south edge on M5 and M7. From west to east they are
+``scan_in`` with ``scan_en`` and ``test_mode``, the TAP, the stream, the
+clocks and resets, the result, the AHB slave and ``scan_out``. The stream pins thus sit
+over the packet buffer and the result pins over the forwarding engine. The
+stream input registers, result output registers, AHB slave, TAP and reset
+synchronizers sit at the south end of the spine. The context macro, the
+request stage, the merge and the action macros sit at its centre, level with
+the gap between the slices and so at nearly the same distance from all four.
+The top routes on M1 to M7, and M8 and M9 carry power.
+
+9.3 Clock trees
+---------------
+
+Each slice builds its own ``clk`` tree from its pin. The top builds its
+``clk`` tree from the south port up the spine to the four slice clock pins
+and its own registers, balanced against the insertion delay in the slice's
+timing view. ``hclk`` and ``tck`` reach only the top's south end. The
+boundary paths are registered at both ends, so the skew between the top and
+a slice enters only the 40% and 60% budgets of section 11.
+
+10. Power
+=========
+
+The supply straps run on M8 and M9 at the top, drop to M7 and then to the
+slices' M6 pins and the spine's grid. Each slice has M1 rails and M5 and M6
+straps, with M5 straps over the macros joining their M4 power pins. Bumps are
+modelled at a 50 um pitch for each rail over the whole die, each as a 16 um
+pad on M9 fed at points along the straps under it.
+
+The power estimates are listed below.
+
+=================================  ============  ========
+Item                               Power         Status
+=================================  ============  ========
+72 macros of 256x128, 3 mW each    216.0 mW      estimate
+5 smaller macros, 1.5 mW each      7.5 mW        estimate
+standard cells                     about 76 mW   estimate
+full rate, total                   about 0.3 W   estimate
+=================================  ============  ========
+
+The static IR limit is 3% per rail at 1.25 times full-rate power. Static
+drop scales with current, so this is 2.4% at the simulated full-rate power.
+The 2.4% is divided between the levels, whose drops add, as 0.4% inside a
+slice (fed at its pins) and 2.0% at the top (fed at the bumps). The top takes
+the larger share because of its thin M9 and long straps.
+
+11. Budgets
+===========
+
+11.1 Timing
+-----------
+
+Setup is closed at SS, 0.63 V, 100 C with 5% OCV, and hold at FF. The
+uncertainties are listed below (setup 3% of each period).
+
+=========  ==========  ===========  ============
+Clock      Period      Setup unc.   Hold unc.
+=========  ==========  ===========  ============
+clk        941 ps      28.3 ps      8 ps
+hclk       1.876 ns    56.3 ps      8 ps
+tck        20 ns       600 ps       8 ps
+test       10 ns       300 ps       8 ps
+=========  ==========  ===========  ============
+
+The port budgets below count from the mean clock arrival at the registers.
+
+=================================  ==========  =====================
+Ports                              Clock       Input and output delay
+=================================  ==========  =====================
+``s_axis_*``                       clk         376 ps
+``m_res_*``                        clk         424 ps
+``ahb_*``                          hclk        938 ps
+``tms``, ``tdi``, ``tdo``          tck         8 ns
+``scan_*``, and every other port   test clock  4 ns
+in shift and capture
+=================================  ==========  =====================
+
+Every slice port is registered at the pin. On a boundary path the top takes
+60% of the period (565 ps) and the slice 40% (376 ps) for its pin-to-register
+or register-to-pin part. Flat timing across both levels is checked by the
+project's own script.
+
+11.2 Cells
+----------
+
+The cell estimates are 20,000 instances for a slice and 15,000 for the top's
+own logic, about 95,000 in all with the 77 macros. Cells are counted at the
+first synthesis with RULES = 256, and RULES is then set within 192 to 256 to
+come nearest the slice estimate. If 256 is still under it, the estimate is
+corrected, and neither is logic added nor function cut.
+
+11.3 Threshold voltages
+-----------------------
+
+LVT is the base flavour. SLVT goes only to critical paths and to at most 32%
+of the cells of each level. RVT may serve hold buffers.
+
+12. Sizes and margins
+=====================
+
+12.1 Slice outline
+------------------
+
+The slice outline follows from its macros and its cells at 50% utilization.
+
+==========================================  ============  ========
+Item                                        Area (um2)    Status
+==========================================  ============  ========
+18 macros, 16.72 x 84 um each               25,281        fixed
+cells at synthesis (20,000 instances)       3,300         planned
+cells after scan swap and taps              3,900         planned
+cells routed (scan-inserted plus 15%)       4,500         planned
+core at 50% utilization, (25,281 + 4,500)   59,562        planned
+/ 0.5
+==========================================  ============  ========
+
+At 3:2 the width is the square root of 59,562 / 1.5, which is 199 um, and the
+height is 299 um. The columns need 193.3 um of width (6 x 16.72 + 3 x 25 + 18)
+and 272 um of height, so both fit. The outline is fixed at RTL freeze from
+the placed, scan-inserted area of the real netlist, and utilization is judged
+on the routed slice.
+
+12.2 Top die
+------------
+
+The die width is two slices and the spine, 199 + 40 + 199 = 438 um, rounded
+to 440 um. The height is the south port strip, two slices and their gap,
+20 + 299 + 10 + 299 = 628 um, rounded to 630 um. The die is thus about
+440 um by 630 um (0.28 mm2, planned). The outline is fixed at RTL freeze from
+the measured slice size.
+
+12.3 Margins
+------------
+
+The main margins against the targets are listed below.
+
+=============================  ===============  =============  ========
+Target                         Limit            Plan           Status
+=============================  ===============  =============  ========
+latency                        14 cycles        11 cycles      planned
+throughput                     8 cycles/window  8              planned
+MBIST, start to result         40,000 cycles    17,830         planned
+channel between slices         12 um            10 um          planned
+slice utilization              50%              50%            planned
+static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   estimate
+SLVT share                     32%              critical only  planned
+=============================  ===============  =============  ========

@@ -1,0 +1,265 @@
+..
+   ----------------------------------------------------------------------
+   verification.rst
+   Test plan of the dpi classifier
+   ----------------------------------------------------------------------
+
+#############################
+dpi Verification Plan
+#############################
+
+1. Reference model
+==================
+
+The reference model is a SystemVerilog class in a package, written from the
+dpi Classifier Interface without DPI. It holds its own copy of every state
+that software can reach or that decides a record: the four slices' lane
+tables, the vector of each slot in each slice, the 256 context entries, the
+action table, ``DEFAULT_ACTION``, ``CTRL.enable`` and the five counters.
+
+The bench hands the model every accepted word, every AHB transfer with its
+response, and every reset. The model frames windows, decides each well-framed
+window by the four context cases, forms the expected records in order and
+counts. The expected record list is compared with the records seen on
+``m_res_data``, one by one in order.
+
+Where the interface leaves the order free, the model keeps both outcomes.
+
+* A window that overlaps a commit to an entry it reads may mix old and new
+  entries word by word. The model marks its flow, and the flow's record is
+  checked for flow ID and position only.
+* A record formed between the address phase and the OKAY of a write to
+  ``ACT_COMMIT`` or ``DEFAULT_ACTION`` may carry the old or the new action.
+* A core-domain access that ends with ERROR because the core stopped being
+  ready may or may not have taken effect. The model keeps both states until
+  traffic or a read-back decides between them.
+
+2. Testbench
+============
+
+The top-level testbench is self-checking and written from the interface by
+an engineer other than the RTL author. It drives ``clk``, ``hclk`` and
+``tck`` at their nominal periods (941 ps, 1.876 ns, 20 ns) with random
+phases. It contains a stream driver with random gaps, a result sink with
+random or held-off ``m_res_ready``, an AHB-Lite master and a TAP driver. It
+uses the project's overwrite models of the three macros.
+
+The bench is built for the simulator with timing support, runs without DPI,
+writes no files, never reaches inside the design and overrides no parameter.
+It selects one run by the plusarg ``+test=NAME``, prints the figures of that
+run as ``FIGURE name value``, and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The runs below together take less than 40 s.
+
+3. Bench runs
+=============
+
+The bench runs and what each checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - Run
+     - Checks
+     - Covers
+   * - ``workload``
+     - Sustained full rate with ``s_axis_tvalid`` always high and
+       ``m_res_ready`` high, completing flows on spread slots, checked
+       against the model. Prints the throughput and latency figures and
+       gives the activity for power analysis. A second phase reloads one
+       lane table under traffic and prints its cycles per window as an
+       information line.
+     - R10
+   * - ``random``
+     - Random traffic with random gaps and back-pressure, table, action and
+       ``DEFAULT_ACTION`` writes under traffic, malformed windows, repeated
+       directions and evictions, checked against the model. Counters are read
+       and compared at the end.
+     - R1, R8
+   * - ``eviction``
+     - Windows F0, F1, G0, G1 on one slot (flows 0x00001 and 0x00100) with
+       ``m_res_ready`` high and again held low for 200 cycles, one record per
+       flow. A third and fourth window of a completed flow are dropped and
+       counted without a record. A new flow on a completed slot gives no
+       evicted record. Two different direction-0 windows before direction 1
+       keep the first. An evicted flow's vector never leaks into the next.
+     - R1, R7, R8, S1
+   * - ``framing``
+     - Two 4-word windows of one flow, a 9-word window, a word 7 without
+       ``s_axis_tlast`` followed by discarded words, then a good pair,
+       against the model and ``CNT_MALFORMED``, with the RTL assertion that
+       no macro gets two requests in one cycle.
+     - R4
+   * - ``flush``
+     - ``FLUSH`` written at each offset 0 to 7 core cycles after a window's
+       word 7 edge. Afterwards every slot used before behaves as invalid:
+       a first direction seen before the flush gives no completion, and a
+       flow ID used again is classified anew.
+     - R9
+   * - ``core_reset``
+     - ``rst_n`` alone for 4 cycles in mid-traffic. An AHB counter read and a
+       commit during the reset and during initialization end with ERROR. The
+       first access after ``STATUS.core_ready`` reads 1 ends with OKAY.
+       Counters, ``CTRL`` and ``DEFAULT_ACTION`` read 0, and traffic then
+       matches with the tables loaded before the reset.
+     - R11
+   * - ``fabric_reset``
+     - ``hresetn`` asserted in each ``hclk`` cycle of a ``TBL_COMMIT`` and of
+       an ``ACT_COMMIT``, then the tables and actions checked through traffic
+       (old or new entry, never corrupt). A transfer addressed during the
+       reset is held with ``ahb_hreadyout`` = 0 and ends with ERROR.
+       Staging registers read back unchanged.
+     - R6, S3
+   * - ``resets``
+     - All resets together, and each alone, at its minimum length from a
+       random start state, and in each cycle of a request and of an
+       acknowledge crossing between ``hclk`` and ``clk``. No access hangs,
+       every response is legal, and traffic afterwards matches the model.
+     - R6, R11, S3
+   * - ``mbist``
+     - Start through the TAP with all five controllers selected, wait for
+       done, read the 698-bit result (every fail bit 0, every done bit 1),
+       then reload tables and check traffic. A start bit left at 1 across a
+       core reset starts no run. A start under traffic stops the stream while
+       the FIFO still delivers. Prints the MBIST figure.
+     - R14
+   * - ``tap``
+     - IDCODE after ``trst_n`` and after five ``tck`` cycles with ``tms`` = 1,
+       IR capture 4'b0101, BYPASS as a one-bit delay for every other code.
+       The release sequence with ``tms`` = 1 and the first ``tck`` edge right
+       after ``trst_n`` rises.
+     - S2
+   * - ``ahb``
+     - Every ERROR case (size, alignment, unmapped, read-only write,
+       write-only read), IDLE and BUSY with zero-wait OKAY, ``ahb_hsel`` = 0,
+       a burst to ``TBL_DATA0`` to ``TBL_DATA3``, and no effect of any ERROR
+       access on register read-back.
+     - R11
+
+4. Figures
+==========
+
+The bench prints the figures below. Sign-off reads them against their
+limits.
+
+=====================  ==========  ===========  =========================
+Figure                 Run         Limit        Expected
+=====================  ==========  ===========  =========================
+window_cycles          workload    8.0          8 (planned)
+latency_cycles         workload    14           11 (planned)
+mbist_cycles           mbist       40,000       about 17,830 (planned)
+=====================  ==========  ===========  =========================
+
+``window_cycles`` is the number of core cycles between the word 7 edges of
+the first and the last window of the sustained phase, divided by the number
+of windows less one. ``latency_cycles`` is the largest count of rising
+``clk`` edges from a word 7 edge to the edge after which ``m_res_valid``
+shows its record, over the records that meet an empty FIFO. ``mbist_cycles``
+counts core cycles from the Update-DR that sets start to the end of the
+result scan.
+
+5. Assertions
+=============
+
+The RTL carries the assertions below. They are active in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Place
+     - Property
+   * - slice
+     - ``tbl_valid`` and ``req_valid`` are never high in the same cycle.
+   * - slice
+     - ``win_valid`` comes exactly 2 cycles after word 7 with ``req_last``,
+       with exactly one of ``win_new``, ``win_complete``, ``win_drop``.
+   * - every SRAM wrapper
+     - the macro never gets two requests in one cycle.
+   * - top
+     - the context and action macros are never read and written in one
+       cycle.
+   * - top
+     - the result FIFO is never written while full.
+   * - top
+     - the staging registers do not change while a core request is open,
+       which covers the data held across the handshake.
+   * - top
+     - the MBIST select lines do not change while a run is busy.
+
+The bench checks the port protocols itself: ``m_res_data`` stable while
+``m_res_valid`` waits for ``m_res_ready``, the two-cycle ERROR shape,
+``ahb_hresp`` = 0 in wait states, and ``tdo`` changing only on the falling
+edge of ``tck``.
+
+6. Project scripts
+==================
+
+The project's own scripts cover what the sign-off command does not measure.
+Each has a bad input in the test cases on which it is seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Script
+     - Checks
+   * - scan shift simulation
+     - On the final netlist of each level, with ``test_mode`` = 1 and
+       ``scan_en`` = 1 and one common waveform on ``clk`` and ``hclk``, a
+       pattern is shifted through every one of the 40 chains and compared at
+       ``scan_out`` after the chain's length, with its inversion parity.
+       Capture cycles that pulse ``clk`` alone and ``hclk`` alone check that
+       the other domain keeps its state. Covers R2 and S4.
+   * - four-state reset simulation
+     - All state starts unknown. ``tck`` is held at 0 across the ``trst_n``
+       pulse and the release of ``rst_n``. After the resets no control
+       output (``s_axis_tready``, ``m_res_valid``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``tdo``, ``scan_out``) is unknown, the TAP is in
+       Test-Logic-Reset and no MBIST run starts. Covers R5 and S2.
+   * - flat timing
+     - Both levels' final netlists and parasitics are linked flat and timed
+       for setup at SS and hold at FF in every mode, including the boundary
+       paths that neither level sees whole.
+   * - final-netlist MBIST simulation
+     - The final top netlist with the project's macro models runs the TAP
+       procedure, reads all 77 results, and reports the core cycles against
+       40,000. Covers R7 and R14.
+   * - floorplan and scan target check
+     - On the placed design and the flow's settings: utilization, keep-outs,
+       pin sides and order, macro orientation, channel widths, routing
+       layers, 8 chains per level within 2% of the mean, a lockup latch at
+       every ``clk`` to ``hclk`` change, and the SLVT share. Covers R15.
+
+7. Continuous integration
+=========================
+
+Every landing runs the sign-off command for the lock, the design and the
+bench groups. Mutants are run from the first landing whose bench passes, and
+surviving mutants are answered with better tests. Coverage is collected from RTL
+freeze on. The CI flow runs synthesis and the layout through global placement
+of the slice, fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply, and then proves the last
+netlist equal to the RTL with the equivalence checker. The early sign-off
+check runs on every level, and the floorplan and scan target check runs on
+the placed design. Tool commands are in the project's tools folder.
+
+The coverage and mutant targets are listed below.
+
+=============================  ==========================
+Measure                        Target
+=============================  ==========================
+lines                          90% or more
+branches                       90% or more
+toggles                        85% or more
+mutants, all modules           85% of 30 or more
+mutants, control logic         70% of 20 further or more
+=============================  ==========================
+
+8. Not covered by simulation
+============================
+
+Table contents cannot be read back, so they are checked only through
+traffic. The results of an MBIST run with a failing macro are not simulated,
+because the macro models never fail. Sign-off timing, IR drop, DRC and LVS
+are the sign-off command's and are not repeated here.
