@@ -1,0 +1,34 @@
+// =============================================================================
+// fakeram_256x128.v
+// Single-port SRAM model, writes overwrite the word
+// =============================================================================
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [127:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [127:0] array [0:255];
+
+  // Read data are registered and show the old word on a write.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        array[addr_in] <= wd_in;
+      end
+      rd_out <= array[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_L.v
+// Behavioural clock gate model for project simulations
+// =============================================================================
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Latch open
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
