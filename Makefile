@@ -1,0 +1,217 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build, check and sign-off targets of dpi
+# ----------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+BUILD   ?= build
+THREADS := 4
+PYTHON  ?= /usr/bin/python3
+comma   := ,
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT is the base flavour. Add SLVT here only for paths that miss the
+# clock, and keep its share within the specification's limit.
+VT_FLAVOURS ?= LVT
+
+ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+
+MACRO_NAMES := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+MACRO_LIBS  := $(foreach name,$(MACRO_NAMES),$(LIB_DIR)/$(name).lib)
+
+# Macro views come last, because the first library sets the units.
+SS_LIBS := $(foreach vt,$(VT_FLAVOURS),$(call ss_libs,$(vt))) $(MACRO_LIBS)
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+RTL_FILES   = $(shell sed -e 's|//.*||' rtl/files.f)
+SLICE_FILES = $(filter rtl/common/% rtl/slice/%,$(RTL_FILES))
+TOP_FILES   = $(RTL_FILES)
+
+# ----------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------
+
+# The platform's barred cells, and DFFHQx4, which has no scan twin.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+SYNTH_FILES_dpi_slice       = $(SLICE_FILES)
+SYNTH_FILES_dpi_top         = $(TOP_FILES)
+SYNTH_BLACKBOXES_dpi_slice :=
+SYNTH_BLACKBOXES_dpi_top   := dpi_slice
+SYNTH_SDC_dpi_slice        := constraints/dpi_slice/func.sdc
+SYNTH_SDC_dpi_top          := constraints/dpi_top/func.sdc
+SYNTH_NETLIST_dpi_slice    := $(BUILD)/dpi_slice/synth/synth.v
+SYNTH_NETLIST_dpi_top      := $(BUILD)/dpi_top/synth/synth.v
+
+# ----------------------------------------------------------------------
+# Equivalence settings
+# ----------------------------------------------------------------------
+
+# EQ_NETLIST names the netlist to prove, EQ_SCAN=1 marks a scan-stitched
+# one (scan_en held at 0 and scan_out removed on both sides).
+EQ_NETLIST          ?= $(SYNTH_NETLIST_dpi_slice)
+EQ_SCAN             ?= 0
+EQ_TAG              ?= $(if $(filter 1,$(EQ_SCAN)),placed,synth)
+EQ_DIR              := $(BUILD)/eq/dpi_slice.$(EQ_TAG)
+EQ_CLOCKS_dpi_slice := clk
+EQ_BUDGET_S         := 1800
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs and settings
+# changes, so a stage reruns on new content and not on new dates. The
+# scratch file is named by process, because parallel sub-makes can check
+# one stamp at the same time.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+.SECONDARY:
+
+# ----------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------
+
+.PHONY: help
+help::
+	@echo "Results go below build/, or below the folder given as BUILD=folder."
+	@echo ""
+	@echo "sim              testbench runs of design.json in the simulator"
+	@echo "synth-slice      synthesis of dpi_slice"
+	@echo "synth-top        synthesis of dpi_top, dpi_slice as a black box"
+	@echo "eq-slice         equivalence of a dpi_slice netlist with the RTL"
+	@echo "                 (EQ_NETLIST=path, EQ_SCAN=1 for a scan-stitched one)"
+	@echo "selftest-eq      equivalence on a netlist with one gate changed, must fail"
+	@echo "early-slice      early sign-off of dpi_slice (placed DEF, else netlist)"
+	@echo "early-top        early sign-off of dpi_top (placed DEF, else netlist)"
+	@echo "check-floorplan  floorplan and scan targets on the placed levels"
+	@echo "ci               the checks of every landing"
+	@echo "signoff          full sign-off of both levels (signoff-slice, signoff-top)"
+
+# ----------------------------------------------------------------------
+# Tool command lines and layout
+# ----------------------------------------------------------------------
+
+include tools/tools.mk
+-include tools/layout.mk
+-include flow/layout.mk
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+.PHONY: synth-slice synth-top
+synth-slice: $(SYNTH_NETLIST_dpi_slice)
+synth-top: $(SYNTH_NETLIST_dpi_top)
+
+# The SDC sources its neighbours, so the whole folder counts.
+$(BUILD)/%/synth/inputs.sha: FORCE
+	$(call write_stamp,rtl/files.f $(SYNTH_FILES_$*) $(wildcard constraints/$*/*.sdc) $(SYNTH_SCRIPT),\
+	  $(SYNTH_VERSION) $(SS_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*))
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+.PHONY: eq-slice selftest-eq
+eq-slice: $(EQ_DIR)/verdict.txt
+
+$(EQ_DIR)/inputs.sha: FORCE
+	$(call write_stamp,$(EQ_NETLIST) $(SLICE_FILES) $(EQ_JOB_TEMPLATE),\
+	  $(EQ_VERSION) $(SS_LIBS) $(EQ_SCAN) $(EQ_CLOCKS_dpi_slice) $(EQ_BUDGET_S))
+
+# ----------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# ----------------------------------------------------------------------
+
+# Each level is judged on its placed DEF where the layout flow gives
+# one, else on its synthesized netlist.
+EARLY_INPUT_dpi_slice = $(or $(SLICE_PLACED_DEF),$(SYNTH_NETLIST_dpi_slice))
+EARLY_INPUT_dpi_top   = $(or $(TOP_PLACED_DEF),$(SYNTH_NETLIST_dpi_top))
+
+.PHONY: early-slice early-top
+early-slice: $(EARLY_INPUT_dpi_slice)
+	signoff run signoff/dpi_slice.toml -j $(THREADS) --early $< --out $(BUILD)/dpi_slice/early
+
+early-top: $(EARLY_INPUT_dpi_top)
+	signoff run signoff/dpi_top.toml -j $(THREADS) --early $< --out $(BUILD)/dpi_top/early
+
+# ----------------------------------------------------------------------
+# Floorplan and scan target check
+# ----------------------------------------------------------------------
+
+.PHONY: check-floorplan
+check-floorplan: $(SLICE_PLACED_DEF)
+ifdef FLOORPLAN_CHECK
+	$(FLOORPLAN_CHECK)
+else
+	@echo "the layout flow defines no floorplan check" >&2; exit 1
+endif
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# Mutants join the function checks once the testbench passes.
+CI_MUTANTS ?= 0
+CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_JOBS    := 3
+CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice early-top check-floorplan
+
+.PHONY: ci ci-steps function-slice function-top eq-placed
+
+# Layout sessions get the same thread count as the other jobs, so that
+# three jobs side by side stay within the machine's cores.
+ci:
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-steps LAYOUT_THREADS=$(THREADS)
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+ci-steps: $(CI_STEPS)
+
+function-slice:
+	signoff run signoff/dpi_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/dpi_slice/function
+
+function-top:
+	signoff run signoff/dpi_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/dpi_top/function
+
+# The scan-stitched netlist from global placement is proved against the RTL.
+eq-placed: $(SLICE_PLACED_NETLIST)
+	$(if $(SLICE_PLACED_NETLIST),,@echo "the layout flow names no placed netlist" >&2; exit 1)
+	$(MAKE) eq-slice EQ_NETLIST=$(SLICE_PLACED_NETLIST) EQ_SCAN=1
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+
+signoff-slice: layout-slice
+	signoff run signoff/dpi_slice.toml -j $(THREADS)
+
+signoff-top: layout-top signoff-slice
+	signoff run signoff/dpi_top.toml -j $(THREADS)
