@@ -157,7 +157,9 @@ EARLY_INPUT_dpi_top   = $(or $(TOP_PLACED_DEF),$(SYNTH_NETLIST_dpi_top))
 early-slice: $(EARLY_INPUT_dpi_slice)
 	signoff run signoff/dpi_slice.toml -j $(THREADS) --early $< --out $(BUILD)/dpi_slice/early
 
-early-top: $(EARLY_INPUT_dpi_top)
+# The top's early run needs the slice's views, or it judges the scan
+# inputs of slices that have no arcs yet.
+early-top: $(EARLY_INPUT_dpi_top) | $(SLICE_VIEW_FILES)
 	signoff run signoff/dpi_top.toml -j $(THREADS) --early $< --out $(BUILD)/dpi_top/early
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,36 @@
+# ======================================================================
+# capture.sdc
+# Top constraints in scan capture
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+# The tester drives clk and hclk with one waveform. A capture cycle
+# pulses only one of them, and timing both together covers either.
+create_clock -name clk  -period 10000.0 [get_ports clk]
+create_clock -name hclk -period 10000.0 [get_ports hclk]
+create_clock -name tck  -period 20000.0 [get_ports tck]
+
+set_clock_uncertainty -setup 300.0 [get_clocks {clk hclk}]
+set_clock_uncertainty -setup 600.0 [get_clocks tck]
+set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
+
+# ----------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------
+
+# Test mode stays high through capture. Scan enable is left free, so its
+# fall before the capture edge and its rise after it are timed at every
+# scan flip-flop and clock gate.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# Environment, ports and crossings
+# ----------------------------------------------------------------------
+
+set constraints_dir [file dirname [info script]]
+
+source [file join $constraints_dir environment.sdc]
+source [file join $constraints_dir test.sdc]

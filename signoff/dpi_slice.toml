@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# dpi_slice.toml
+# Sign-off configuration of the partition
+# ----------------------------------------------------------------------
+
+include = "signoff/dpi_slice.limits.toml"
+design  = "designs/dpi_slice.json"
+
+[files]
+synth = "build/dpi_slice/synth/synth.v"
+def   = "build/dpi_slice/layout/6_final.def"
+gds   = "build/dpi_slice/layout/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpi_slice/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/dpi_slice/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpi_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/dpi_slice/capture.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's models OR every write into the old word. The context and
+# action macros belong to the top's RTL, which the bench builds around
+# the slice.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps in scan flip-flops, stitches the chains and gates each scan output with test_mode"
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The top takes 60% of the period on its side of every boundary path.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
