@@ -826,23 +826,23 @@ module dpi_slice #(
   // ---------------------------------------------------------------------------
 
   request_table_exclusive : assert property (
-    @(posedge clk) disable iff (!rst_n_q) !(req_valid && tbl_valid)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1) !(req_valid && tbl_valid)
   );
 
   vector_single_access : assert property (
-    @(posedge clk) disable iff (!rst_n_q) !(vector_read && writeback)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1) !(vector_read && writeback)
   );
 
   decision_single : assert property (
-    @(posedge clk) disable iff (!rst_n_q) win_valid_q |-> $onehot0({win_new_q, win_complete_q, win_drop_q})
+    @(posedge clk) disable iff (rst_n_q !== 1'b1) win_valid_q |-> $onehot0({win_new_q, win_complete_q, win_drop_q})
   );
 
   decision_on_word_7 : assert property (
-    @(posedge clk) disable iff (!rst_n_q) decision_valid |-> partial_valid && partial_final
+    @(posedge clk) disable iff (rst_n_q !== 1'b1) decision_valid |-> partial_valid && partial_final
   );
 
   bist_quiet : assert property (
-    @(posedge clk) disable iff (!rst_n_q) bist_active |-> !(req_valid_q || tbl_valid_q || writeback)
+    @(posedge clk) disable iff (rst_n_q !== 1'b1) bist_active |-> !(req_valid_q || tbl_valid_q || writeback)
   );
 
 endmodule
