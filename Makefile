@@ -119,6 +119,7 @@ help::
 include tools/tools.mk
 -include tools/layout.mk
 -include flow/layout.mk
+-include flow/route.mk
 -include tools/checks.mk
 
 # ----------------------------------------------------------------------

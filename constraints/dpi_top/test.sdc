@@ -54,6 +54,10 @@ set_output_delay {*}$tap_edge -min 0.0    $tap_outputs
 # rst_n and hresetn are asynchronous at their pins and feed only the
 # first stage of their own two-flop reset synchronizer, so each is
 # bounded to one period of the tester clock and has no hold check.
+# A zero input delay makes each synchronizer's first stage a clocked
+# endpoint, so the layout flow sees no unconstrained endpoint there.
+set_input_delay 0.0 -clock clk  [get_ports rst_n]
+set_input_delay 0.0 -clock hclk [get_ports hresetn]
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
