@@ -1,0 +1,74 @@
+..
+   ----------------------------------------------------------------------
+   README.rst
+   Table of the implementation runs
+   ----------------------------------------------------------------------
+
+####
+Runs
+####
+
+Each row below is one run that decided something. Slack is setup at SS
+(0.63 V, 100 C) with 5% OCV and 3% uncertainty, in ps, from the stage's
+own report with ideal clocks until the clock tree is built. Hold is at FF.
+Area is standard-cell area in um2 without macros. The record of each run
+gives its report lines, the cause of what failed and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - dpi_slice
+     - synthesis
+     - 10,588
+     - -7
+     - -14,515
+     - n/a
+     - n/a
+     - n/a
+     - 1,684
+     - `r01 <r01_synthesis.rst>`_
+   * - r01
+     - dpi_top
+     - synthesis
+     - 6,946
+     - +49
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,065
+     - `r01 <r01_synthesis.rst>`_
+   * - r02
+     - dpi_slice
+     - placement
+     - 20,815
+     - -45.4
+     - -110.8
+     - not run
+     - 0
+     - not run
+     - 2,332
+     - `r02 <r02_placement.rst>`_
+   * - r02
+     - dpi_top
+     - placement
+     - 15,129
+     - -55.4
+     - -142.7
+     - not run
+     - 0
+     - not run
+     - 1,534
+     - `r02 <r02_placement.rst>`_
