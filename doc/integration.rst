@@ -155,15 +155,15 @@ ID are dropped. Software must write ``FLUSH`` before flow IDs are reused.
 The key figures for planning are listed below. All are estimates or planned
 values until sign-off.
 
-============================  =========================  =========
-Item                          Value                      Status
-============================  =========================  =========
-die                           440 x 630 um (0.28 mm2)    planned
-instances                     about 95,000               estimate
-SRAM macros                   77                         fixed
-full-rate power               about 0.3 W                estimate
-static IR share of the top    2.0%, slice 0.4%           planned
-latency                       11 core cycles             planned
-throughput                    1 window per 8 cycles      planned
-MBIST start to result         about 17,830 cycles        planned
-============================  =========================  =========
+============================  ===========================  ===============
+Item                          Value                        Status
+============================  ===========================  ===============
+die                           427.6 x 612.4 um (0.26 mm2)  placed, run r02
+instances                     about 98,400                 placed, run r02
+SRAM macros                   77                           fixed
+full-rate power               about 0.3 W                  estimate
+static IR share of the top    2.0%, slice 0.4%             planned
+latency                       11 core cycles               planned
+throughput                    1 window per 8 cycles        planned
+MBIST start to result         about 17,830 cycles          planned
+============================  ===========================  ===============

@@ -348,8 +348,8 @@ The time from the start to the end of the result scan is planned at about
 9.1 Slice
 ---------
 
-The slice outline is a rectangle of 3:2, planned at 199 um wide and 299 um
-high (section 12). All pins, scan included, sit on the east edge, the long
+The slice outline is a rectangle of 3:2, about 193 um wide and 289 um high
+(section 12). All pins, scan included, sit on the east edge, the long
 one, which faces the spine. They use M4 and M6 in one bit order that both
 levels read from one pin-order file. The slice has 387 pins (205 inputs,
 182 outputs). The slice routes on M1 to M6.
@@ -472,11 +472,14 @@ project's own script.
 11.2 Cells
 ----------
 
-The cell estimates are 20,000 instances for a slice and 15,000 for the top's
-own logic, about 95,000 in all with the 77 macros. Cells are counted at the
-first synthesis with RULES = 256, and RULES is then set within 192 to 256 to
-come nearest the slice estimate. If 256 is still under it, the estimate is
-corrected, and neither is logic added nor function cut.
+The plan estimated 20,000 instances for a slice and 15,000 for the top's
+own logic, about 95,000 in all. The first synthesis with RULES = 256 (run
+r01) gave 10,588 cells for a slice and 6,946 for the top, so RULES stays at
+256, the top of its range, and the estimate is corrected to these counts.
+No logic was added and no function cut. Placed with their tap cells (run
+r02), a slice holds 20,815 instances and the top 15,129 of its own, about
+98,400 in all, so the plan's figure of about 95,000 placed instances holds
+once taps are counted.
 
 11.3 Threshold voltages
 -----------------------
@@ -496,26 +499,28 @@ The slice outline follows from its macros and its cells at 50% utilization.
 Item                                        Area (um2)    Status
 ==========================================  ============  ========
 18 macros, 16.72 x 84 um each               25,281        fixed
-cells at synthesis (20,000 instances)       3,300         planned
-cells after scan swap and taps              3,900         planned
-cells routed (scan-inserted plus 15%)       4,500         planned
-core at 50% utilization, (25,281 + 4,500)   59,562        planned
+cells at synthesis (10,588 cells, r01)      1,684         measured
+cells after scan swap and taps (r02)        2,332         measured
+cells routed (scan-inserted plus 15%)       2,682         planned
+core at 50% utilization, (25,281 + 2,682)   55,926        planned
 / 0.5
 ==========================================  ============  ========
 
-At 3:2 the width is the square root of 59,562 / 1.5, which is 199 um, and the
-height is 299 um. The columns need 193.3 um of width (6 x 16.72 + 3 x 25 + 18)
-and 272 um of height, so both fit. The outline is fixed at RTL freeze from
+At 3:2 the width is the square root of 55,926 / 1.5, which is 193 um, and
+the height is 289 um. The columns need 193.3 um of width (6 x 16.72 + 3 x 25
++ 18) and 272 um of height, so the macros set the width and the channels
+narrow to 24.7 um. The floorplan script repeats this derivation from the
+netlist at every run (192.6 x 289.4 um in run r02). The outline is fixed at RTL freeze from
 the placed, scan-inserted area of the real netlist, and utilization is judged
 on the routed slice.
 
 12.2 Top die
 ------------
 
-The die width is two slices and the spine, 199 + 40 + 199 = 438 um, rounded
-to 440 um. The height is the south port strip, two slices and their gap,
-20 + 299 + 10 + 299 = 628 um, rounded to 630 um. The die is thus about
-440 um by 630 um (0.28 mm2, planned). The outline is fixed at RTL freeze from
+The die width is two slices and the spine, 193.7 + 40 + 193.7 = 427.4 um,
+and the height is the south port strip, two slices and their gap,
+20 + 290.5 + 10 + 290.5 = 611 um. With the core margins the die is
+427.6 um by 612.4 um (0.26 mm2, run r02). The outline is fixed at RTL freeze from
 the measured slice size.
 
 12.3 Margins
