@@ -98,8 +98,7 @@ requirements are listed below.
        transfer to this slave must occur while it is low.
    * - ``trst_n``
      - Low for at least 20 ns, ``tck`` may be stopped. ``tms`` must be 1 at
-       the last rising ``tck`` edge before the release and at the first two
-       after it. ``trst_n`` must be low at power-up, because the TAP has no
+       any rising ``tck`` edge within 10 ns after the release. ``trst_n`` must be low at power-up, because the TAP has no
        power-on reset of its own.
 
 4. Interfaces

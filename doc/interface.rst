@@ -790,8 +790,11 @@ ready ends with ERROR as well, and it may or may not have taken effect
 (order free). A commit is never half written, because the entry is stored
 whole or not at all. A ``FLUSH`` write waits for its own flush,
 during which core_ready is 0, and ends with OKAY when the flush is done.
-``TBL_ADDR[7:0]`` and ``ACT_ADDR`` increment only when their commit ends with
-OKAY.
+``TBL_ADDR[7:0]`` and ``ACT_ADDR`` increment when the core performs their
+commit, so after a commit that ends with OKAY they always point at the next
+entry. A commit cut off by ``hresetn`` has taken full effect (entry written
+and address incremented) or none, as section 7.6 gives, whatever its
+response.
 
 Read data of a counter are taken at one cycle between the address phase and
 the OKAY response (order free against counting in the same interval).
@@ -815,10 +818,15 @@ The outcome of a write against the traffic is defined per window.
 * A window that overlaps the commit may use the old entry for words before
   the slot and the new entry for words after it (order free).
 
-For ``ACT_COMMIT`` and ``DEFAULT_ACTION`` the same rule applies to the word 7
-edge of the window. A word 7 edge before the address phase gives the old
-action, one after the OKAY gives the new action, and one in between gives
-either.
+For ``ACT_COMMIT`` the same rule applies to the word 7 edge of the window. A
+word 7 edge before the address phase gives the old action, one after the
+OKAY gives the new action, and one in between gives either.
+
+``DEFAULT_ACTION`` is read when the record is formed, 10 core cycles after
+the word 7 edge. A record whose word 7 edge lies 12 core cycles or more
+before the address phase of the write carries the old value, one whose word
+7 edge comes after the OKAY carries the new value, and one in between
+carries either (order free).
 
 A second core-domain access cannot reach the core while a fill runs, because
 the fill holds the bus with wait states. If ``hresetn`` ends the fill's
@@ -904,8 +912,10 @@ alone, or with the others in any order.
 ``rst_n`` and ``hresetn`` are asynchronous at the ports and pass a two-flop
 synchronizer in their own clock. ``trst_n`` acts on the TAP registers
 directly, in assertion and release, with no synchronizer. ``tms`` must be 1
-at the last rising ``tck`` edge before ``trst_n`` rises and at the first two
-after it.
+at any rising ``tck`` edge that comes less than 10 ns after ``trst_n`` rises,
+so that a release close to an edge leaves the TAP in Test-Logic-Reset
+whichever way it resolves. With the release at least 10 ns before the next
+rising edge, the TAP acts on that edge.
 
 8.2 Ports during and after each reset
 -------------------------------------
