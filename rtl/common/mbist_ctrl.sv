@@ -3,23 +3,25 @@
 // March C- controller for 256-word macros
 // =============================================================================
 
-module mbist_ctrl (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       test_mode,
-  input  logic       start,
-  output logic       done,
+module mbist_ctrl #(
+  parameter int EXPECT_COPIES = 1
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_mode,
+  input  logic                     start,
+  output logic                     done,
 
   // MBIST bus to every collar
-  output logic       bist_active,
-  output logic       bist_enable,
-  output logic       bist_write,
-  output logic [7:0] bist_address,
-  output logic       bist_pattern,
-  output logic       bist_compare,
-  output logic       bist_expect,
-  output logic [7:0] bist_compare_address,
-  output logic       bist_clear
+  output logic                     bist_active,
+  output logic                     bist_enable,
+  output logic                     bist_write,
+  output logic [7:0]               bist_address,
+  output logic                     bist_pattern,
+  output logic                     bist_compare,
+  output logic [EXPECT_COPIES-1:0] bist_expect,
+  output logic [7:0]               bist_compare_address,
+  output logic                     bist_clear
 );
 
   // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0,
@@ -122,6 +124,8 @@ module mbist_ctrl (
   // ---------------------------------------------------------------------------
 
   // Writes store the odd-element background and reads expect its complement.
+  // The expected value reaches every read data bit of a collar, so each
+  // collar can have its own copy of that register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_active          <= 1'b0;
@@ -130,7 +134,7 @@ module mbist_ctrl (
       bist_address         <= 8'd0;
       bist_pattern         <= 1'b0;
       bist_compare         <= 1'b0;
-      bist_expect          <= 1'b0;
+      bist_expect          <= '0;
       bist_compare_address <= 8'd0;
     end else begin
       bist_active          <= running | (drain != 2'd0);
@@ -139,7 +143,7 @@ module mbist_ctrl (
       bist_address         <= address;
       bist_pattern         <= read ? ~element[0] : element[0];
       bist_compare         <= bist_enable & ~bist_write;
-      bist_expect          <= bist_pattern;
+      bist_expect          <= {EXPECT_COPIES{bist_pattern}};
       bist_compare_address <= bist_address;
     end
   end

@@ -23,7 +23,7 @@ module core_control (
   output logic [31:0] default_action,
 
   // Stream and write slots
-  input  logic        window_accept,
+  input  logic        word_last,
   input  logic        window_release,
   input  logic        result_pop,
   output logic        ready_next,
@@ -113,6 +113,7 @@ module core_control (
   logic       flush_start;
   logic       bist_begin;
 
+  logic       result_popped;
   logic [2:0] records_pending;
   logic [2:0] records_pending_next;
 
@@ -375,16 +376,22 @@ module core_control (
 
   // Every accepted well-framed window reserves a record place until its
   // decision frees it or its record leaves. A record never finds the FIFO and
-  // output register full.
+  // output register full. Windows are counted from the stream register and
+  // pops one cycle late, which keeps the stream and result ports off the
+  // tready path. The late count can leave tready high only in the cycle after
+  // a word 7, where at most a word 0 is accepted, and the late pop only holds
+  // tready low one cycle longer.
   assign records_pending_next = records_pending
-                              + {2'b00, window_accept}
+                              + {2'b00, word_last}
                               - {2'b00, window_release}
-                              - {2'b00, result_pop};
+                              - {2'b00, result_popped};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      result_popped   <= 1'b0;
       records_pending <= 3'd0;
     end else begin
+      result_popped   <= result_pop;
       records_pending <= records_pending_next;
     end
   end

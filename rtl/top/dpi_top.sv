@@ -57,7 +57,6 @@ module dpi_top (
 
   // Stream register (e0)
   logic                ready_next;
-  logic                window_accept;
   logic                word_valid;
   logic [31:0]         word_data;
   logic [2:0]          word_index;
@@ -209,7 +208,6 @@ module dpi_top (
     .slot_first_next   (slot_first_next),
     .slot_final_next   (slot_final_next),
     .slot_address_next (slot_address_next),
-    .window_accept     (window_accept),
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_index        (word_index),
@@ -596,7 +594,7 @@ module dpi_top (
     .core_serving        (core_serving),
     .enable              (enable),
     .default_action      (default_action),
-    .window_accept       (window_accept),
+    .word_last           (word_last),
     .window_release      (window_release),
     .result_pop          (result_pop),
     .ready_next          (ready_next),

@@ -20,20 +20,40 @@ module event_counters (
   output logic [31:0] count_evictions
 );
 
+  localparam int COUNTERS = 5;
+
+  logic [COUNTERS-1:0]       event_seen;
+  logic [COUNTERS-1:0][15:0] count_low;
+  logic [COUNTERS-1:0][15:0] count_high;
+  logic [COUNTERS-1:0]       low_full;
+
+  assign event_seen = {record_evicted, record_written, window_repeated, window_malformed, window_counted};
+
+  // Each counter steps its high half on a registered flag that the low half
+  // is all ones, so no carry runs through all 32 bits in one cycle. The flag
+  // moves with the low half, and the count is exact in every cycle.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count_windows   <= 32'd0;
-      count_malformed <= 32'd0;
-      count_repeated  <= 32'd0;
-      count_records   <= 32'd0;
-      count_evictions <= 32'd0;
+      count_low  <= '0;
+      count_high <= '0;
+      low_full   <= '0;
     end else begin
-      count_windows   <= count_windows + {31'd0, window_counted};
-      count_malformed <= count_malformed + {31'd0, window_malformed};
-      count_repeated  <= count_repeated + {31'd0, window_repeated};
-      count_records   <= count_records + {31'd0, record_written};
-      count_evictions <= count_evictions + {31'd0, record_evicted};
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (event_seen[index]) begin
+          count_low[index] <= count_low[index] + 16'd1;
+          low_full[index]  <= count_low[index] == 16'hFFFE;
+          if (low_full[index]) begin
+            count_high[index] <= count_high[index] + 16'd1;
+          end
+        end
+      end
     end
   end
+
+  assign count_windows   = {count_high[0], count_low[0]};
+  assign count_malformed = {count_high[1], count_low[1]};
+  assign count_repeated  = {count_high[2], count_low[2]};
+  assign count_records   = {count_high[3], count_low[3]};
+  assign count_evictions = {count_high[4], count_low[4]};
 
 endmodule

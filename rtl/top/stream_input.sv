@@ -21,7 +21,6 @@ module stream_input (
   input  logic        slot_first_next,
   input  logic        slot_final_next,
   input  logic [7:0]  slot_address_next,
-  output logic        window_accept,
 
   // Stream register (e0)
   output logic        word_valid,
@@ -43,6 +42,7 @@ module stream_input (
 
   logic       accept;
   logic       use_word;
+  logic       window_accept;
   logic       index_seven;
   logic       window_bad;
   logic       first_word;
