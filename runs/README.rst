@@ -72,3 +72,25 @@ gives its report lines, the cause of what failed and the fix that followed.
      - not run
      - 1,534
      - `r02 <r02_placement.rst>`_
+   * - r03
+     - dpi_slice
+     - placement
+     - 20,781
+     - +75.0
+     - 0
+     - not run
+     - 0
+     - not run
+     - 2,331
+     - `r03 <r03_rtl_timing.rst>`_
+   * - r03
+     - dpi_top
+     - placement
+     - 15,165
+     - +59.2
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1,550
+     - `r03 <r03_rtl_timing.rst>`_
