@@ -1,0 +1,7 @@
+# ======================================================================
+# route_hooks.tcl
+# Layout tool options for the clock tree and routing
+# ======================================================================
+
+# The tree builder spends skew on timing unless a limit bounds it.
+set clock_tree_limits [list -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew]
