@@ -1,0 +1,261 @@
+# ======================================================================
+# route_settings.tcl
+# Clock tree, routing, finish and ECO settings by stage
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Corners and modes
+# ----------------------------------------------------------------------
+
+# Repairs see every mode, because the test modes time paths that the
+# functional mode holds still, such as the scan chains and the MBIST
+# paths into the SRAMs.
+set setup_corner         SS
+set hold_corner          FF
+set timing_corners       {SS FF}
+set timing_modes         {func mbist shift capture}
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+set port_buffer          BUFx2_ASAP7_75t_L
+set buffer_cell_pattern  {^(BUF|HB|INV)}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_max_skew       30.0
+set clock_sink_slew      50.0
+set strap_net            VDD
+set strap_layer          M5
+
+# Limits on skew and sink slew are options of the layout tool beyond
+# OpenROAD's, so its hook file turns them into options of the tree.
+set clock_tree_limits    {}
+
+# ----------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------
+
+set slew_margin          10
+set cap_margin           10
+set setup_margin         10.0
+set hold_margin          10.0
+set macro_hold_margin    20.0
+
+# Setup repair may take SLVT cells onto critical paths and hold repair
+# may take RVT buffers, but neither takes the other flavour.
+set repair_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R}
+set hold_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# The vertical layers keep a smaller cut, because gcells that straddle
+# the edges of the macro columns went over a cut of 0.25.
+#                        layer  capacity cut
+set route_adjustments   {M2     0.25
+                         M3     0.15
+                         M4     0.25
+                         M5     0.15
+                         M6     0.25}
+set route_least_wns     -20.0
+set route_least_hold    -5.0
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+set route_iterations     64
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+
+set fill_cells           {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------
+
+set eco_setup_margin     10.0
+set eco_hold_margin      5.0
+
+# ----------------------------------------------------------------------
+# Layout tool hooks
+# ----------------------------------------------------------------------
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# ----------------------------------------------------------------------
+# Sessions of stages 4 to 6
+# ----------------------------------------------------------------------
+
+# The stages after placement time every corner in one session, so that
+# repairs see setup at the slow corner and hold at both.
+proc load_stage_corners {name} {
+  global platform_dir threshold_flavours liberty_flavours macro_masters level layout_dir timing_corners
+
+  define_corners {*}$timing_corners
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour $threshold_flavours {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  if {$level eq "dpi_top"} {
+    read_lef $::env(SLICE_VIEWS)/dpi_slice.lef
+  }
+
+  set lib_dir $platform_dir/lib/NLDM
+  foreach corner $timing_corners {
+    foreach flavour $threshold_flavours {
+      set vt [dict get $liberty_flavours $flavour]
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+    if {$level eq "dpi_top"} {
+      read_liberty -corner $corner $::env(SLICE_VIEWS)/dpi_slice_[string tolower $corner].lib
+    }
+  }
+
+  read_db $layout_dir/$name.odb
+}
+
+proc corner_libraries {corner} {
+  global macro_masters
+  set names {}
+  foreach library [get_libs *] {
+    set name [get_name $library]
+    if {[string match *_${corner}_* $name] || [string match *_[string tolower $corner] $name] ||
+        $name in $macro_masters} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# The functional constraints are read strictly, the test modes as they
+# are, each into a mode of its own with a scene at every corner. Called
+# once the tree is built, the port budgets follow its mean arrival.
+proc read_timing_modes {} {
+  global timing_modes timing_corners
+
+  # The first mode named takes over the scenes of the corners.
+  set_mode func
+
+  set sdc_dir [file dirname $::env(LAYOUT_SDC)]
+  foreach mode $timing_modes {
+    if {$mode eq "func"} {
+      continue
+    }
+    set_mode $mode
+    foreach corner $timing_corners {
+      if {[sta::find_scene ${mode}_$corner] eq "NULL"} {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      }
+    }
+    read_sdc [file join $sdc_dir $mode.sdc]
+  }
+
+  set_mode func
+  read_constraints $::env(LAYOUT_SDC)
+}
+
+# Hold at the SRAM inputs gets a margin of its own as a clock
+# uncertainty of the session, because the SRAMs have a typical view only.
+proc add_macro_hold_margin {margin} {
+  global macro_masters
+  set pins {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  foreach mode [get_modes] {
+    set_mode [get_name $mode]
+    set_clock_uncertainty -hold $margin $pins
+  }
+  set_mode func
+}
+
+proc scene_slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+
+proc scene_tns {scene} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]
+}
+
+# Cells, utilization, slack of every scene and limit violations of a
+# stage, with routed wire length once there are routes.
+proc report_route_stage {stage} {
+  global report_dir setup_corner hold_corner
+
+  set counts {}
+  set area  0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict incr counts fill
+      continue
+    }
+    dict incr counts [cell_kind $master]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set core      [[block] getCoreArea]
+  set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
+
+  set report_file [file join $report_dir $stage.rpt]
+  set channel [open $report_file w]
+  puts $channel "Stage $stage of [[block] getName]"
+  puts $channel ""
+  puts $channel [format "%-12s %8s" kind cells]
+  set cells 0
+  foreach kind [lsort [dict keys $counts]] {
+    puts $channel [format "%-12s %8d" $kind [dict get $counts $kind]]
+    if {$kind ni {macro fill}} {
+      incr cells [dict get $counts $kind]
+    }
+  }
+  puts $channel [format "%-12s %8d  (without macros and fill)" cells $cells]
+  puts $channel [format "%-12s %8.1f %%  (cells, taps and macros over the core)" \
+    utilization [expr {100.0 * $area / $core_area}]]
+  puts $channel ""
+  puts $channel [format "%-16s %10s %12s %10s" scene setup_wns setup_tns hold_wns]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    puts $channel [format "%-16s %10.1f %12.1f %10.1f" $name \
+      [scene_slack $name max] [scene_tns $name] [scene_slack $name min]]
+  }
+  puts $channel ""
+  puts $channel [format "%-24s %d" "slew violations" [sta::max_slew_violation_count]]
+  puts $channel [format "%-24s %d" "load violations" [sta::max_capacitance_violation_count]]
+  puts $channel [format "%-24s %d" "fanout violations" [sta::max_fanout_violation_count]]
+  puts $channel ""
+  close $channel
+
+  tee -file $report_file -append [list report_clock_latency -scenes $setup_corner -digits 1]
+  tee -file $report_file -append [list report_clock_skew -scenes $setup_corner -digits 1]
+  tee -file $report_file -append [list report_clock_skew -hold -scenes $hold_corner -digits 1]
+  foreach {side scene} [list max $setup_corner min $setup_corner min $hold_corner] {
+    tee -file $report_file -append [list report_checks -path_delay $side -scene $scene \
+      -group_path_count 5 -endpoint_path_count 1 -format end]
+  }
+  tee -file $report_file -append {report_wire_length -summary}
+  puts "report $report_file"
+}
