@@ -55,7 +55,8 @@
       "+test=resets",
       "+test=mbist",
       "+test=tap",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=rules"
     ]
   },
   "spec": "doc/specification.rst",

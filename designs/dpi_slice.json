@@ -50,7 +50,8 @@
       "+test=resets",
       "+test=mbist",
       "+test=tap",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=rules"
     ]
   },
   "spec": "doc/specification.rst",

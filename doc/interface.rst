@@ -792,9 +792,11 @@ whole or not at all. A ``FLUSH`` write waits for its own flush,
 during which core_ready is 0, and ends with OKAY when the flush is done.
 ``TBL_ADDR[7:0]`` and ``ACT_ADDR`` increment when the core performs their
 commit, so after a commit that ends with OKAY they always point at the next
-entry. A commit cut off by ``hresetn`` has taken full effect (entry written
-and address incremented) or none, as section 7.6 gives, whatever its
-response.
+entry. A commit cut off by ``hresetn`` writes its entry whole or not at all,
+whatever its response. Its address steps only if the entry was written,
+but may stay unchanged even then, because the core finishes a request that
+the reset abandoned without acknowledging it. Software therefore writes
+``TBL_ADDR`` and ``ACT_ADDR`` again after a fabric reset.
 
 Read data of a counter are taken at one cycle between the address phase and
 the OKAY response (order free against counting in the same interval).
@@ -865,7 +867,8 @@ holds otherwise. While ``hresetn`` is in effect and this register is set,
 ``ahb_hreadyout`` stays 0, and when the reset ends the transfer gets the
 two-cycle ERROR response. A transfer addressed while the reset is in effect
 has no effect. A write already in its data phase when the reset takes effect
-has taken full effect or none (order free). This register has no reset, so at power-up at
+has taken full effect or none (order free), except that a commit's
+address may stay unchanged after its entry was written (section 7.4). This register has no reset, so at power-up at
 least one rising ``hclk`` edge with ``ahb_hready`` = 1 and no transfer to this
 slave must occur while ``hresetn`` is low.
 
@@ -1008,9 +1011,11 @@ Bit    Field   Meaning
 =====  ======  ==============================
 
 The core acts on a rising edge of the synchronized start bit that it sees
-after its own reset, and loads the select bits at that moment. Select must
-not change while a run is busy. A start edge that arrives during context
-initialization or a flush starts the run when that ends. An edge during a
+after its own reset, and loads the select bits when the pipeline has
+drained. Select must not change while a run is busy. A start edge that
+arrives during context initialization, a flush, or a commit or fill in
+progress starts the run when that ends, and the commit or fill completes
+with OKAY. An edge during a
 run is ignored, and writing start to 0 does not stop a run. A new run needs
 start written 0 and then 1.
 

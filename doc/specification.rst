@@ -501,18 +501,20 @@ Item                                        Area (um2)    Status
 18 macros, 16.72 x 84 um each               25,281        fixed
 cells at synthesis (10,588 cells, r01)      1,684         measured
 cells after scan swap and taps (r02)        2,332         measured
-cells routed (scan-inserted plus 15%)       2,682         planned
-core at 50% utilization, (25,281 + 2,682)   55,926        planned
+cells routed (scan-inserted plus 25%)       2,915         planned
+core at 50% utilization, (25,281 + 2,915)   56,392        planned
 / 0.5
 ==========================================  ============  ========
 
-At 3:2 the width is the square root of 55,926 / 1.5, which is 193 um, and
-the height is 289 um. The columns need 193.3 um of width (6 x 16.72 + 3 x 25
-+ 18) and 272 um of height, so the macros set the width and the channels
-narrow to 24.7 um. The floorplan script repeats this derivation from the
-netlist at every run (192.6 x 289.4 um in run r02). The outline is fixed at RTL freeze from
-the placed, scan-inserted area of the real netlist, and utilization is judged
-on the routed slice.
+At 3:2 the width is the square root of 56,392 / 1.5, which is 194 um, and
+the height is 291 um. The columns need 193.7 um of width (6 x 16.79 + 3 x 24.7
++ 18) and 272 um of height, so the macros set the width. The growth of 25%
+from the scan-inserted cells to the routed slice is the measured 19% of run
+r04's first routing (the tree, port buffers and about 3,500 hold buffers)
+with a margin for ECOs; with 15% that slice routed at 50.2%. The floorplan
+script repeats this derivation from the netlist at every run (193.4 x 291.6
+um, routed at 49.7%, in run r04). Utilization is judged on the routed
+slice.
 
 12.2 Top die
 ------------

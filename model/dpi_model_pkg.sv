@@ -19,6 +19,7 @@ package dpi_model_pkg;
   localparam int CONTEXT_COUNT = 256;
   localparam int DEFAULT_KEY   = RULE_COUNT;
   localparam int CANDIDATE_LIMIT  = 64;
+  localparam int DEFAULT_MARGIN   = 12;
 
   localparam logic [1:0] STATUS_MATCHED  = 2'b01;
   localparam logic [1:0] STATUS_NO_MATCH = 2'b10;
@@ -462,6 +463,15 @@ package dpi_model_pkg;
       actions[key]      = value;
       action_known[key] = 1;
       action_writes.push_back(write);
+      return write;
+    endfunction
+
+    // DEFAULT_ACTION is read when the record is formed, after the word 7 edge, so a word 7 edge
+    // less than DEFAULT_MARGIN cycles before the address phase may already see the new value
+    function action_write default_action_start(logic [31:0] value, longint address_cycle);
+      action_write write;
+      write = action_commit_start(DEFAULT_KEY, value, address_cycle);
+      write.start_cycle = address_cycle - DEFAULT_MARGIN + 1;
       return write;
     endfunction
 

@@ -6,10 +6,14 @@
 include = "signoff/dpi_slice.limits.toml"
 design  = "designs/dpi_slice.json"
 
+# A trial build folder can be judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/dpi_slice/synth/synth.v"
-def   = "build/dpi_slice/layout/6_final.def"
-gds   = "build/dpi_slice/layout/6_final.gds"
+synth = "$build/dpi_slice/synth/synth.v"
+def   = "$build/dpi_slice/layout/6_final.def"
+gds   = "$build/dpi_slice/layout/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -80,7 +80,9 @@ set site_width   [microns [$site getWidth]]
 set track_pitch  [microns [[[$db getTech] findLayer M4] getPitch]]
 set column_step  [expr {$track_pitch * round(($macro_height + $macro_gap) / $track_pitch)}]
 set column_height [expr {2 * $column_step + $macro_height}]
-set column_pitch [expr {$site_width * ceil($macro_width / $site_width)}]
+# One spare site between back-to-back columns, because a gap of less
+# than 0.072 um breaks the M4 spacing of the macros' wide supply pins.
+set column_pitch [expr {$site_width * (ceil($macro_width / $site_width) + 1)}]
 
 set least_width  [expr {6 * $column_pitch + 3 * $channel_min_width + $port_strip_width}]
 set least_height [expr {$column_height + 2 * $macro_halo}]
