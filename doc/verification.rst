@@ -29,7 +29,12 @@ Where the interface leaves the order free, the model keeps both outcomes.
   entries word by word. The model marks its flow, and the flow's record is
   checked for flow ID and position only.
 * A record formed between the address phase and the OKAY of a write to
-  ``ACT_COMMIT`` or ``DEFAULT_ACTION`` may carry the old or the new action.
+  ``ACT_COMMIT`` may carry the old or the new action. For ``DEFAULT_ACTION``
+  the window opens 12 core cycles before the write's address phase, because
+  the value is read when the record is formed.
+* A commit cut off by ``hresetn`` may have written its entry with or without
+  stepping its address. The bench reads the address and the entry back and
+  fails only on a stepped address with an unwritten entry.
 * A core-domain access that ends with ERROR because the core stopped being
   ready may or may not have taken effect. The model keeps both states until
   traffic or a read-back decides between them.
@@ -39,8 +44,10 @@ Where the interface leaves the order free, the model keeps both outcomes.
 
 The top-level testbench is self-checking and written from the interface by
 an engineer other than the RTL author. It drives ``clk``, ``hclk`` and
-``tck`` at their nominal periods (941 ps, 1.876 ns, 20 ns) with random
-phases. It contains a stream driver with random gaps, a result sink with
+``tck`` at their nominal periods (941 ps, 1.876 ns, 20 ns) with fixed
+first edges. The periods are not multiples of each other, so the phase
+between ``hclk`` and ``clk`` drifts by 3 ps every ``hclk`` cycle and the
+crossings see every phase over a run. It contains a stream driver with random gaps, a result sink with
 random or held-off ``m_res_ready``, an AHB-Lite master and a TAP driver. It
 uses the project's overwrite models of the three macros.
 
@@ -97,7 +104,8 @@ The bench runs and what each checks are listed below.
        flow ID used again is classified anew.
      - R9
    * - ``core_reset``
-     - ``rst_n`` alone for 4 cycles in mid-traffic. An AHB counter read and a
+     - ``rst_n`` alone for 4 cycles in mid-traffic, at each of 0 to 12 cycles
+       after an evicting window's word 7. An AHB counter read and a
        commit during the reset and during initialization end with ERROR. The
        first access after ``STATUS.core_ready`` reads 1 ends with OKAY.
        Counters, ``CTRL`` and ``DEFAULT_ACTION`` read 0, and traffic then
@@ -119,15 +127,20 @@ The bench runs and what each checks are listed below.
    * - ``mbist``
      - Start through the TAP with all five controllers selected, wait for
        done, read the 698-bit result (every fail bit 0, every done bit 1),
-       then reload tables and check traffic. A start bit left at 1 across a
-       core reset starts no run. A start under traffic stops the stream while
-       the FIFO still delivers. Prints the MBIST figure.
+       then reload tables and check traffic. Done bits must read 0 before
+       2,560 core cycles and 1 within 2,640 cycles and 3 ``tck`` periods, in
+       the run of all five controllers and in a run of one slice alone. A
+       start bit left at 1 across a core reset starts no run. A start under
+       traffic stops the stream while the FIFO still delivers. Prints the
+       MBIST figure.
      - R14
    * - ``tap``
      - IDCODE after ``trst_n`` and after five ``tck`` cycles with ``tms`` = 1,
        IR capture 4'b0101, BYPASS as a one-bit delay for every other code.
-       The release sequence with ``tms`` = 1 and the first ``tck`` edge right
-       after ``trst_n`` rises.
+       Releases 1 and 9 ns before a ``tck`` edge with ``tms`` = 1, and clean
+       releases 10.5 and 19 ns before an edge followed by ``tms`` = 0, 1, 0, 0,
+       which must reach Shift-DR of IDCODE at once. Pause and Exit2 states,
+       and ``MBIST_CTRL`` cleared by Test-Logic-Reset through ``tms``.
      - S2
    * - ``ahb``
      - Every ERROR case (size, alignment, unmapped, read-only write,
@@ -135,6 +148,11 @@ The bench runs and what each checks are listed below.
        a burst to ``TBL_DATA0`` to ``TBL_DATA3``, and no effect of any ERROR
        access on register read-back.
      - R11
+   * - ``rules``
+     - Each of the 1,024 rules matched alone, so every rule index and every
+       slice's encoder is seen, then 400 flows with random rule sets under
+       back-pressure, against the model.
+     - R1, R8
 
 4. Figures
 ==========
