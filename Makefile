@@ -120,6 +120,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/route_top.mk
 -include tools/checks.mk
 
 # ----------------------------------------------------------------------
@@ -180,9 +181,9 @@ endif
 # Continuous integration
 # ----------------------------------------------------------------------
 
-# Mutants join the function checks once the testbench passes.
-CI_MUTANTS ?= 0
-CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# Mutants and coverage join the function checks, since the testbench passes.
+CI_MUTANTS ?= 1
+CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)coverage$(comma)mutants)
 CI_JOBS    := 3
 CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice early-top check-floorplan
 

@@ -42,13 +42,13 @@ Where the interface leaves the order free, the model keeps both outcomes.
 2. Testbench
 ============
 
-The top-level testbench is self-checking and written from the interface by
-an engineer other than the RTL author. It drives ``clk``, ``hclk`` and
+The top-level testbench is self-checking and written from the interface
+alone, independently of the RTL. It drives ``clk``, ``hclk`` and
 ``tck`` at their nominal periods (941 ps, 1.876 ns, 20 ns) with fixed
 first edges. The periods are not multiples of each other, so the phase
 between ``hclk`` and ``clk`` drifts by 3 ps every ``hclk`` cycle and the
-crossings see every phase over a run. It contains a stream driver with random gaps, a result sink with
-random or held-off ``m_res_ready``, an AHB-Lite master and a TAP driver. It
+crossings see every phase over a run. It contains a stream driver with
+random gaps, a result sink with random or held-off ``m_res_ready``, an AHB-Lite master and a TAP driver. It
 uses the project's overwrite models of the three macros.
 
 The bench is built for the simulator with timing support, runs without DPI,
