@@ -94,3 +94,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - not run
      - 1,550
      - `r03 <r03_rtl_timing.rst>`_
+   * - r04
+     - dpi_slice
+     - sign-off
+     - 25,074
+     - +86.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,485
+     - `r04 <r04_slice_signoff.rst>`_

@@ -1,0 +1,16 @@
+name,figure,value
+dpi_slice,bench_latency_cycles,11
+dpi_slice,bench_mbist_cycles,18045
+dpi_slice,bench_window_cycles,8
+dpi_slice,cell_area_um2,2485.23
+dpi_slice,core_area_um2,56387.9
+dpi_slice,die_area_um2,56912.8
+dpi_slice,excepted_endpoints,0
+dpi_slice,exceptions,10
+dpi_slice,hold_slack_ns,0.007945
+dpi_slice,period_ns,0.941
+dpi_slice,power_mw,112.236
+dpi_slice,setup_slack_ns,0.08642
+dpi_slice,synth_cells,10558
+dpi_slice,timed_endpoints,44508
+dpi_slice,wire_length_um,397605
