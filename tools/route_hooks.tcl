@@ -5,3 +5,7 @@
 
 # The tree builder spends skew on timing unless a limit bounds it.
 set clock_tree_limits [list -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew]
+
+# The slices' pins under case analysis in the func mode raise STA-3793,
+# which would stop the stage that reads the constraints.
+suppress_message STA 3793
