@@ -39,7 +39,7 @@ covering test or run.
      - The completing window's own context write closes the entry. Nothing
        touches the context when a record leaves.
      - ``eviction``, ``random``
-     - planned
+     - passed: ``eviction``, ``random``, ``rules`` (r04)
    * - R2
      - With ``clk`` and ``hclk`` asynchronous in shift and capture, hold
        across the lockup latches is never timed and a late ``hclk`` edge
@@ -48,7 +48,7 @@ covering test or run.
      - Both clocks use one tester waveform in shift and are timed together.
        Only ``tck`` stays asynchronous.
      - timing sign-off in shift (hold at FF), scan shift simulation
-     - planned
+     - passed at the slice: shift hold at FF +7.9 ps (r04); scan shift simulation of the placed chains (r03); top open
    * - R3
      - Slice views written under one mode's case analysis lose the arcs of
        the other modes, and a top mbist SDC naming slice registers matches
@@ -57,7 +57,7 @@ covering test or run.
      - Slice views come from an SDC without case analysis on scan ports.
        Each level's mbist SDC names only its own controller.
      - timing sign-off of the top in shift and mbist
-     - planned
+     - open: top timing sign-off on views of the routed slice not yet final
    * - R4
      - Two 4-word windows end 4 cycles apart and the second reads a vector
        in the cycle the first writes it, and a 9-word window wraps the word
@@ -67,7 +67,7 @@ covering test or run.
        dropped whole with no context or vector access, so accepted windows
        end at least 8 cycles apart.
      - ``framing`` with the no-double-request assertion
-     - planned
+     - passed: ``framing`` with the slice assertions (r04)
    * - R5
      - With ``tck`` stopped during ``trst_n``, a synchronous TAP reset never
        acts, and an unknown start bit of 1 runs March C- in the field.
@@ -75,14 +75,14 @@ covering test or run.
      - ``trst_n`` sets the TAP registers asynchronously (released as in S2).
        The core starts MBIST only on a start edge seen after its own reset.
      - four-state reset simulation
-     - planned
+     - passed: four-state reset check, three scenarios (r03)
    * - R6
      - ``hresetn`` during a table commit clears the staging data while the
        core still samples it, so a corrupt entry is written.
      - medium
      - ``hresetn`` clears the request only, never the staging data.
      - ``fabric_reset``
-     - planned
+     - passed: ``fabric_reset`` (r04)
    * - R7
      - The kit's SRAM models OR each write into the old word, so March C-
        w0 clears nothing and an evicted flow's vector leaks into the next.
@@ -90,14 +90,14 @@ covering test or run.
      - The project's own overwrite models of the three macros are used in
        every simulation and named as the macros' models for sign-off.
      - final-netlist MBIST simulation, ``eviction``
-     - planned
+     - passed: own models in every simulation; netlist MBIST simulation of the placed netlists (r03)
    * - R8
      - A second direction-0 window after the first clears rule bits and
        turns a match into no match.
      - medium
      - A window of a direction already seen is dropped and counted.
      - ``eviction``, ``random``
-     - planned
+     - passed: ``eviction``, ``random`` (r04)
    * - R9
      - A window reads its slot, the flush clears it, and the window writes
        its entry back, so the flow survives the flush.
@@ -105,7 +105,7 @@ covering test or run.
      - A flush stops the stream, drains the pipeline and then writes all 256
        entries.
      - ``flush`` (offsets 0 to 7)
-     - planned
+     - passed: ``flush`` (r04)
    * - R10
      - Every table write costs the stream a word slot, so a rule reload
        slows the stream below one window per 8 cycles.
@@ -113,7 +113,7 @@ covering test or run.
      - The throughput target holds without table writes, and each write
        costs exactly one slot, a fill 256.
      - ``workload`` (without and with a reload)
-     - planned
+     - passed: 8 cycles per window; 8.28 with a reload (r04)
    * - R11
      - With ``rst_n`` low and ``hresetn`` high, a counter read waits for an
        acknowledge that never comes and stalls the bus through the reset and
@@ -122,7 +122,7 @@ covering test or run.
      - Every core-domain access while the core is not ready ends at once
        with a two-cycle ERROR and no effect.
      - ``core_reset``
-     - planned
+     - passed: ``core_reset`` (r04)
    * - R12
      - A false path on ``scan_out`` removes its hold check, and ``scan_in``
        bits into a slice reach arcs that no case analysis blocks.
@@ -130,7 +130,7 @@ covering test or run.
      - Each level gates its ``scan_out`` with ``test_mode``, and the top also
        gates the ``scan_in`` bits to the slices, so no exception is needed.
      - timing sign-off of both levels in func and mbist
-     - planned
+     - passed at the slice: func and mbist constrained with no exception on the chain ends (r04); top open
    * - R13
      - With one source point per bump, ASAP7's thin M9 reads about 2.7% and
        a 1.6% top share fails.
@@ -138,7 +138,7 @@ covering test or run.
      - Each bump is a 16 um pad fed at points along the M9 straps. The 2.4%
        at simulated power is split 0.4% slice and 2.0% top.
      - static IR at both levels
-     - planned
+     - passed at the slice: 0.22% against 0.4% (r04); top open
    * - R14
      - Reading the 77 results one macro at a time takes about 73,600 core
        cycles against the limit of 40,000.
@@ -146,7 +146,7 @@ covering test or run.
      - One 698-bit ``MBIST_RESULT`` register captures all results and the
        done bits at once.
      - final-netlist MBIST simulation, ``mbist``
-     - planned
+     - passed: 18,045 core cycles in the bench, 17,856 on the placed netlists (r03, r04)
    * - R15
      - A slice core sized from the synthesized cell area ends at 51 to 53%
        utilization after scan swap, taps and routing growth.
@@ -154,7 +154,7 @@ covering test or run.
      - The core is sized from the scan-inserted area with taps plus 15% and
        fixed at RTL freeze from the placed netlist.
      - floorplan check of the flow
-     - planned
+     - passed: routed slice at 49.7% (r04)
    * - S1
      - A later window of a completed flow finds the entry closed, starts the
        flow again, and its new result replaces the one already sent.
@@ -164,7 +164,7 @@ covering test or run.
        without an evicted record, and software flushes before reusing flow
        IDs.
      - ``eviction``
-     - planned
+     - passed: ``eviction`` (r04)
    * - S2
      - A release synchronizer on ``trst_n`` makes the TAP miss the first two
        ``tck`` edges after the release, against IEEE 1149.1.
@@ -172,7 +172,7 @@ covering test or run.
      - The TAP's asynchronous resets come straight from ``trst_n``, and
        ``tms`` = 1 is required around the release.
      - ``tap``, four-state reset simulation
-     - planned
+     - passed: ``tap`` (r04)
    * - S3
      - An AHB write addressed during ``hresetn`` is lost but answered with
        OKAY after the reset.
@@ -180,24 +180,26 @@ covering test or run.
      - A data-phase register that ``hresetn`` does not clear holds
        ``ahb_hreadyout`` low in reset and gives the ERROR response after it.
      - ``fabric_reset``
-     - planned
+     - passed: ``fabric_reset`` (r04)
    * - S4
      - Capture relies on the tester's ``clk`` and ``hclk`` edges being
        aligned within picoseconds.
      - medium
      - Each capture cycle pulses only one of ``clk`` and ``hclk``.
      - scan shift simulation, timing sign-off in capture
-     - planned
+     - rule in the specification; no pattern generator is part of the block, so it is not run
    * - S5
      - ``scan_en`` is held constant in both scan modes, so its switching
        before the capture pulse is never timed.
      - medium
      - ``scan_en`` is left free in capture with its 0 to 4 ns input delay.
      - timing sign-off in capture
-     - planned
+     - passed at the slice: capture setup and hold with scan_en free (r04); top open
 
 2. Runs
 =======
 
-The status column says planned until the covering test or run has passed on
-the current design, and the runs table of the project records each run.
+The status column names the run of the runs table in which the covering
+test or check passed on the current design, or says what is still open.
+Runs r03 and r04 are the placement after the RTL timing fixes and the
+slice's whole sign-off, which ran every bench run.

@@ -3,19 +3,22 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/dpi_top.limits.toml"
+include = ["signoff/dpi_top.limits.toml", "signoff/dpi_top_power.toml"]
 design  = "design.json"
 
 # clk and hclk come from one tester waveform in shift and capture.
 related_clocks = [["clk", "hclk"]]
 
+# A trial build folder is judged with -D build=FOLDER and
+# -D slice_views=FOLDER/dpi_slice/views.
 [vars]
+build       = "build"
 slice_views = "build/dpi_slice/views"
 
 [files]
-synth = "build/dpi_top/synth/synth.v"
-def   = "build/dpi_top/layout/6_final.def"
-gds   = "build/dpi_top/layout/6_final.gds"
+synth = "$build/dpi_top/synth/synth.v"
+def   = "$build/dpi_top/layout/6_final.def"
+gds   = "$build/dpi_top/layout/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -58,8 +61,8 @@ model = ["macros/fakeram7_256x32.v"]
 # elsewhere with -D slice_views=FOLDER.
 [[macro]]
 name = "dpi_slice"
-lef  = "build/dpi_slice/views/dpi_slice.lef"
-gds  = "build/dpi_slice/layout/6_final.gds"
+lef  = "$slice_views/dpi_slice.lef"
+gds  = "$build/dpi_slice/layout/6_final.gds"
 lib  = { SS = "$slice_views/dpi_slice_ss.lib", TT = "$slice_views/dpi_slice_tt.lib", FF = "$slice_views/dpi_slice_ff.lib" }
 
 # ----------------------------------------------------------------------

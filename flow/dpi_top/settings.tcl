@@ -51,9 +51,9 @@ set rail_width           0.018
 #                        layer  width  spacing  pitch  offset
 set core_straps         {M5     0.12   0.072    5.4    0.300
                          M6     0.288  0.096    5.4    0.513
-                         M7     0.544  0.128    10.8   1.000
-                         M8     1.6    1.0      25.0   2.000
-                         M9     1.6    1.0      25.0   2.000}
+                         M7     0.544  0.128    5.4    1.000
+                         M8     1.6    1.0      12.5   2.000
+                         M9     1.6    1.0      12.5   2.000}
 set macro_straps        {M5     0.12   0.072    2.7    1.000}
 set macro_grid_halo      1.0
 
@@ -61,12 +61,12 @@ set macro_grid_halo      1.0
 set core_connections    {{M1 M2} 0
                          {M2 M5} 0
                          {M5 M6} 0
-                         {M6 M7} 0.078
+                         {M6 M7} {0.34 0.08}
                          {M7 M8} 0
                          {M8 M9} 0.114}
 set macro_connections   {{M4 M5} 0
                          {M5 M6} 0}
-set slice_connections   {{M6 M7} 0.078}
+set slice_connections   {{M6 M7} {0.34 0.08}}
 set supply_pin_layers   {M9}
 
 # ----------------------------------------------------------------------
