@@ -105,3 +105,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 2,485
      - `r04 <r04_slice_signoff.rst>`_
+   * - r05
+     - dpi_top
+     - sign-off
+     - 18,758
+     - +74.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,698
+     - `r05 <r05_top_signoff.rst>`_
