@@ -48,7 +48,7 @@ covering test or run.
      - Both clocks use one tester waveform in shift and are timed together.
        Only ``tck`` stays asynchronous.
      - timing sign-off in shift (hold at FF), scan shift simulation
-     - passed at the slice: shift hold at FF +7.9 ps (r04); scan shift simulation of the placed chains (r03); top open
+     - passed: shift hold at FF +7.9 ps in the slice (r04) and at least +20.7 ps through the top's lockup latches (r05); scan shift simulation of the placed chains (r03)
    * - R3
      - Slice views written under one mode's case analysis lose the arcs of
        the other modes, and a top mbist SDC naming slice registers matches
@@ -57,7 +57,7 @@ covering test or run.
      - Slice views come from an SDC without case analysis on scan ports.
        Each level's mbist SDC names only its own controller.
      - timing sign-off of the top in shift and mbist
-     - open: top timing sign-off on views of the routed slice not yet final
+     - passed: the top times every mode on the routed slice's views, setup +74.8 ps and hold +7.9 ps (r05); to repeat on the signed-off slice
    * - R4
      - Two 4-word windows end 4 cycles apart and the second reads a vector
        in the cycle the first writes it, and a 9-word window wraps the word
@@ -130,7 +130,7 @@ covering test or run.
      - Each level gates its ``scan_out`` with ``test_mode``, and the top also
        gates the ``scan_in`` bits to the slices, so no exception is needed.
      - timing sign-off of both levels in func and mbist
-     - passed at the slice: func and mbist constrained with no exception on the chain ends (r04); top open
+     - passed: func and mbist constrained at both levels (r04, r05)
    * - R13
      - With one source point per bump, ASAP7's thin M9 reads about 2.7% and
        a 1.6% top share fails.
@@ -138,7 +138,7 @@ covering test or run.
      - Each bump is a 16 um pad fed at points along the M9 straps. The 2.4%
        at simulated power is split 0.4% slice and 2.0% top.
      - static IR at both levels
-     - passed at the slice: 0.22% against 0.4% (r04); top open
+     - passed: slice 0.22% against 0.4% (r04), top 0.88% and 1.05% against 2.0% under the bump model (r05)
    * - R14
      - Reading the 77 results one macro at a time takes about 73,600 core
        cycles against the limit of 40,000.
@@ -194,12 +194,12 @@ covering test or run.
      - medium
      - ``scan_en`` is left free in capture with its 0 to 4 ns input delay.
      - timing sign-off in capture
-     - passed at the slice: capture setup and hold with scan_en free (r04); top open
+     - passed: capture setup and hold with scan_en free at both levels (r04, r05)
 
 2. Runs
 =======
 
 The status column names the run of the runs table in which the covering
 test or check passed on the current design, or says what is still open.
-Runs r03 and r04 are the placement after the RTL timing fixes and the
-slice's whole sign-off, which ran every bench run.
+Runs r03, r04 and r05 are the placement after the RTL timing fixes, the
+slice's whole sign-off, which ran every bench run, and the top's.
