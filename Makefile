@@ -215,8 +215,10 @@ eq-placed: $(SLICE_PLACED_NETLIST)
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
 
-signoff-slice: layout-slice
+# The project's own checks run after the command, on the same layouts.
+signoff-slice: route-slice
 	signoff run signoff/dpi_slice.toml -j $(THREADS)
 
-signoff-top: layout-top signoff-slice
+signoff-top: route-top signoff-slice
 	signoff run signoff/dpi_top.toml -j $(THREADS)
+	$(MAKE) checks check-floorplan
