@@ -192,7 +192,7 @@ CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice earl
 # Layout sessions get the same thread count as the other jobs, so that
 # three jobs side by side stay within the machine's cores.
 ci:
-	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-steps LAYOUT_THREADS=$(THREADS)
+	$(MAKE) -j $(CI_JOBS) --keep-going --output-sync=target ci-steps LAYOUT_THREADS=$(THREADS) TOP_VIEWS=placed
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 ci-steps: $(CI_STEPS)

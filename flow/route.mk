@@ -41,7 +41,7 @@ $(SLICE_LAYOUT)/5_3_eco.odb: $(SLICE_LAYOUT)/5_2_route.odb flow/eco.tcl $(ECO_PA
 $(SLICE_LAYOUT)/6_final.odb: $(SLICE_LAYOUT)/5_3_eco.odb flow/finish.tcl
 	$(call run_stage,$(SLICE_ROUTE_ENV),flow/finish.tcl,$(SLICE_LAYOUT)/6_final.log)
 
-$(SLICE_FINAL_DEF) $(SLICE_LAYOUT)/6_final.v: $(SLICE_LAYOUT)/6_final.odb ;
+$(SLICE_FINAL_DEF) $(SLICE_LAYOUT)/6_final.v $(SLICE_LAYOUT)/6_final.spef: $(SLICE_LAYOUT)/6_final.odb ;
 
 # ----------------------------------------------------------------------
 # GDS

@@ -35,8 +35,13 @@ $(SLICE_ROUTED_VIEWS): $(SLICE_LAYOUT)/6_final.odb $(SLICE_LAYOUT)/6_final.spef 
 	@mkdir -p $(@D)
 	@touch $@
 
-# The top is placed again whenever the routed views change.
+# The top is placed again whenever the routed views change. CI places
+# the top on the placed slice's views (TOP_VIEWS=placed), so that it need
+# not route the slice first.
+TOP_VIEWS ?= routed
+ifeq ($(TOP_VIEWS),routed)
 $(TOP_LAYOUT)/2_1_floorplan.odb: $(SLICE_ROUTED_VIEWS)
+endif
 
 # ----------------------------------------------------------------------
 # Top stages
