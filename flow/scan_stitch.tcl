@@ -26,6 +26,44 @@ foreach inst [[block] getInsts] {
     [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A synchronizer's first stage may feed nothing but its own second stage,
+# in the chain as well. Each second stage therefore leaves the list and
+# follows its first stage wherever that lands; a pair counts as two flops
+# when the level is cut into chains.
+proc is_first_stage {inst} {
+  return [regexp {_sync[./]first_stage} [$inst getName]]
+}
+
+set by_name {}
+foreach item $flops {
+  dict set by_name [[lindex $item 0] getName] $item
+}
+set followers {}
+foreach item $flops {
+  set inst [lindex $item 0]
+  if {![is_first_stage $inst]} {
+    continue
+  }
+  set second_name [regsub {_sync([./])first_stage} [$inst getName] {_sync\1data_out}]
+  if {![dict exists $by_name $second_name]} {
+    stop_flow "synchronizer first stage [$inst getName] has no scan second stage '$second_name'"
+  }
+  set second [dict get $by_name $second_name]
+  if {[lindex $second 1] != [lindex $item 1]} {
+    stop_flow "synchronizer stages [$inst getName] and $second_name are clocked differently"
+  }
+  dict set followers [$inst getName] $second
+}
+set second_names [lmap second [dict values $followers] {[lindex $second 0] getName}]
+set flops [lmap item $flops {
+  if {[[lindex $item 0] getName] in $second_names} continue
+  set item
+}]
+
+proc item_weight {item followers} {
+  return [expr {[dict exists $followers [[lindex $item 0] getName]] ? 2 : 1}]
+}
+
 # ----------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------
@@ -60,13 +98,22 @@ proc serpentine {items band upward} {
 # pins or, where its pins are on the south edge, north and back again.
 set band       [database_units $scan_band_height]
 set by_x       [lsort -integer -index 2 $flops]
-set flop_count [llength $flops]
+set flop_count [tcl::mathop::+ {*}[lmap item $flops {item_weight $item $followers}]]
 set chains     {}
 set start      0
+set placed     0
+set target     0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set size  [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
-  set strip [lrange $by_x $start [expr {$start + $size - 1}]]
-  incr start $size
+  # Strips end where the running count of flops reaches this chain's
+  # share of the whole, so that a pair never splits across two chains.
+  incr target [expr {$flop_count / $scan_chain_count + ($chain < $flop_count % $scan_chain_count)}]
+  set strip  {}
+  while {$start < [llength $by_x] && ($placed < $target || $chain == $scan_chain_count - 1)} {
+    set item [lindex $by_x $start]
+    lappend strip $item
+    incr placed [item_weight $item $followers]
+    incr start
+  }
 
   set groups {}
   for {set rank 0} {$rank < [llength $scan_clocks]} {incr rank} {
@@ -91,31 +138,26 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend groups [concat [serpentine $west $band 1] [serpentine $east $band 0]]
   }
 
-  # A synchronizer's first stage must not end a chain, because the chain
-  # end would then read a flop that may be metastable. The clock group
-  # that ends the chain must hold another flop, and the latest of those
-  # is moved to the end.
-  set last_group -1
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    foreach item [lindex $groups $index] {
-      if {![regexp {_sync[./]first_stage} [[lindex $item 0] getName]]} {
-        set last_group $index
-        break
-      }
+  # Each first stage is followed by its second stage. A chain then never
+  # ends on a first stage, and no lockup latch or other flop reads one.
+  set order {}
+  foreach item [concat {*}$groups] {
+    lappend order $item
+    set name [[lindex $item 0] getName]
+    if {[dict exists $followers $name]} {
+      lappend order [dict get $followers $name]
     }
   }
-  if {$last_group < 0} {
-    stop_flow "chain $chain holds synchronizer first stages only"
-  }
-  set closing [lindex $groups $last_group]
-  set groups  [concat [lreplace $groups $last_group $last_group] [list $closing]]
-  for {set index [expr {[llength $closing] - 1}]} {$index >= 0} {incr index -1} {
-    if {![regexp {_sync[./]first_stage} [[lindex $closing $index 0] getName]]} {
-      break
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index 0]
+    if {![is_first_stage $inst]} {
+      continue
+    }
+    set next [lindex $order [expr {$index + 1}] 0]
+    if {$next eq "" || [$next getName] ne [[lindex [dict get $followers [$inst getName]] 0] getName]} {
+      stop_flow "chain $chain: synchronizer first stage [$inst getName] is not followed by its second stage"
     }
   }
-  lset groups end [concat [lreplace $closing $index $index] [list [lindex $closing $index]]]
-  set order [concat {*}$groups]
   lappend chains $order
 }
 
