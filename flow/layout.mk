@@ -210,9 +210,11 @@ selftest-floorplan: $(SLICE_PLACED_DEF) $(TOP_PLACED_DEF)
 	@! $(FLOORPLAN_CHECK) --slice-def $(FLOORPLAN_CASES)/slice.def > $(FLOORPLAN_CASES)/slice.log 2>&1
 	@grep -q "has orientation R180" $(FLOORPLAN_CASES)/slice.log
 	@grep -q "lacks a keep-out" $(FLOORPLAN_CASES)/slice.log
+	@grep -q "slice: SLVT share" $(FLOORPLAN_CASES)/slice.log
 	@echo "pass  floorplan_bad_slice: $$(grep -c '^FAIL' $(FLOORPLAN_CASES)/slice.log) faults"
 	@! $(FLOORPLAN_CHECK) --top-def $(FLOORPLAN_CASES)/top.def > $(FLOORPLAN_CASES)/top.log 2>&1
 	@grep -q "u_slice3 has orientation R0" $(FLOORPLAN_CASES)/top.log
+	@grep -q "status_sync.first_stage.*not by its second stage" $(FLOORPLAN_CASES)/top.log
 	@echo "pass  floorplan_bad_top: $$(grep -c '^FAIL' $(FLOORPLAN_CASES)/top.log) faults"
 	@! $(FLOORPLAN_CHECK) --slice-settings tests/cases/floorplan_bad_settings.tcl > $(FLOORPLAN_CASES)/settings.log 2>&1
 	@grep -q "signal_layers reach M7" $(FLOORPLAN_CASES)/settings.log

@@ -96,6 +96,20 @@ $(TOP_POWER_SOURCES): $(TOP_FINAL_DEF) scripts/bump_sources.py
 	@$(PYTHON) scripts/bump_sources.py --def $< --out $@
 
 # ----------------------------------------------------------------------
+# Final layout targets
+# ----------------------------------------------------------------------
+
+# The floorplan and scan check on both routed levels, with utilization
+# counted without fill and the SLVT share of the final cells.
+FINAL_LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan --final \
+  --slice-def $(SLICE_LAYOUT)/6_final.def --top-def $(TOP_FINAL_DEF) \
+  --slice-lef $(SLICE_VIEWS)/dpi_slice.lef --platform $(PLATFORM_DIR) --flow flow
+
+.PHONY: check-final-layout
+check-final-layout: $(SLICE_LAYOUT)/6_final.def $(TOP_FINAL_DEF)
+	$(FINAL_LAYOUT_CHECK)
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
@@ -108,3 +122,4 @@ help::
 	@echo "slice-views-routed  abstract and per-corner timing views of the routed slice"
 	@echo "route-top        dpi_top clock tree, routing, ECO, fill, DEF, GDS and bump sources"
 	@echo "eco-top          ECO stage on the routed top (TOP_ECO_PARASITICS=SS.spef FF.spef)"
+	@echo "check-final-layout  floorplan, scan and SLVT targets on both routed levels"
