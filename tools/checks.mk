@@ -8,7 +8,7 @@
 
 TCLSH ?= tclsh
 
-CHECKS_DIR  := $(BUILD)/checks
+CHECKS_DIR  ?= $(BUILD)/checks
 CHECK_CELLS := $(CHECKS_DIR)/cells/cells.v
 
 # Design assertions are left out, because these runs start from unknown
@@ -16,15 +16,19 @@ CHECK_CELLS := $(CHECKS_DIR)/cells/cells.v
 CHECK_SIM         = $(POPPY) sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) --no-assert
 CHECK_SIM_NETLIST = $(CHECK_SIM) -nospecify
 
-# Stitched netlists of both levels. The slice's comes from the layout
-# flow, the top's is written from its DEF where the flow keeps no Verilog.
-CHECK_NETLIST_dpi_slice ?= $(SLICE_PLACED_NETLIST)
-CHECK_NETLIST_dpi_top   ?= $(CHECKS_DIR)/netlists/dpi_top.v
+# Netlists of both levels: the routed ones where the flow routes the
+# level, else the placed ones. The flow names no placed top netlist, so
+# that one is written from the DEF. The routed netlists leave out taps,
+# fill and decaps, which the flow picks by cell class, so every logic
+# cell of the DEF stays in them.
+CHECK_NETLIST_dpi_slice ?= $(if $(SLICE_FINAL_DEF),$(SLICE_LAYOUT)/6_final.v,$(SLICE_PLACED_NETLIST))
+CHECK_NETLIST_dpi_top   ?= $(if $(TOP_FINAL_DEF),$(TOP_LAYOUT)/6_final.v,$(CHECKS_DIR)/netlists/dpi_top.v)
 CHECK_TOP_DEF           ?= $(TOP_PLACED_DEF)
 CHECK_SLICE_LEF         ?= $(SLICE_VIEWS)/dpi_slice.lef
 
-# The top's netlist with the slice as RTL
-RESET_X_NETLIST ?= $(SYNTH_NETLIST_dpi_top)
+# The top's netlist with the slice as RTL, because the reset bench reads
+# slice registers by their RTL names.
+RESET_X_NETLIST ?= $(CHECK_NETLIST_dpi_top)
 
 # ----------------------------------------------------------------------
 # Run and judge
@@ -113,7 +117,7 @@ selftest-reset-x:
 	    $(CHECK_SIM) --top reset_x_tb $(RESET_X_BAD_FILES) +scenario=$(scenario))$(newline))
 
 # ----------------------------------------------------------------------
-# Scan shift through every chain
+# Scan shift and capture through every chain
 # ----------------------------------------------------------------------
 
 SCAN_SHIFT_DIR   := $(CHECKS_DIR)/scan_shift
@@ -125,20 +129,26 @@ SCAN_SHIFT_NETLISTS_dpi_top   = $(CHECK_NETLIST_dpi_top) $(CHECK_NETLIST_dpi_sli
 SCAN_SHIFT_DEFINES_dpi_slice :=
 SCAN_SHIFT_DEFINES_dpi_top   := -DSCAN_LEVEL_TOP
 
-# Arguments: folder, top module, netlists, defines. The chains are traced
-# first, and the simulation runs even when the trace finds a fault, so
-# that each judges the netlist on its own.
+# Random patterns for each capture clock. Several patterns let each clock
+# gate be seen both open and closed at a capture edge.
+SCAN_CAPTURE_PATTERNS ?= 16
+
+# Arguments: folder, top module, netlists, defines, plusargs ahead of the
+# trace's own. The chains are traced first, and the simulation runs even
+# when the trace finds a fault, so that each judges the netlist on its
+# own. The bench shifts, then captures with each clock alone.
 scan_shift = mkdir -p $(1); \
   trace=0; \
   $(TCLSH) scripts/scan_shift_chains.tcl $(2) $(1) $(3) > $(1)/trace.log 2>&1 || trace=1; \
   grep -h "CHAIN ERROR\|scan_shift_chains" $(1)/trace.log; \
   simulation=0; \
   $(CHECK_SIM_NETLIST) --top scan_shift_tb $(4) $(CHECK_CELLS) macros/*.v $(3) $(SCAN_SHIFT_BENCH) \
-    $$(cat $(1)/chains.args 2>/dev/null) > $(1)/sim.log 2>&1 || simulation=1; \
-  grep -h "SCAN SHIFT" $(1)/sim.log || tail -5 $(1)/sim.log; \
-  test $$trace -eq 0 -a $$simulation -eq 0 && grep -q "SCAN SHIFT PASS" $(1)/sim.log
+    +capture_patterns=$(SCAN_CAPTURE_PATTERNS) $(5) $$(cat $(1)/chains.args 2>/dev/null) > $(1)/sim.log 2>&1 || simulation=1; \
+  grep -h "SCAN SHIFT\|SCAN CAPTURE PASS\|SCAN CAPTURE FAIL" $(1)/sim.log || tail -5 $(1)/sim.log; \
+  test $$trace -eq 0 -a $$simulation -eq 0 && grep -q "SCAN SHIFT PASS" $(1)/sim.log && \
+    grep -q "SCAN CAPTURE PASS" $(1)/sim.log
 
-.PHONY: check-scan-shift check-scan-shift-slice check-scan-shift-top selftest-scan-shift
+.PHONY: check-scan-shift check-scan-shift-slice check-scan-shift-top selftest-scan-shift selftest-scan-capture
 check-scan-shift: check-scan-shift-slice check-scan-shift-top
 
 check-scan-shift-slice: $(SCAN_SHIFT_NETLISTS_dpi_slice) $(CHECK_CELLS)
@@ -168,6 +178,45 @@ selftest-scan-shift: $(CHECK_NETLIST_dpi_slice) $(CHECK_CELLS)
 	    { echo "FAIL  selftest-scan-shift $(case): not reported by both ($(SCAN_SHIFT_SELFTEST)/$(case).log)"; exit 1; }$(newline)\
 	  @echo "pass  selftest-scan-shift $(case): $$(grep -h -m1 'CHAIN ERROR' $(SCAN_SHIFT_SELFTEST)/$(case).log)," \
 	    "$$(grep -h -m1 -o 'SCAN SHIFT FAIL.*' $(SCAN_SHIFT_SELFTEST)/$(case).log)"$(newline))
+
+# Two ways to break the rule that a capture cycle pulses one clock. The
+# bench pulses both clocks in every capture cycle, which only the bench
+# can see. The case moves one hclk flop of the top onto the clk tree: the
+# trace must find the missing lockup latches, and the bench, judging by
+# the original's map, the flop that captured under clk alone.
+SCAN_CAPTURE_SELFTEST := $(SCAN_SHIFT_DIR)/selftest_capture
+SCAN_CAPTURE_CASE     := hclk_flop_on_clk
+SCAN_CAPTURE_MOVED     = $$(sed -n 's/^clock \([^ ]*\) .*/\1/p' tests/cases/scan_shift/$(SCAN_CAPTURE_CASE).txt)
+
+selftest-scan-capture: $(SCAN_SHIFT_NETLISTS_dpi_top) $(CHECK_CELLS)
+	@mkdir -p $(SCAN_CAPTURE_SELFTEST)
+	@if ( $(call scan_shift,$(SCAN_CAPTURE_SELFTEST)/both_clocks,dpi_top,$(SCAN_SHIFT_NETLISTS_dpi_top),\
+	  $(SCAN_SHIFT_DEFINES_dpi_top) -DSCAN_CAPTURE_BOTH) ) > $(SCAN_CAPTURE_SELFTEST)/both_clocks.log 2>&1; then \
+	  echo "FAIL  selftest-scan-capture both_clocks: the check took the bad input"; exit 1; \
+	fi
+	@! grep -q "CHAIN ERROR" $(SCAN_CAPTURE_SELFTEST)/both_clocks.log && \
+	  grep -q "SCAN CAPTURE CHANGED clk alone" $(SCAN_CAPTURE_SELFTEST)/both_clocks/sim.log && \
+	  grep -q "SCAN CAPTURE FAIL" $(SCAN_CAPTURE_SELFTEST)/both_clocks.log || \
+	  { echo "FAIL  selftest-scan-capture both_clocks: not refused for the capture ($(SCAN_CAPTURE_SELFTEST)/both_clocks.log)"; exit 1; }
+	@echo "pass  selftest-scan-capture both_clocks:" \
+	  "$$(grep -c 'SCAN CAPTURE CHANGED clk alone' $(SCAN_CAPTURE_SELFTEST)/both_clocks/sim.log) changes of hclk flops under clk," \
+	  "$$(grep -h -m1 -o 'SCAN CAPTURE FAIL.*' $(SCAN_CAPTURE_SELFTEST)/both_clocks.log)"
+	@mkdir -p $(SCAN_CAPTURE_SELFTEST)/original
+	@$(TCLSH) scripts/scan_shift_chains.tcl dpi_top $(SCAN_CAPTURE_SELFTEST)/original $(SCAN_SHIFT_NETLISTS_dpi_top) \
+	  > $(SCAN_CAPTURE_SELFTEST)/original/trace.log
+	@$(TCLSH) scripts/scan_shift_case.tcl $(CHECK_NETLIST_dpi_top) $(SCAN_CAPTURE_SELFTEST)/original/chain_map.txt \
+	  tests/cases/scan_shift/$(SCAN_CAPTURE_CASE).txt $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).v
+	@if ( $(call scan_shift,$(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE),dpi_top,\
+	  $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).v $(CHECK_NETLIST_dpi_slice),$(SCAN_SHIFT_DEFINES_dpi_top),\
+	  +chain_map=$(SCAN_CAPTURE_SELFTEST)/original/chain_map.txt) ) > $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).log 2>&1; then \
+	  echo "FAIL  selftest-scan-capture $(SCAN_CAPTURE_CASE): the check took the bad input"; exit 1; \
+	fi
+	@grep -q "CHAIN ERROR.*$(SCAN_CAPTURE_MOVED).*without a lockup latch" $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).log && \
+	  grep -q "SCAN CAPTURE CHANGED clk alone.*$(SCAN_CAPTURE_MOVED)" $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE)/sim.log && \
+	  grep -q "SCAN CAPTURE FAIL" $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).log || \
+	  { echo "FAIL  selftest-scan-capture $(SCAN_CAPTURE_CASE): not reported by both ($(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).log)"; exit 1; }
+	@echo "pass  selftest-scan-capture $(SCAN_CAPTURE_CASE): $$(grep -h -m1 'CHAIN ERROR' $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).log)," \
+	  "$$(grep -h -m1 -o 'SCAN CAPTURE CHANGED.*' $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE)/sim.log)"
 
 # ----------------------------------------------------------------------
 # MBIST through the TAP
@@ -209,9 +258,9 @@ selftest-mbist:
 
 .PHONY: checks selftest-checks
 checks: check-reset-x check-scan-shift check-mbist
-selftest-checks: selftest-reset-x selftest-scan-shift selftest-mbist
+selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-mbist
 
 help::
-	@echo "checks           reset, scan shift and MBIST simulation checks"
+	@echo "checks           reset, scan shift and capture, and MBIST simulation checks"
 	@echo "                 (check-reset-x, check-scan-shift, check-mbist)"
 	@echo "selftest-checks  bad inputs that those checks must refuse"
