@@ -6,10 +6,16 @@
 
 # Usage: scan_shift_case.tcl NETLIST MEMBERS CASE OUTPUT
 #
-# MEMBERS is the flop list that scan_shift_chains.tcl wrote for NETLIST.
-# CASE holds one line, either "swap CHAIN POSITION CHAIN POSITION", which
-# exchanges the SI nets of two flops, or "open CHAIN POSITION", which
-# leaves the SI pin of one flop unconnected.
+# MEMBERS is the flop list or the chain map that scan_shift_chains.tcl
+# wrote for NETLIST. CASE holds one line:
+#
+#   swap CHAIN POSITION CHAIN POSITION   exchanges the SI nets of two flops
+#   open CHAIN POSITION                  leaves the SI pin of one flop open
+#   clock NAME DOMAIN                    moves flop NAME (without its
+#                                        synthesis suffix) onto the clock
+#                                        net of a flop of DOMAIN
+#
+# The clock case needs the chain map, which holds each flop's clock.
 
 if {[llength $argv] != 4} {
   puts stderr "usage: scan_shift_case.tcl NETLIST MEMBERS CASE OUTPUT"
@@ -25,9 +31,15 @@ proc read_file {name} {
 }
 
 array set members {}
+set domains {}
 foreach line [split [read_file $members_file] \n] {
   if {[llength $line] == 3} {
     set members([lindex $line 0],[lindex $line 1]) [lindex $line 2]
+  }
+  if {[llength $line] == 6 && [lindex $line 2] eq "flop"} {
+    lassign $line chain position - domain - name
+    set members($chain,$position) $name
+    lappend domains $name $domain
   }
 }
 
@@ -40,7 +52,7 @@ foreach line [split [read_file $case_file] \n] {
 }
 
 # ----------------------------------------------------------------------
-# SI pins of the named flops
+# Pins of the named flops
 # ----------------------------------------------------------------------
 
 set text [read_file $netlist]
@@ -51,7 +63,11 @@ proc si_range {text chain position} {
     puts stderr "scan_shift_case: chain $chain has no flop at position $position"
     exit 1
   }
-  set name $::members($chain,$position)
+  return [pin_range $text $::members($chain,$position) SI]
+}
+
+# Returns the character range of the net on a pin of an instance.
+proc pin_range {text name pin} {
   set start [string first "\\$name " $text]
   if {$start < 0} {
     set start [string first " $name (" $text]
@@ -61,11 +77,26 @@ proc si_range {text chain position} {
     exit 1
   }
   set end [string first ";" $text $start]
-  if {![regexp -indices -start $start {\.SI\s*\(([^()]*)\)} $text -> net] || [lindex $net 0] > $end} {
-    puts stderr "scan_shift_case: instance $name has no SI pin"
+  if {![regexp -indices -start $start "\\.$pin\\s*\\((\[^()\]*)\\)" $text -> net] || [lindex $net 0] > $end} {
+    puts stderr "scan_shift_case: instance $name has no $pin pin"
     exit 1
   }
   return $net
+}
+
+# Returns the chain map's name of the flop NAME of the top module.
+proc flop_named {name} {
+  set found {}
+  foreach {member domain} $::domains {
+    if {$member eq $name || [string first "$name\$" $member] == 0} {
+      lappend found $member
+    }
+  }
+  if {[llength $found] != 1 || [string first / [lindex $found 0]] >= 0} {
+    puts stderr "scan_shift_case: [llength $found] flops of the top module match $name"
+    exit 1
+  }
+  return [lindex $found 0]
 }
 
 switch [lindex $fault 0] {
@@ -90,6 +121,29 @@ switch [lindex $fault 0] {
     set range [si_range $text $chain $position]
     puts "scan_shift_case: SI of chain $chain flop $position ([string range $text {*}$range]) left open"
     set text [string replace $text {*}$range ""]
+  }
+  clock {
+    lassign $fault - name domain
+    set victim [flop_named $name]
+    if {[dict get $domains $victim] eq $domain} {
+      puts stderr "scan_shift_case: $victim is on $domain already"
+      exit 1
+    }
+    set donor ""
+    foreach {member member_domain} $domains {
+      if {$member_domain eq $domain && [string first / $member] < 0} {
+        set donor $member
+        break
+      }
+    }
+    if {$donor eq ""} {
+      puts stderr "scan_shift_case: no flop of the top module is on $domain"
+      exit 1
+    }
+    set range [pin_range $text $victim CLK]
+    set net [string range $text {*}[pin_range $text $donor CLK]]
+    puts "scan_shift_case: CLK of $victim ([string range $text {*}$range], [dict get $domains $victim]) moved to $net of $donor ($domain)"
+    set text [string replace $text {*}$range $net]
   }
   default {
     puts stderr "scan_shift_case: unknown fault '$fault' in $case_file"

@@ -8,7 +8,23 @@
 #
 # Instances of a module from another of the netlists are traced into.
 # The exit status is 1 when a chain is open, forks, loops, ends at another
-# bit than it starts, or a scan flip-flop is on no chain.
+# bit than it starts, a scan flip-flop is on no chain, a chain member's
+# clock does not trace to a clock port of TOP, or a chain changes clock
+# without a lockup latch.
+#
+# Besides the report, OUTPUT_DIR gets members.txt (chain, position and
+# name of each flip-flop), chains.args (lengths and polarities as
+# plusargs) and chain_map.txt, which the scan bench reads. Each line of
+# chain_map.txt is one chain member in shift order from scan_in:
+#
+#   CHAIN POSITION KIND DOMAIN SOURCE NAME
+#
+# KIND is flop or lockup (a lockup latch holds no position, so its
+# POSITION is -1), and DOMAIN the clock port of TOP. SOURCE names what
+# reaches the flop's D input through logic besides scan flops, tie cells
+# and the inputs of TOP, joined by '+': macro (a macro output), register
+# (a register off the chains) or open (an undriven net); it is logic when
+# there is none of them.
 
 if {[llength $argv] < 3} {
   puts stderr "usage: scan_shift_chains.tcl TOP OUTPUT_DIR NETLIST..."
@@ -26,6 +42,19 @@ set pass_cells {
   {^NAND\d\w*}     Y  1
   {^(DLL|DHL)\w*}  Q  0
 }
+
+# Gates that a clock may pass, with their clock input and inversion
+set clock_cells {
+  {^(BUF|HB)\w*}     A    0
+  {^(INV|CKINV)\w*}  A    1
+  {^ICG\w*}          CLK  0
+}
+
+# Output pins of the kit's cells and of the macros
+set output_pins {Y Q QN GCLK CON SN H L rd_out}
+
+# Macro outputs are X until the macro is read, which test_mode prevents.
+set macro_pattern {^fakeram}
 
 # Layout repair can put long buffer chains on the paths to and from ports.
 set search_depth 64
@@ -76,6 +105,7 @@ array set cells {}
 array set pins {}
 array set loads {}
 array set members_of {}
+array set pins_of {}
 
 foreach netlist $netlists {
   set channel [open $netlist]
@@ -130,6 +160,7 @@ foreach netlist $netlists {
         set nets [bit_nets $module $net]
         if {[llength $nets] == 1 && ![dict exists $buses $module [net_name $net]]} {
           set pins($module|$inst|$pin) [lindex $nets 0]
+          lappend pins_of($module|$inst) $pin
           lappend loads($module|[lindex $nets 0]) [list $inst $pin]
           continue
         }
@@ -137,11 +168,31 @@ foreach netlist $netlists {
         set bit [expr {[llength $nets] - 1}]
         foreach single $nets {
           set pins($module|$inst|$pin\[$bit\]) $single
+          lappend pins_of($module|$inst) "$pin\[$bit\]"
           lappend loads($module|$single) [list $inst "$pin\[$bit\]"]
           incr bit -1
         }
       }
     }
+  }
+}
+
+# Drivers of each net. Block outputs are known from the child module's
+# ports, so this waits until every netlist is read.
+array set drivers {}
+foreach key [array names pins] {
+  lassign [split $key |] module inst pin
+  regexp {^([^\[]+)} $pin -> base
+  set cell $cells($module|$inst)
+  if {$cell eq "assign"} {
+    set output [expr {$base eq "Y"}]
+  } elseif {[info exists modules($cell)]} {
+    set output [expr {[dict exists $ports $cell $base] && [lindex [dict get $ports $cell $base] 0] eq "output"}]
+  } else {
+    set output [expr {$base in $output_pins}]
+  }
+  if {$output} {
+    set drivers($module|$pins($key)) [list $inst $pin]
   }
 }
 
@@ -181,7 +232,8 @@ proc scan_port {module net} {
 }
 
 # Returns every scan element that a net reaches through pass gates:
-# {kind inversions lockups target}, kind being flop, block or port.
+# {kind inversions lockups target}, kind being flop, block or port, and
+# lockups the latches passed on the way.
 proc reachable {module net depth inversions lockups} {
   set found {}
   if {$depth == 0} {
@@ -229,24 +281,31 @@ proc reachable {module net depth inversions lockups} {
       continue
     }
     set next [pin_net $module $inst $output]
+    set passed $lockups
+    if {$latch} {
+      lappend passed $inst
+    }
     if {$next ne ""} {
       lappend found {*}[reachable $module $next [expr {$depth + 1}] \
-        [expr {$inversions + $inversion}] [expr {$lockups + $latch}]]
+        [expr {$inversions + $inversion}] $passed]
     }
   }
   return $found
 }
 
 # Walks one chain from a net to a scan_out port of the module.
-# Returns {flops inversions lockups end problem members}.
-proc walk {module net path} {
+# Returns {flops inversions lockups end problem members}. Every flop and
+# latch passed is also added to the list named by ENTRIES as {kind module
+# path instance}.
+proc walk {module net path entries} {
+  upvar $entries listed
   set flops      0
   set inversions 0
   set lockups    0
   set members    {}
   set visited    [dict create]
   while {1} {
-    set found [reachable $module $net 0 0 0]
+    set found [reachable $module $net 0 0 {}]
     if {[llength $found] == 0} {
       return [list $flops $inversions $lockups "" "open after [llength $members] flops at net $path$net" $members]
     }
@@ -256,7 +315,10 @@ proc walk {module net path} {
     }
     lassign [lindex $found 0] kind extra_inversions extra_lockups target
     incr inversions $extra_inversions
-    incr lockups $extra_lockups
+    incr lockups [llength $extra_lockups]
+    foreach latch $extra_lockups {
+      lappend listed [list lockup $module $path $latch]
+    }
     switch $kind {
       port {
         return [list $flops $inversions $lockups $target "" $members]
@@ -268,6 +330,7 @@ proc walk {module net path} {
         dict set visited $target 1
         incr flops
         lappend members $path$target
+        lappend listed [list flop $module $path $target]
         set net [pin_net $module $target QN]
         if {$net ne ""} {
           incr inversions
@@ -281,7 +344,8 @@ proc walk {module net path} {
       block {
         lassign $target inst pin
         set child $::cells($module|$inst)
-        lassign [walk $child $pin "$path$inst/"] child_flops child_inversions child_lockups child_end problem child_members
+        set ::parent($path$inst/) [list $module $inst $path]
+        lassign [walk $child $pin "$path$inst/" listed] child_flops child_inversions child_lockups child_end problem child_members
         incr flops $child_flops
         incr inversions $child_inversions
         incr lockups $child_lockups
@@ -313,6 +377,136 @@ proc scan_flop_count {module} {
 }
 
 # ----------------------------------------------------------------------
+# Clocks and data sources of chain members
+# ----------------------------------------------------------------------
+
+proc input_port {module net} {
+  regexp {^([^\[]+)} $net -> base
+  return [expr {[dict exists $::ports $module $base] && [lindex [dict get $::ports $module $base] 0] eq "input"}]
+}
+
+proc clock_cell {cell} {
+  foreach {pattern input inversion} $::clock_cells {
+    if {[regexp $pattern $cell]} {
+      return [list $input $inversion]
+    }
+  }
+  return {}
+}
+
+# Follows a clock net back through the tree to an input port of the
+# module. Returns {kind name inversions}, kind being port, cell (a gate
+# that no clock may pass) or open.
+proc clock_trace {module net} {
+  set inversions 0
+  for {set depth 0} {$depth <= $::search_depth} {incr depth} {
+    if {[input_port $module $net]} {
+      return [list port $net $inversions]
+    }
+    if {![info exists ::drivers($module|$net)]} {
+      return [list open $net $inversions]
+    }
+    lassign $::drivers($module|$net) inst pin
+    set cell $::cells($module|$inst)
+    if {$cell eq "assign"} {
+      set net [pin_net $module $inst [string map {Y A} $pin]]
+      continue
+    }
+    set pass [clock_cell $cell]
+    if {$pass eq ""} {
+      return [list cell "$inst ($cell)" $inversions]
+    }
+    lassign $pass input inversion
+    incr inversions $inversion
+    set net [pin_net $module $inst $input]
+  }
+  return [list open $net $inversions]
+}
+
+# Clock of a chain member as {port inversions problem}, followed from its
+# own module up through the blocks around it to the top.
+proc member_clock {module path inst} {
+  set net [pin_net $module $inst CLK]
+  set inversions 0
+  while {1} {
+    lassign [clock_trace $module $net] kind name extra
+    incr inversions $extra
+    if {$kind ne "port"} {
+      return [list "" $inversions "clock of $path$inst reaches $kind $path$name"]
+    }
+    if {$path eq ""} {
+      return [list $name $inversions ""]
+    }
+    lassign $::parent($path) module block path
+    set net [pin_net $module $block $name]
+  }
+}
+
+# Sources that reach a net through logic: macro for a macro output, port
+# NAME for an input port of the module, open for an undriven net. Scan
+# flops and tie cells hold known values and end the search.
+proc cone {module net} {
+  if {[info exists ::cone($module|$net)]} {
+    return $::cone($module|$net)
+  }
+  set ::cone($module|$net) {}
+  if {[input_port $module $net]} {
+    set sources [list [list port $net]]
+  } elseif {![info exists ::drivers($module|$net)]} {
+    set sources {open}
+  } else {
+    lassign $::drivers($module|$net) inst pin
+    set cell $::cells($module|$inst)
+    set sources {}
+    if {$cell eq "assign"} {
+      set sources [cone $module [pin_net $module $inst [string map {Y A} $pin]]]
+    } elseif {[info exists ::modules($cell)]} {
+      foreach source [cone $cell $pin] {
+        if {[lindex $source 0] eq "port"} {
+          lappend sources {*}[cone $module [pin_net $module $inst [lindex $source 1]]]
+        } else {
+          lappend sources $source
+        }
+      }
+    } elseif {[regexp $::macro_pattern $cell]} {
+      set sources {macro}
+    } elseif {[regexp {^(SDF|TIE)} $cell]} {
+      set sources {}
+    } elseif {[regexp {^(DFF|DHL|DLL|ICG)} $cell]} {
+      set sources {register}
+    } else {
+      foreach input $::pins_of($module|$inst) {
+        if {$input ne $pin} {
+          lappend sources {*}[cone $module $::pins($module|$inst|$input)]
+        }
+      }
+    }
+  }
+  set ::cone($module|$net) [lsort -unique $sources]
+  return $::cone($module|$net)
+}
+
+# Sources of a flop's D input, with the ports of its blocks followed up
+# to the top, whose inputs the bench holds constant.
+proc member_sources {module path inst} {
+  set pending [lmap source [cone $module [pin_net $module $inst D]] {list $source $path}]
+  set sources {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] source where
+    set pending [lrange $pending 1 end]
+    if {[lindex $source 0] ne "port"} {
+      lappend sources $source
+    } elseif {$where ne ""} {
+      lassign $::parent($where) parent block outer_path
+      foreach outer [cone $parent [pin_net $parent $block [lindex $source 1]]] {
+        lappend pending [list $outer $outer_path]
+      }
+    }
+  }
+  return [lsort -unique $sources]
+}
+
+# ----------------------------------------------------------------------
 # Chains of the top module
 # ----------------------------------------------------------------------
 
@@ -326,12 +520,17 @@ file mkdir $output_dir
 set report   [open [file join $output_dir chains.rpt] w]
 set listing  [open [file join $output_dir members.txt] w]
 set plusargs [open [file join $output_dir chains.args] w]
+set map_file [file join $output_dir chain_map.txt]
+set map      [open $map_file w]
 puts $report [format "%-6s %-13s %7s %8s %-10s %s" chain end flops lockups polarity first/last]
+puts $plusargs "+chain_map=$map_file"
 
 set failures 0
 set chained  0
+set domains  [dict create]
 for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-  lassign [walk $top "scan_in\[$bit\]" ""] flops inversions lockups end problem members
+  set entries {}
+  lassign [walk $top "scan_in\[$bit\]" "" entries] flops inversions lockups end problem members
   set polarity [expr {$inversions % 2 ? "inverting" : "true"}]
   if {$problem eq "" && $end ne "scan_out\[$bit\]"} {
     set problem "scan_in\[$bit\] ends at $end"
@@ -352,15 +551,51 @@ for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
     puts $listing "$bit $position $member"
     incr position
   }
+
+  # Map of the chain for the capture check. A change of clock between
+  # two flops needs a lockup latch between them.
+  set position 0
+  set previous ""
+  set latched  0
+  foreach entry $entries {
+    lassign $entry kind module path inst
+    lassign [member_clock $module $path $inst] domain clock_inversions clock_problem
+    if {$clock_problem ne ""} {
+      puts "CHAIN ERROR $bit: $clock_problem"
+      incr failures
+      set domain unknown
+    } elseif {$clock_inversions % 2} {
+      puts "CHAIN ERROR $bit: $path$inst is clocked by the falling edge of $domain"
+      incr failures
+    }
+    if {$kind eq "lockup"} {
+      puts $map "$bit -1 lockup $domain logic $path$inst"
+      set latched 1
+      continue
+    }
+    set sources [member_sources $module $path $inst]
+    set source [expr {[llength $sources] ? [join $sources +] : "logic"}]
+    puts $map "$bit $position flop $domain $source $path$inst"
+    if {$previous ne "" && $domain ne [lindex $previous 1] && !$latched} {
+      puts "CHAIN ERROR $bit: [lindex $previous 0] ([lindex $previous 1]) drives $path$inst ($domain) without a lockup latch"
+      incr failures
+    }
+    dict incr domains $domain
+    set previous [list $path$inst $domain]
+    set latched  0
+    incr position
+  }
 }
 close $report
 close $listing
 close $plusargs
+close $map
 
 set scan_flops [scan_flop_count $top]
 if {$chained != $scan_flops} {
   puts "CHAIN ERROR: $chained of $scan_flops scan flip-flops are on the chains"
   incr failures
 }
-puts "scan_shift_chains: [expr {abs($msb - $lsb) + 1}] chains of $top traced, $chained of $scan_flops scan flip-flops, $failures in error"
+set clocks [join [lmap {domain count} $domains {string cat "$count on $domain"}] ", "]
+puts "scan_shift_chains: [expr {abs($msb - $lsb) + 1}] chains of $top traced, $chained of $scan_flops scan flip-flops ($clocks), $failures in error"
 exit [expr {$failures > 0}]

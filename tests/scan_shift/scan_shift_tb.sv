@@ -1,6 +1,6 @@
 // =============================================================================
 // scan_shift_tb.sv
-// Shift through every scan chain of a stitched netlist
+// Shift and capture through every scan chain of a netlist
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -9,14 +9,18 @@ module scan_shift_tb;
 
 `ifdef SCAN_LEVEL_TOP
   localparam int CHAINS = 40;
+  localparam int CLOCKS = 2;
 `else
   localparam int CHAINS = 8;
+  localparam int CLOCKS = 1;
 `endif
   localparam real PERIOD = 10.0;
   localparam int  MARGIN = 32;
 
-  logic              clk       = 1'b0;
-  logic [CHAINS-1:0] scan_in   = '0;
+  logic              clk         = 1'b0;
+  logic              hclk        = 1'b0;
+  logic              scan_enable = 1'b1;
+  logic [CHAINS-1:0] scan_in     = '0;
   wire  [CHAINS-1:0] scan_out;
 
   int                length    [CHAINS];
@@ -28,17 +32,40 @@ module scan_shift_tb;
   int                cycles;
   int                failures;
 
+  // Chain map and capture results
+  typedef enum int {CLOCK_CLK, CLOCK_HCLK} clock_type;
+
+  string             member_domain [CHAINS][$];
+  string             member_source [CHAINS][$];
+  string             member_name   [CHAINS][$];
+  int                lockups       [CHAINS];
+  bit                map_read;
+  bit                load_bits     [CHAINS][$];
+  bit                unload_bits   [CHAINS][$];
+  logic              unloaded      [CHAINS][$];
+  int                captured      [2];
+  int                known         [2];
+  int                macro_x       [2];
+  int                x_positions   [2];
+  bit                x_seen        [CHAINS][$];
+  int                held          [2];
+  int                changed       [2];
+  int                unexplained   [2];
+  int                shift_errors  [2];
+  int                map_errors    [2];
+  int                patterns;
+
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
 
-  // Shift mode: clk and hclk share one waveform, trst_n is held low and the
-  // other resets high.
+  // Scan modes: trst_n is held low and the other resets high. The bench
+  // drives clk and hclk itself, together in shift and alone in capture.
 `ifdef SCAN_LEVEL_TOP
   dpi_top dut (
     .clk           (clk),
     .rst_n         (1'b1),
-    .hclk          (clk),
+    .hclk          (hclk),
     .hresetn       (1'b1),
     .tck           (1'b0),
     .trst_n        (1'b0),
@@ -65,7 +92,7 @@ module scan_shift_tb;
     .ahb_hreadyout (),
     .ahb_hresp     (),
     .ahb_hrdata    (),
-    .scan_en       (1'b1),
+    .scan_en       (scan_enable),
     .test_mode     (1'b1),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
@@ -96,14 +123,24 @@ module scan_shift_tb;
     .bist_done    (),
     .bist_fail    (),
     .bist_result  (),
-    .scan_en      (1'b1),
+    .scan_en      (scan_enable),
     .test_mode    (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
 `endif
 
-  always #(PERIOD / 2) clk = ~clk;
+  // One test cycle, entered and left with both clocks low. The inputs
+  // change and the outputs are read in the low phase.
+  task automatic test_cycle(input bit pulse_clk, input bit pulse_hclk);
+    #(PERIOD / 4);
+    clk  = pulse_clk;
+    hclk = pulse_hclk;
+    #(PERIOD / 2);
+    clk  = 1'b0;
+    hclk = 1'b0;
+    #(PERIOD / 4);
+  endtask
 
   // ---------------------------------------------------------------------------
   // Expected chains
@@ -134,6 +171,7 @@ module scan_shift_tb;
   // k. The samples before k = L are unknown in a four-state run.
   initial begin
     #(PERIOD / 4);
+    read_map();
     for (int cycle = 0; cycle <= cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         bit value;
@@ -142,9 +180,20 @@ module scan_shift_tb;
         pattern[chain].push_back(value);
         scan_in[chain] = value;
       end
-      @(negedge clk);
+      test_cycle(1'b1, 1'b1);
     end
     report();
+
+    if (!$value$plusargs("capture_patterns=%d", patterns)) begin
+      patterns = 1;
+    end
+    for (int pattern_index = 0; pattern_index < patterns; pattern_index++) begin
+      capture(CLOCK_CLK);
+`ifdef SCAN_LEVEL_TOP
+      capture(CLOCK_HCLK);
+`endif
+    end
+    capture_report();
     $finish;
   end
 
@@ -201,6 +250,203 @@ module scan_shift_tb;
                length.min()[0], length.max()[0], cycles);
     end else begin
       $error("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Capture
+  // ---------------------------------------------------------------------------
+
+  // Reads the chain map of the netlist trace: one line per chain member,
+  // flip-flops in shift order from scan_in, lockup latches at position -1.
+  task automatic read_map();
+    string path;
+    string line;
+    string kind;
+    string domain;
+    string source;
+    string name;
+    int    file;
+    int    chain;
+    int    position;
+    map_read = 1'b0;
+    if (!$value$plusargs("chain_map=%s", path)) begin
+      $display("no chain map given");
+      return;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("chain map %s not readable", path);
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "%d %d %s %s %s %s", chain, position, kind, domain, source, name) != 6
+          || chain < 0 || chain >= CHAINS) begin
+        continue;
+      end
+      if (kind == "lockup") begin
+        lockups[chain]++;
+      end else if (position != member_name[chain].size()) begin
+        $display("chain map: chain %0d position %0d out of order", chain, position);
+        $fclose(file);
+        return;
+      end else begin
+        member_domain[chain].push_back(domain);
+        member_source[chain].push_back(source);
+        member_name[chain].push_back(name);
+        x_seen[chain].push_back(1'b0);
+      end
+    end
+    $fclose(file);
+    map_read = 1'b1;
+  endtask
+
+  function automatic string clock_name(clock_type clock);
+    return (clock == CLOCK_CLK) ? "clk" : "hclk";
+  endfunction
+
+  // Loads every chain, drops scan_en for one cycle that pulses only the
+  // given clock, and unloads while a new pattern shifts in. With
+  // SCAN_CAPTURE_BOTH the capture cycle pulses both clocks instead, which
+  // the specification forbids; it is kept as a bad input of the check.
+  task automatic capture(clock_type clock);
+    int longest;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      load_bits[chain].delete();
+      unload_bits[chain].delete();
+      unloaded[chain].delete();
+      longest = (length[chain] > longest) ? length[chain] : longest;
+    end
+
+    for (int cycle = 0; cycle < longest; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        bit value;
+        value = 1'($urandom);
+        load_bits[chain].push_back(value);
+        scan_in[chain] = value;
+      end
+      test_cycle(1'b1, 1'b1);
+    end
+
+    scan_enable = 1'b0;
+`ifdef SCAN_CAPTURE_BOTH
+    test_cycle(1'b1, 1'b1);
+`else
+    test_cycle(clock == CLOCK_CLK, clock == CLOCK_HCLK);
+`endif
+    scan_enable = 1'b1;
+
+    for (int cycle = 0; cycle < longest + MARGIN; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        bit value;
+        unloaded[chain].push_back(scan_out[chain]);
+        value = 1'($urandom);
+        unload_bits[chain].push_back(value);
+        scan_in[chain] = value;
+      end
+      test_cycle(1'b1, 1'b1);
+    end
+
+    judge(clock);
+  endtask
+
+  // Unload sample k shows the flop at position length - 1 - k, which held
+  // the load bit that entered length - k edges before the capture. From
+  // sample length on, the new pattern must come out as in shift.
+  function automatic void judge(clock_type clock);
+    int load_count;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int   chain_length;
+      logic invert_bit;
+      chain_length = length[chain];
+      invert_bit   = invert[chain][0];
+      load_count   = load_bits[chain].size();
+      if (chain_length < 0 || member_name[chain].size() != chain_length) begin
+        map_errors[clock]++;
+        $display("SCAN CAPTURE %s: chain %0d has %0d flip-flops in the map and %0d traced",
+                 clock_name(clock), chain, member_name[chain].size(), chain_length);
+        continue;
+      end
+      for (int sample = 0; sample < chain_length; sample++) begin
+        int   position;
+        logic value;
+        logic loaded;
+        position = chain_length - 1 - sample;
+        value    = unloaded[chain][sample];
+        loaded   = load_bits[chain][load_count - chain_length + sample] ^ invert_bit;
+        // Only a macro output, never read in test_mode, may leave X in a
+        // capturing flop, and each such flop is listed by name.
+        if (member_domain[chain][position] == clock_name(clock)) begin
+          captured[clock]++;
+          if (!$isunknown(value)) begin
+            known[clock]++;
+          end else if (member_source[chain][position] == "macro") begin
+            macro_x[clock]++;
+            if (!x_seen[chain][position]) begin
+              x_seen[chain][position] = 1'b1;
+              x_positions[clock]++;
+              $display("SCAN CAPTURE X %s: chain %0d position %0d %s (macro output)",
+                       clock_name(clock), chain, position, member_name[chain][position]);
+            end
+          end else begin
+            unexplained[clock]++;
+            $display("SCAN CAPTURE X %s: chain %0d position %0d %s (input logic: %s)", clock_name(clock), chain,
+                     position, member_name[chain][position], member_source[chain][position]);
+          end
+        end else if (member_domain[chain][position] == "clk" || member_domain[chain][position] == "hclk") begin
+          if (value === loaded) begin
+            held[clock]++;
+          end else begin
+            changed[clock]++;
+            $display("SCAN CAPTURE CHANGED %s alone: chain %0d position %0d %s (%s) loaded %b, unloaded %b",
+                     clock_name(clock), chain, position, member_name[chain][position],
+                     member_domain[chain][position], loaded, value);
+          end
+        end else begin
+          map_errors[clock]++;
+          $display("SCAN CAPTURE %s: chain %0d position %0d %s has clock '%s'", clock_name(clock), chain,
+                   position, member_name[chain][position], member_domain[chain][position]);
+        end
+      end
+      for (int sample = chain_length; sample < unloaded[chain].size(); sample++) begin
+        if (unloaded[chain][sample] !== (unload_bits[chain][sample - chain_length] ^ invert_bit)) begin
+          shift_errors[clock]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void capture_report();
+    int    problems;
+    string figures;
+    string faults;
+    problems = map_read ? 0 : 1;
+    figures  = "";
+    faults   = "";
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      string name;
+      name = clock_name(clock_type'(clock));
+      $display("capture %-4s alone, all patterns: %0d captures (%0d known, %0d X from macro outputs, %0d X unexplained), %0d holds, %0d changed, %0d shift errors after capture, %0d map errors",
+               name, captured[clock], known[clock], macro_x[clock], unexplained[clock], held[clock],
+               changed[clock], shift_errors[clock], map_errors[clock]);
+      problems += unexplained[clock] + changed[clock] + shift_errors[clock] + map_errors[clock];
+      if (captured[clock] == 0) begin
+        $display("SCAN CAPTURE %s: no chain position is on this clock", name);
+        problems++;
+      end
+      figures = {figures, $sformatf("%s alone %0d flops captured (%0d of them X from macro outputs), %0d held; ",
+                                    name, captured[clock] / patterns, x_positions[clock], held[clock] / patterns)};
+      faults  = {faults, $sformatf("%s alone %0d changed, %0d X unexplained, %0d shift errors, %0d map errors; ",
+                                   name, changed[clock], unexplained[clock], shift_errors[clock],
+                                   map_errors[clock])};
+    end
+
+    if (problems == 0) begin
+      $display("SCAN CAPTURE PASS: %0d pattern%s, %s%0d lockup latches, shift after capture on %0d chains",
+               patterns, (patterns == 1) ? "" : "s per clock", figures, lockups.sum(), CHAINS);
+    end else begin
+      $error("SCAN CAPTURE FAIL: %s%s", faults, map_read ? "see the lines above" : "no chain map");
     end
   endfunction
 

@@ -1,0 +1,38 @@
+# ======================================================================
+# hold_margin.sdc
+# Functional constraints with a hold margin too large
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+# Every clock carries a hold uncertainty of 60 ps, far above the 8 ps
+# that the layout was repaired for, so the flat timing check must report
+# hold failures at the fast corner.
+create_clock -name clk  -period 941.0   [get_ports clk]
+create_clock -name hclk -period 1876.0  [get_ports hclk]
+create_clock -name tck  -period 20000.0 [get_ports tck]
+
+set_clock_uncertainty -setup 28.3  [get_clocks clk]
+set_clock_uncertainty -setup 56.3  [get_clocks hclk]
+set_clock_uncertainty -setup 600.0 [get_clocks tck]
+set_clock_uncertainty -hold  60.0  [get_clocks {clk hclk tck}]
+
+# ----------------------------------------------------------------------
+# Test inputs
+# ----------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
+
+# ----------------------------------------------------------------------
+# Environment, ports and crossings
+# ----------------------------------------------------------------------
+
+set constraints_dir [file join [file dirname [info script]] .. .. .. constraints dpi_top]
+
+source [file join $constraints_dir environment.sdc]
+source [file join $constraints_dir functional.sdc]
