@@ -118,6 +118,7 @@ help::
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/flat_timing.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/route_top.mk
@@ -215,10 +216,18 @@ eq-placed: $(SLICE_PLACED_NETLIST)
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
 
-# The project's own checks run after the command, on the same layouts.
+# Each level's run goes below the build folder, where the top's levels
+# check reads the slice's report. The project's own checks run after the
+# command on the same layouts, whatever its verdict, and a failure of
+# either fails the target.
+SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing
+
 signoff-slice: route-slice
-	signoff run signoff/dpi_slice.toml -j $(THREADS)
+	signoff run signoff/dpi_slice.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dpi_slice
 
 signoff-top: route-top signoff-slice
-	signoff run signoff/dpi_top.toml -j $(THREADS)
-	$(MAKE) checks check-floorplan
+	@status=0; \
+	signoff run signoff/dpi_top.toml -j $(THREADS) -D build=$(BUILD) -D slice_views=$(SLICE_VIEWS) \
+	  --out $(BUILD)/signoff/dpi_top || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OWN_CHECKS) || status=1; \
+	exit $$status

@@ -60,10 +60,11 @@ model = ["macros/fakeram7_256x32.v"]
 # An early run of the top can take views of a placed slice from
 # elsewhere with -D slice_views=FOLDER.
 [[macro]]
-name = "dpi_slice"
-lef  = "$slice_views/dpi_slice.lef"
-gds  = "$build/dpi_slice/layout/6_final.gds"
-lib  = { SS = "$slice_views/dpi_slice_ss.lib", TT = "$slice_views/dpi_slice_tt.lib", FF = "$slice_views/dpi_slice_ff.lib" }
+name   = "dpi_slice"
+lef    = "$slice_views/dpi_slice.lef"
+gds    = "$build/dpi_slice/layout/6_final.gds"
+report = "$build/signoff/dpi_slice/report.json"
+lib    = { SS = "$slice_views/dpi_slice_ss.lib", TT = "$slice_views/dpi_slice_tt.lib", FF = "$slice_views/dpi_slice_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Scan
