@@ -1,6 +1,6 @@
 # ======================================================================
 # picture.tcl
-# Picture of a placed level from its DEF
+# Picture of a placed or routed level
 # ======================================================================
 
 set platform_dir $::env(PLATFORM_DIR)

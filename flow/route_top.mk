@@ -96,6 +96,26 @@ $(TOP_POWER_SOURCES): $(TOP_FINAL_DEF) scripts/bump_sources.py
 	@$(PYTHON) scripts/bump_sources.py --def $< --out $@
 
 # ----------------------------------------------------------------------
+# Pictures of the routed levels
+# ----------------------------------------------------------------------
+
+$(SLICE_LAYOUT)/dpi_slice_routed.png: $(SLICE_LAYOUT)/6_final.def flow/picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MACROS="fakeram_256x128" \
+	  $(PICTURE_RUN) flow/picture.tcl > $(SLICE_LAYOUT)/picture_routed.log 2>&1 \
+	  || { tail -5 $(SLICE_LAYOUT)/picture_routed.log; exit 1; }
+	@echo "picture $@"
+
+$(TOP_LAYOUT)/dpi_top_routed.png: $(TOP_FINAL_DEF) $(SLICE_VIEWS)/dpi_slice.lef flow/picture.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MACROS="fakeram_256x64 fakeram7_256x32" \
+	  PICTURE_BLOCKS=$(SLICE_VIEWS)/dpi_slice.lef \
+	  $(PICTURE_RUN) flow/picture.tcl > $(TOP_LAYOUT)/picture_routed.log 2>&1 \
+	  || { tail -5 $(TOP_LAYOUT)/picture_routed.log; exit 1; }
+	@echo "picture $@"
+
+.PHONY: route-pictures
+route-pictures: $(SLICE_LAYOUT)/dpi_slice_routed.png $(TOP_LAYOUT)/dpi_top_routed.png
+
+# ----------------------------------------------------------------------
 # Final layout targets
 # ----------------------------------------------------------------------
 
@@ -123,3 +143,4 @@ help::
 	@echo "route-top        dpi_top clock tree, routing, ECO, fill, DEF, GDS and bump sources"
 	@echo "eco-top          ECO stage on the routed top (TOP_ECO_PARASITICS=SS.spef FF.spef)"
 	@echo "check-final-layout  floorplan, scan and SLVT targets on both routed levels"
+	@echo "route-pictures   pictures of both routed levels"
