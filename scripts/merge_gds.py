@@ -19,6 +19,32 @@ def parse_arguments():
     return parser.parse_args()
 
 
+def drawn_alike(first_layout, first, second_layout, second):
+    """True when two cells have the same shapes on every layer, flattened."""
+    if first.bbox() != second.bbox():
+        return False
+    infos = {(info.layer, info.datatype): info for info in
+             [first_layout.get_info(index) for index in first_layout.layer_indexes()] +
+             [second_layout.get_info(index) for index in second_layout.layer_indexes()]}
+    for info in infos.values():
+        first_index = first_layout.find_layer(info)
+        second_index = second_layout.find_layer(info)
+        first_region = db.Region(first.begin_shapes_rec(first_index)) if first_index is not None else db.Region()
+        second_region = db.Region(second.begin_shapes_rec(second_index)) if second_index is not None else db.Region()
+        if not (first_region ^ second_region).is_empty():
+            return False
+    return True
+
+
+def unused_name(layout, name):
+    candidate = name
+    suffix = 1
+    while layout.cell(candidate) is not None:
+        candidate = f"{name}_{suffix}"
+        suffix += 1
+    return candidate
+
+
 def main():
     arguments = parse_arguments()
     layout = db.Layout()
@@ -44,19 +70,25 @@ def main():
             print(f"error: {gds_file} has a database unit of {block.dbu}, the top {layout.dbu}", file=sys.stderr)
             return 1
 
-        # Cells that both files hold are the kit's, and the top's copy is
-        # kept. Only the block cell and cells that the top lacks are
-        # taken from the block's file, so that every instance of a kit
-        # cell refers to one layout.
+        # A cell that both files hold under one name, such as a kit cell,
+        # keeps the top's copy when both are drawn alike, so that every
+        # instance refers to one layout. Where the two are drawn
+        # differently, such as via arrays of another cut pitch, the top's
+        # copy takes the top's prefix, and the block keeps its own cell
+        # under its own name, so that the block stays as it was signed off.
         mapping = {}
+        renamed = 0
         for cell_index in block.each_cell_bottom_up():
             source = block.cell(cell_index)
             existing = layout.cell(source.name)
             if source.name == name:
                 mapping[cell_index] = target.cell_index()
-            elif existing is not None:
+            elif existing is not None and drawn_alike(layout, existing, block, source):
                 mapping[cell_index] = existing.cell_index()
             else:
+                if existing is not None:
+                    existing.name = unused_name(layout, f"{top.name}_{source.name}")
+                    renamed += 1
                 mapping[cell_index] = layout.add_cell(source.name)
 
         for cell_index in block.each_cell_bottom_up():
@@ -72,7 +104,7 @@ def main():
                 array.cell_index = mapping[instance.cell_index]
                 destination.insert(array)
 
-        print(f"{name}: {len(mapping)} cells from {gds_file}")
+        print(f"{name}: {len(mapping)} cells from {gds_file}, {renamed} of the top's renamed as drawn differently")
 
     layout.write(arguments.out)
     print(f"{arguments.out}: top cell {top.name}")
