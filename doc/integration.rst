@@ -13,7 +13,8 @@ dpi Integration Notes
 
 ``dpi_top`` is delivered as a hardened block that contains four placed
 copies of ``dpi_slice``. The repository's Makefile builds the views below
-from a clean checkout.
+from a clean checkout, and ``make handoff`` collects them in one folder with
+the SHA-256 of each file.
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +28,21 @@ from a clean checkout.
      - abstract of ``dpi_top``, signal pins on the south edge on M5 and M7,
        supply straps on M8 and M9
    * - Liberty
-     - one timing view per sign-off corner (SS 0.63 V 100 C, FF), each
-       written with only that corner loaded
+     - one timing view per corner (SS 0.63 V 100 C, FF, TT), each written
+       with only that corner loaded, from constraints without a driving
+       cell, derate or case analysis on the test ports, so that one view
+       serves every mode; the chip applies its own drivers and derates
    * - netlist
      - final Verilog netlist of ``dpi_top`` and ``dpi_slice``
    * - SPEF
-     - extracted parasitics of each level per corner
+     - extracted parasitics of each level; one set of extraction rules
+       serves every corner
    * - SDC
-     - one file per mode: func, mbist, shift, capture
+     - one file per mode: func, mbist, shift, capture, with the files that
+       they source; the port budgets call ``at_mean_arrival`` from the
+       sign-off command's SDC helpers, which the chip's timer must provide
    * - pin order
-     - the pin-order file read by both levels
+     - the top's pin-order file
 
 Until both levels sign off, every timing, power and area figure in these
 views is an estimate. Paths through the SRAM macros rest on their

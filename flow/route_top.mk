@@ -96,6 +96,55 @@ $(TOP_POWER_SOURCES): $(TOP_FINAL_DEF) scripts/bump_sources.py
 	@$(PYTHON) scripts/bump_sources.py --def $< --out $@
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The top's abstract and one timing view per corner, each corner in a
+# session of its own, from constraints without drivers, derates or case
+# analysis on the test ports.
+TOP_VIEWS_DIR   := $(BUILD)/dpi_top/views
+TOP_VIEWS_SDC   := constraints/dpi_top/views/views.sdc
+TOP_VIEWS_FILES := $(TOP_VIEWS_DIR)/dpi_top.lef \
+                   $(foreach corner,ss ff tt,$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib)
+TOP_VIEWS_ENV    = $(TOP_ENV) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) TOP_VIEWS_SDC=$(TOP_VIEWS_SDC)
+
+$(TOP_VIEWS_DIR)/views.done: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.spef $(TOP_VIEWS_SDC) \
+                             constraints/dpi_top/functional.sdc flow/top_views.tcl
+	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=SS,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_ss.log)
+	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=FF,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_ff.log)
+	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=TT,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_tt.log)
+	@touch $@
+
+$(TOP_VIEWS_FILES): $(TOP_VIEWS_DIR)/views.done ;
+
+# Everything that chip integration takes, in one folder with the SHA-256
+# of each file. One set of extraction rules serves every corner.
+HANDOFF_DIR := $(BUILD)/handoff
+
+HANDOFF_FILES = $(TOP_FINAL_GDS):dpi_top.gds \
+                $(TOP_VIEWS_DIR)/dpi_top.lef:dpi_top.lef \
+                $(foreach corner,ss ff tt,$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib:dpi_top_$(corner).lib) \
+                $(TOP_LAYOUT)/6_final.v:dpi_top.v \
+                $(SLICE_LAYOUT)/6_final.v:dpi_slice.v \
+                $(TOP_LAYOUT)/6_final.spef:dpi_top.spef \
+                $(SLICE_LAYOUT)/6_final.spef:dpi_slice.spef \
+                $(foreach mode,func mbist shift capture,constraints/dpi_top/$(mode).sdc:sdc/$(mode).sdc) \
+                constraints/dpi_top/environment.sdc:sdc/environment.sdc \
+                constraints/dpi_top/functional.sdc:sdc/functional.sdc \
+                constraints/dpi_top/test.sdc:sdc/test.sdc \
+                flow/top_pins.txt:dpi_top_pins.txt
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEWS_FILES)
+
+handoff: $(TOP_VIEWS_FILES) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final.v $(SLICE_LAYOUT)/6_final.v
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/sdc
+	@$(foreach entry,$(HANDOFF_FILES),cp $(word 1,$(subst :, ,$(entry))) $(HANDOFF_DIR)/$(word 2,$(subst :, ,$(entry))) &&) true
+	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off in $(HANDOFF_DIR): $$(find $(HANDOFF_DIR) -type f | wc -l) files"
+
+# ----------------------------------------------------------------------
 # Pictures of the routed levels
 # ----------------------------------------------------------------------
 
@@ -144,3 +193,5 @@ help::
 	@echo "eco-top          ECO stage on the routed top (TOP_ECO_PARASITICS=SS.spef FF.spef)"
 	@echo "check-final-layout  floorplan, scan and SLVT targets on both routed levels"
 	@echo "route-pictures   pictures of both routed levels"
+	@echo "top-views        abstract and per-corner timing views of the routed top"
+	@echo "handoff          GDS, views, netlists, parasitics and constraints for chip integration"
