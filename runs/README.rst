@@ -116,3 +116,25 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 1,698
      - `r05 <r05_top_signoff.rst>`_
+   * - r06
+     - dpi_slice
+     - sign-off
+     - 25,074
+     - +86.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 2,485
+     - `r06 <r06_final_signoff.rst>`_
+   * - r06
+     - dpi_top
+     - sign-off
+     - 18,245
+     - +66.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,643
+     - `r06 <r06_final_signoff.rst>`_

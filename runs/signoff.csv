@@ -14,3 +14,19 @@ dpi_slice,setup_slack_ns,0.08642
 dpi_slice,synth_cells,10558
 dpi_slice,timed_endpoints,44508
 dpi_slice,wire_length_um,397605
+dpi_top,bench_latency_cycles,11
+dpi_top,bench_mbist_cycles,18045
+dpi_top,bench_window_cycles,8
+dpi_top,cell_area_um2,1642.6
+dpi_top,core_area_um2,264044
+dpi_top,die_area_um2,265174
+dpi_top,excepted_endpoints,7634
+dpi_top,exceptions,33
+dpi_top,hold_slack_ns,0.010041
+dpi_top,max_delays_ns,12.817
+dpi_top,period_ns,0.941
+dpi_top,power_mw,473.862
+dpi_top,setup_slack_ns,0.066746
+dpi_top,synth_cells,6944
+dpi_top,timed_endpoints,21381
+dpi_top,wire_length_um,249768
