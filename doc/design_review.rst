@@ -48,7 +48,7 @@ covering test or run.
      - Both clocks use one tester waveform in shift and are timed together.
        Only ``tck`` stays asynchronous.
      - timing sign-off in shift (hold at FF), scan shift simulation
-     - passed: shift hold at FF +7.9 ps in the slice (r04) and at least +20.7 ps through the top's lockup latches (r05); scan shift simulation of the placed chains (r03)
+     - passed: shift hold at FF +7.9 ps in the slice and +10.0 ps at the top, lockup latches included (r06); scan shift and capture simulation of the routed chains (r06)
    * - R3
      - Slice views written under one mode's case analysis lose the arcs of
        the other modes, and a top mbist SDC naming slice registers matches
@@ -57,7 +57,7 @@ covering test or run.
      - Slice views come from an SDC without case analysis on scan ports.
        Each level's mbist SDC names only its own controller.
      - timing sign-off of the top in shift and mbist
-     - passed: the top times every mode on the routed slice's views, setup +74.8 ps and hold +7.9 ps (r05); to repeat on the signed-off slice
+     - passed: the top times every mode on the signed-off slice's views, written one corner a session (r06); flat timing of both levels agrees, setup +59.8 ps at SS and hold +7.4 ps at FF (r06)
    * - R4
      - Two 4-word windows end 4 cycles apart and the second reads a vector
        in the cycle the first writes it, and a 9-word window wraps the word
@@ -130,7 +130,7 @@ covering test or run.
      - Each level gates its ``scan_out`` with ``test_mode``, and the top also
        gates the ``scan_in`` bits to the slices, so no exception is needed.
      - timing sign-off of both levels in func and mbist
-     - passed: func and mbist constrained at both levels (r04, r05)
+     - passed: func and mbist constrained at both levels, no exception on the scan ports (r06)
    * - R13
      - With one source point per bump, ASAP7's thin M9 reads about 2.7% and
        a 1.6% top share fails.
@@ -138,7 +138,7 @@ covering test or run.
      - Each bump is a 16 um pad fed at points along the M9 straps. The 2.4%
        at simulated power is split 0.4% slice and 2.0% top.
      - static IR at both levels
-     - passed: slice 0.22% against 0.4% (r04), top 0.88% and 1.05% against 2.0% under the bump model (r05)
+     - passed: slice 0.22% against 0.4%, top 0.77% (VDD) and 0.95% (VSS) against 2.0% with the sign-off run fed at the bump points (r06)
    * - R14
      - Reading the 77 results one macro at a time takes about 73,600 core
        cycles against the limit of 40,000.
@@ -154,7 +154,7 @@ covering test or run.
      - The core is sized from the scan-inserted area with taps plus 15% and
        fixed at RTL freeze from the placed netlist.
      - floorplan check of the flow
-     - passed: routed slice at 49.7% (r04)
+     - passed: routed slice at 49.7% without fill, by the sign-off run and the final layout check (r06)
    * - S1
      - A later window of a completed flow finds the entry closed, starts the
        flow again, and its new result replaces the one already sent.
@@ -187,19 +187,21 @@ covering test or run.
      - medium
      - Each capture cycle pulses only one of ``clk`` and ``hclk``.
      - scan shift simulation, timing sign-off in capture
-     - rule in the specification; no pattern generator is part of the block, so it is not run
+     - passed: scan capture simulation on the routed netlists, ``clk`` alone and ``hclk`` alone, 16 patterns each, no flop of the other clock changed (r06); no pattern generator is part of the block
    * - S5
      - ``scan_en`` is held constant in both scan modes, so its switching
        before the capture pulse is never timed.
      - medium
      - ``scan_en`` is left free in capture with its 0 to 4 ns input delay.
      - timing sign-off in capture
-     - passed: capture setup and hold with scan_en free at both levels (r04, r05)
+     - passed: capture setup and hold with scan_en free at both levels (r06)
 
 2. Runs
 =======
 
 The status column names the run of the runs table in which the covering
 test or check passed on the current design, or says what is still open.
-Runs r03, r04 and r05 are the placement after the RTL timing fixes, the
-slice's whole sign-off, which ran every bench run, and the top's.
+Runs r03, r04, r05 and r06 are the placement after the RTL timing fixes,
+the slice's whole sign-off, which ran every bench run, the top's first
+whole sign-off, and the whole sign-off of both levels on the final layouts
+with the project's own checks.

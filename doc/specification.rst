@@ -523,21 +523,32 @@ The die width is two slices and the spine, 193.7 + 40 + 193.7 = 427.4 um,
 and the height is the south port strip, two slices and their gap,
 20 + 290.5 + 10 + 290.5 = 611 um. With the core margins the die is
 427.6 um by 612.4 um (0.26 mm2, run r02). The outline is fixed at RTL freeze from
-the measured slice size.
+the measured slice size: on the signed-off slice the die is 430.0 um by
+616.7 um (0.265 mm2, run r06).
 
 12.3 Margins
 ------------
 
 The main margins against the targets are listed below.
 
-=============================  ===============  =============  ========
-Target                         Limit            Plan           Status
-=============================  ===============  =============  ========
-latency                        14 cycles        11 cycles      planned
-throughput                     8 cycles/window  8              planned
-MBIST, start to result         40,000 cycles    17,830         planned
-channel between slices         12 um            10 um          planned
-slice utilization              50%              50%            planned
-static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   estimate
-SLVT share                     32%              critical only  planned
-=============================  ===============  =============  ========
+=============================  ===============  =============  ====================
+Target                         Limit            Plan           Measured (run)
+=============================  ===============  =============  ====================
+latency                        14 cycles        11 cycles      11 (r04)
+throughput                     8 cycles/window  8              8 (r04)
+MBIST, start to result         40,000 cycles    17,830         18,045 (r04)
+channel between slices         12 um            10 um          10.1 um (r06)
+slice utilization              50%              50%            49.7% (r06)
+static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   1.17% at 1.0x (r06)
+SLVT share                     32%              critical only  0.7%, 3.0% (r06)
+=============================  ===============  =============  ====================
+
+12.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 80a9f57, the last change to ``rtl/`` and
+``macros/``. The runs of the first full pass (r04 to r06) called for no
+further RTL change. The slice core (193.4 um by 291.6 um, die 194.5 um by
+292.7 um) and the top die (430.0 um by 616.7 um) are fixed from that RTL's
+placed netlist. A later RTL change needs a reason from a report, a review
+or a failing test, and is named with it in the run records.

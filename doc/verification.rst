@@ -222,40 +222,106 @@ Each has a bad input in the test cases on which it is seen to fail.
 
    * - Script
      - Checks
-   * - scan shift simulation
-     - On the final netlist of each level, with ``test_mode`` = 1 and
-       ``scan_en`` = 1 and one common waveform on ``clk`` and ``hclk``, a
-       pattern is shifted through every one of the 40 chains and compared at
-       ``scan_out`` after the chain's length, with its inversion parity.
-       Capture cycles that pulse ``clk`` alone and ``hclk`` alone check that
-       the other domain keeps its state. Covers R2 and S4.
+   * - scan shift and capture simulation
+     - On the final netlist of each level, with ``test_mode`` = 1 and one
+       common waveform on ``clk`` and ``hclk``, a pattern is shifted through
+       every one of the 40 chains and compared at ``scan_out`` after the
+       chain's length, with its inversion parity. Then, 16 times for each
+       clock, every chain is loaded, ``scan_en`` falls, ``clk`` alone or
+       ``hclk`` alone is pulsed once, and the chains are unloaded: every
+       flop of the other clock must hold its loaded value, every flop of
+       the pulsed clock must unload a known value, and shifting after the
+       capture must still work. The chain trace gives each member's clock,
+       traced through the tree to its port. Covers R2 and S4.
    * - four-state reset simulation
      - All state starts unknown. ``tck`` is held at 0 across the ``trst_n``
        pulse and the release of ``rst_n``. After the resets no control
        output (``s_axis_tready``, ``m_res_valid``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``tdo``, ``scan_out``) is unknown, the TAP is in
-       Test-Logic-Reset and no MBIST run starts. Covers R5 and S2.
+       Test-Logic-Reset and no MBIST run starts. It runs on the RTL and on
+       the routed top netlist with the slice as RTL. Covers R5 and S2.
    * - flat timing
-     - Both levels' final netlists and parasitics are linked flat and timed
-       for setup at SS and hold at FF in every mode, including the boundary
-       paths that neither level sees whole.
+     - The routed top netlist and the routed slice netlist are linked flat,
+       each slice copy with the slice's parasitics under its instance path,
+       and timed with the top's constraints of each mode, one session for
+       each mode and corner, for setup and hold at SS and at FF. Any
+       negative slack, a net without parasitics, an unclocked register or
+       a warning on the inputs fails it.
    * - final-netlist MBIST simulation
-     - The final top netlist with the project's macro models runs the TAP
-       procedure, reads all 77 results, and reports the core cycles against
-       40,000. Covers R7 and R14.
+     - The routed netlists of both levels with the project's macro models
+       run the TAP procedure, read all 77 results, and report the core
+       cycles against 40,000. A model with one stuck bit must be reported
+       at its macro and address, and at no other. Covers R7 and R14.
    * - floorplan and scan target check
-     - On the placed design and the flow's settings: utilization, keep-outs,
-       pin sides and order, macro orientation, channel widths, routing
-       layers, 8 chains per level within 2% of the mean, a lockup latch at
-       every ``clk`` to ``hclk`` change, and the SLVT share. Covers R15.
+     - On the placed design and the flow's settings, and again on the
+       routed DEFs of both levels: utilization (routed, without fill),
+       keep-outs, pin sides and order, macro orientation, channel widths,
+       routing layers, 8 chains per level within 2% of the mean, a lockup
+       latch at every ``clk`` to ``hclk`` change, each synchronizer's first
+       stage followed by its own second stage, and the SLVT share against
+       32% of the standard cells. Covers R15.
+
+The results of run r06 on the routed levels are listed below
+(``make checks check-final-layout check-flat-timing`` and the matching
+self-tests).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result (run r06)
+   * - scan shift
+     - slice 8 chains of 470 to 471 flops, top 40 chains of 188 to 471
+       flops, 974 shift cycles, no error
+   * - scan capture
+     - top: ``clk`` alone captures 16,276 flops and 279 ``hclk`` flops hold;
+       ``hclk`` alone captures 279 and 16,276 hold; 4 lockup latches; no
+       flop of the other clock changed in 16 patterns each
+   * - four-state reset
+     - 3 scenarios pass on RTL and on the routed top netlist
+   * - MBIST on the routed netlists
+     - 77 macros pass, 17,856 core cycles from the start update to the end
+       of the result scan (limit 40,000)
+   * - flat timing
+     - all 4 modes: setup +59.8 ps at SS, hold +7.4 ps at FF, no failing
+       endpoint
+   * - routed floorplan and scan targets
+     - slice utilization 49.7% (target 50%), SLVT 0.7% of the slice's and
+       3.0% of the top's standard cells, chains within 0.16% and 0.33% of
+       their means
+   * - bad inputs
+     - every self-test case is refused: 3 reset, 2 shift, 2 capture, 1
+       MBIST, 3 flat timing, 3 floorplan
+
+The known limits of these scripts are listed below.
+
+- In capture, a flop whose input logic is fed only by macro outputs may
+  unload an unknown value and is counted, not failed: ``test_mode`` holds
+  every macro's chip enable off, so the macros are never read in test and
+  their outputs stay unknown. In r06 this is 9,660 of the top's 16,276
+  ``clk`` flops. Captured values are checked for being known, not against
+  expected values, since the block has no pattern generator.
+- The capture simulation has no cell delays, so the 0 to 4 ns window of
+  ``scan_en`` is covered by timing sign-off in capture only.
+- Flat timing reads the flow's own extraction for both corners; the
+  sign-off command's per-corner files may be named instead.
+  Hold inside a slice read the same flat as alone (+7.4 ps at FF).
+- Flat timing applies the slice's SRAM derates itself, with values taken
+  from the slice's environment constraints, because the top's constraints
+  cannot name those macros.
+- The four-state reset simulation keeps the slice as RTL, because its
+  bench reads slice registers by their RTL names.
+- The chain trace's faults for a falling-edge flop and for a clock that
+  reaches no port have no bad input of their own.
 
 7. Continuous integration
 =========================
 
 Every landing runs the sign-off command for the lock, the design and the
 bench groups. Mutants are run from the first landing whose bench passes, and
-surviving mutants are answered with better tests. Coverage is collected from RTL
-freeze on. The CI flow runs synthesis and the layout through global placement
+surviving mutants are answered with better tests. Coverage is collected and
+held to the targets below on every landing. The CI flow runs synthesis and the layout through global placement
 of the slice, fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply, and then proves the last
 netlist equal to the RTL with the equivalence checker. The early sign-off
@@ -278,6 +344,6 @@ mutants, control logic         70% of 20 further or more
 ============================
 
 Table contents cannot be read back, so they are checked only through
-traffic. The results of an MBIST run with a failing macro are not simulated,
-because the macro models never fail. Sign-off timing, IR drop, DRC and LVS
+traffic. A failing macro is simulated only with the one stuck-bit model of
+the MBIST self-test. Sign-off timing, IR drop, DRC and LVS
 are the sign-off command's and are not repeated here.
