@@ -314,6 +314,9 @@ The known limits of these scripts are listed below.
   bench reads slice registers by their RTL names.
 - The chain trace's faults for a falling-edge flop and for a clock that
   reaches no port have no bad input of their own.
+- No constraint file sets a transition limit on clock pins, so the
+  clock-pin slew target has nothing to check; clock slew is held by the
+  library limits that timing sign-off judges.
 
 7. Continuous integration
 =========================
