@@ -138,3 +138,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 1,643
      - `r06 <r06_final_signoff.rst>`_
+   * - r07
+     - both
+     - sign-off from a clean checkout
+     - as r06
+     - as r06
+     - 0
+     - as r06
+     - 0
+     - 0
+     - as r06
+     - `r07 <r07_clean_rebuild.rst>`_
