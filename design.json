@@ -53,7 +53,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=resets",
-      "+test=mbist",
+      "+test=mbist +mbist_faults",
       "+test=tap",
       "+test=ahb",
       "+test=rules"

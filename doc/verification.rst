@@ -57,6 +57,31 @@ It selects one run by the plusarg ``+test=NAME``, prints the figures of that
 run as ``FIGURE name value``, and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The runs below together take less than 40 s.
 
+Faulty memory cells are placed by the macro models themselves, not by the
+bench. With the plusarg ``+mbist_faults`` each model derives a faulty bit
+column from its own instance name (``u_slice2/u_lane5_hi/u_ram``, found
+in the same way in the RTL and in a flattened netlist): a stuck cell, and a
+word whose writes also land on a second word. The faults are present in two
+fixed windows of simulation time, listed below. The reference model computes
+the same sites from the macro names of the specification with the same
+function, and the bench starts one MBIST run in each window. Without the
+plusarg the models behave as plain overwrite memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Simulation time
+     - Faults in the macro models
+   * - before 70 us
+     - none
+   * - 70 us to 100 us
+     - set 1, every macro
+   * - 100 us to 130 us
+     - set 2, 18 macros of the top and of slices 0 and 2, other sites
+   * - from 130 us
+     - none
+
 3. Bench runs
 =============
 
@@ -132,7 +157,13 @@ The bench runs and what each checks are listed below.
        the run of all five controllers and in a run of one slice alone. A
        start bit left at 1 across a core reset starts no run. A start under
        traffic stops the stream while the FIFO still delivers. Prints the
-       MBIST figure.
+       MBIST figure. The run ends with three more runs of all five
+       controllers, one in each fault window of the macro models (section
+       2): every one of the 77 macros faulty, a subset of 18 with other
+       sites (slices 1 and 3 clean), then none. Each macro's fail bit and
+       first failing address in ``MBIST_RESULT`` must equal those of March
+       C- on the faulty column, and each start must clear what the run
+       before left. With ``+skip_mbist_faults`` added the run must fail.
      - R14
    * - ``tap``
      - IDCODE after ``trst_n`` and after five ``tck`` cycles with ``tms`` = 1,
@@ -347,6 +378,10 @@ mutants, control logic         70% of 20 further or more
 ============================
 
 Table contents cannot be read back, so they are checked only through
-traffic. A failing macro is simulated only with the one stuck-bit model of
-the MBIST self-test. Sign-off timing, IR drop, DRC and LVS
-are the sign-off command's and are not repeated here.
+traffic. Failing macros are simulated in the ``mbist`` run, with the cell
+faults of the macro models, and in the MBIST self-test with its stuck-bit
+model. The slice's ``bist_fail`` output is left open by the top, so it is
+not checked. A collar that writes in every MBIST step is not detected
+either, because on a read step it stores the value that the read expects,
+which changes neither the memory nor a result. Sign-off timing, IR drop,
+DRC and LVS are the sign-off command's and are not repeated here.

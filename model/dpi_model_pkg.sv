@@ -858,4 +858,166 @@ package dpi_model_pkg;
 
   endclass
 
+  // ====================================================================
+  // MBIST with injected cell faults
+  // ====================================================================
+
+  localparam int MBIST_MACROS = 5 + SLICES * 18;
+
+  // One faulty bit column of a macro: a stuck cell, and a word whose
+  // writes also land on a second word (address decoder fault).
+  typedef struct {
+    bit active;
+    int data_bit;
+    int stuck_address;
+    bit stuck_value;
+    int aggressor;
+    int victim;
+  } cell_fault;
+
+  typedef struct {
+    bit fail;
+    int first_address;
+    int last_address;
+  } march_result;
+
+  // Result order of the MBIST_RESULT scan: ctx, act0..3, then slice k macro m at 5 + 18k + m
+  function automatic int macro_width(int macro);
+    if (macro == 0) return 64;
+    if (macro < 5) return 32;
+    return 128;
+  endfunction
+
+  // Fault windows of the macro models, in ns of simulation time
+  localparam real FAULT_START_NS  = 70000.0;
+  localparam real FAULT_WINDOW_NS = 30000.0;
+
+  function automatic string macro_name(int macro);
+    int slice;
+    int member;
+    if (macro == 0) return "u_ctx/u_ram";
+    if (macro < 5) return $sformatf("u_act%0d/u_ram", macro - 1);
+    slice  = (macro - 5) / 18;
+    member = (macro - 5) % 18;
+    if (member == 16) return $sformatf("u_slice%0d/u_vec_lo/u_ram", slice);
+    if (member == 17) return $sformatf("u_slice%0d/u_vec_hi/u_ram", slice);
+    return $sformatf("u_slice%0d/u_lane%0d_%s/u_ram", slice, member / 2, (member % 2) ? "hi" : "lo");
+  endfunction
+
+  // The two functions below are the same text as in the macro models.
+  // Canonical macro name from an instance path, or "" for no macro. The
+  // tokens are searched anywhere, so separators and escaped names of a
+  // flattened netlist give the same result as the RTL hierarchy.
+  function automatic string mbist_fault_name(input string path);
+    string slice;
+    string macro;
+    string rest;
+    slice = "";
+    macro = "";
+    for (int i = 0; i < path.len(); i++) begin
+      rest = path.substr(i, path.len() - 1);
+      if (rest.len() >= 8 && rest.substr(0, 6) == "u_slice" && rest[7] >= "0" && rest[7] <= "9") begin
+        slice = rest.substr(0, 7);
+      end else if (rest.len() >= 10 && rest.substr(0, 5) == "u_lane" && rest[6] >= "0" && rest[6] <= "9" &&
+                   (rest.substr(7, 9) == "_lo" || rest.substr(7, 9) == "_hi")) begin
+        macro = rest.substr(0, 9);
+      end else if (rest.len() >= 8 && (rest.substr(0, 7) == "u_vec_lo" || rest.substr(0, 7) == "u_vec_hi")) begin
+        macro = rest.substr(0, 7);
+      end else if (rest.len() >= 5 && rest.substr(0, 4) == "u_ctx") begin
+        macro = "u_ctx";
+      end else if (rest.len() >= 6 && rest.substr(0, 4) == "u_act" && rest[5] >= "0" && rest[5] <= "3") begin
+        macro = rest.substr(0, 5);
+      end
+    end
+    if (macro == "") return "";
+    if ((slice == "") != (macro == "u_ctx" || macro.substr(0, 4) == "u_act")) return "";
+    if (slice == "") return {macro, "/u_ram"};
+    return {slice, "/", macro, "/u_ram"};
+  endfunction
+
+  // Fault site of a macro in fault set 1 or 2, packed as {active, stuck
+  // value, stuck address, victim, aggressor, data bit}. A write to the
+  // aggressor word also lands on the victim, and the stuck cell sits far
+  // above both, so that the first failing address is never the last one.
+  // Set 2 leaves slices 1 and 3 clean and picks about a third of the rest.
+  function automatic logic [33:0] mbist_fault_code(input string name, input int fault_set, input int width);
+    logic [31:0] hash;
+    logic [31:0] mixed;
+    int          victim;
+    int          aggressor;
+    int          stuck_address;
+    logic        stuck_value;
+    logic        active;
+    hash = 32'h811C_9DC5;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ 32'(name[i])) * 32'h0100_0193;
+    end
+    hash  = (hash ^ 32'(fault_set)) * 32'h0100_0193;
+    mixed = (hash ^ (hash >> 15)) * 32'h2C1B_3C6D;
+    mixed = mixed ^ (mixed >> 12);
+    victim = 20 + int'(hash[15:0] % 77);
+    if (mixed[0] == 1'b0) begin
+      aggressor     = victim - 1 - int'(mixed[11:4] % 13);
+      stuck_address = victim + 100 + int'(mixed[23:12] % 50);
+      stuck_value   = 1'b1;
+    end else begin
+      aggressor     = victim + 3 + int'(mixed[11:4] % 11);
+      stuck_address = victim + 120 + int'(mixed[23:12] % 40);
+      stuck_value   = 1'b0;
+    end
+    case (fault_set)
+      1:       active = (name != "");
+      2:       active = (name != "") && name.substr(0, 7) != "u_slice1" && name.substr(0, 7) != "u_slice3" &&
+                        (mixed[31:24] % 3 == 0);
+      default: active = 1'b0;
+    endcase
+    return {active, stuck_value, 8'(stuck_address), 8'(victim), 8'(aggressor), 8'(int'(hash[31:16]) % width)};
+  endfunction
+
+  // The site that the macro model derives from its own name
+  function automatic cell_fault fault_site(int macro, int fault_set);
+    cell_fault   fault;
+    logic [33:0] code;
+    code = mbist_fault_code(mbist_fault_name(macro_name(macro)), fault_set, macro_width(macro));
+    fault.active        = code[33];
+    fault.stuck_value   = code[32];
+    fault.stuck_address = int'(code[31:24]);
+    fault.victim        = int'(code[23:16]);
+    fault.aggressor     = int'(code[15:8]);
+    fault.data_bit      = int'(code[7:0]);
+    return fault;
+  endfunction
+
+  // March C- on the faulty column, in test order
+  function automatic march_result march_c_minus(cell_fault fault);
+    march_result result;
+    bit          column [TABLE_DEPTH];
+    bit          descending [6] = '{0, 0, 0, 1, 1, 1};
+    int          read_value [6] = '{-1, 0, 1, 0, 1, 0};
+    int          write_value [6] = '{0, 1, 0, 1, 0, -1};
+    result.fail          = 0;
+    result.first_address = 0;
+    result.last_address  = 0;
+    if (!fault.active) return result;
+    foreach (column[a]) column[a] = 1'b0;
+    column[fault.stuck_address] = fault.stuck_value;
+    for (int element = 0; element < 6; element++) begin
+      for (int step = 0; step < TABLE_DEPTH; step++) begin
+        int address;
+        address = descending[element] ? TABLE_DEPTH - 1 - step : step;
+        if (read_value[element] >= 0 && column[address] != read_value[element][0]) begin
+          if (!result.fail) result.first_address = address;
+          result.fail         = 1;
+          result.last_address = address;
+        end
+        if (write_value[element] >= 0) begin
+          column[address] = write_value[element][0];
+          if (address == fault.aggressor) column[fault.victim] = write_value[element][0];
+          column[fault.stuck_address] = fault.stuck_value;
+        end
+      end
+    end
+    return result;
+  endfunction
+
 endpackage
