@@ -62,6 +62,41 @@ sim:
 	exit $$status
 
 # ----------------------------------------------------------------------
+# Testbench self-test
+# ----------------------------------------------------------------------
+
+# Each bad input must end its run with BENCH FAIL and the named finding:
+# a March C- cut after its fifth element, a reference model that drops
+# flow ID bits from the slot, and an MBIST run whose macros inject no
+# faults although the bench expects them.
+SELFTEST_BENCH_DIR := $(BUILD)/sim/selftest
+
+# Arguments: case, file lists, plusargs, finding.
+define bench_refuses
+	@if $(POPPY) sim --top $(SIM_TOP) --seed 1 --threads $(THREADS) $(2) $(3) +period_ns=$(SIM_PERIOD) \
+	  > $(SELFTEST_BENCH_DIR)/$(1).log 2>&1 && ! grep -q "BENCH FAIL" $(SELFTEST_BENCH_DIR)/$(1).log; then \
+	  echo "FAIL  selftest-bench $(1): the bench took the bad input"; exit 1; \
+	fi
+	@grep -q "$(4)" $(SELFTEST_BENCH_DIR)/$(1).log || \
+	  { echo "FAIL  selftest-bench $(1): no '$(4)' ($(SELFTEST_BENCH_DIR)/$(1).log)"; exit 1; }
+	@echo "pass  selftest-bench $(1): $$(grep -h -m1 '$(4)' $(SELFTEST_BENCH_DIR)/$(1).log | cut -c1-120)"
+endef
+
+.PHONY: selftest-bench
+selftest-bench:
+	@mkdir -p $(SELFTEST_BENCH_DIR)
+	@sed -f tests/cases/bench_mbist_short_run.sed rtl/common/mbist_ctrl.sv > $(SELFTEST_BENCH_DIR)/mbist_ctrl.sv
+	@! cmp -s rtl/common/mbist_ctrl.sv $(SELFTEST_BENCH_DIR)/mbist_ctrl.sv
+	@sed -f tests/cases/bench_model_slot_fold.sed model/dpi_model_pkg.sv > $(SELFTEST_BENCH_DIR)/dpi_model_pkg.sv
+	@! cmp -s model/dpi_model_pkg.sv $(SELFTEST_BENCH_DIR)/dpi_model_pkg.sv
+	$(call bench_refuses,mbist_short_run,\
+	  $(subst rtl/common/mbist_ctrl.sv,$(SELFTEST_BENCH_DIR)/mbist_ctrl.sv,$(SIM_FILES)),+test=mbist,BENCH FAIL)
+	$(call bench_refuses,model_slot_fold,\
+	  $(subst model/dpi_model_pkg.sv,$(SELFTEST_BENCH_DIR)/dpi_model_pkg.sv,$(SIM_FILES)),+test=eviction,BENCH FAIL)
+	$(call bench_refuses,mbist_faults_off,$(SIM_FILES),\
+	  $$(cat tests/cases/bench_mbist_faults_off.args),every macro faulty)
+
+# ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
 
