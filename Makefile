@@ -101,6 +101,7 @@ help::
 	@echo "Results go below build/, or below the folder given as BUILD=folder."
 	@echo ""
 	@echo "sim              testbench runs of design.json in the simulator"
+	@echo "selftest-bench   bad inputs that the testbench must refuse"
 	@echo "synth-slice      synthesis of dpi_slice"
 	@echo "synth-top        synthesis of dpi_top, dpi_slice as a black box"
 	@echo "eq-slice         equivalence of a dpi_slice netlist with the RTL"
