@@ -546,9 +546,11 @@ SLVT share                     32%              critical only  0.7%, 3.0% (r06)
 12.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 80a9f57, the last change to ``rtl/`` and
-``macros/``. The runs of the first full pass (r04 to r06) called for no
-further RTL change. The slice core (193.4 um by 291.6 um, die 194.5 um by
+The RTL is frozen at commit 80a9f57, the last change to ``rtl/``. The
+runs of the first full pass (r04 to r07) called for no further RTL change.
+The macro simulation models gained test-only cell faults at commit bbaf22f,
+because run r06 left mutants of the MBIST fail logic alive; without their
+plusarg they behave as plain overwrite memories. The slice core (193.4 um by 291.6 um, die 194.5 um by
 292.7 um) and the top die (430.0 um by 616.7 um) are fixed from that RTL's
 placed netlist. A later RTL change needs a reason from a report, a review
 or a failing test, and is named with it in the run records.

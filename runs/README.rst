@@ -149,3 +149,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r06
      - `r07 <r07_clean_rebuild.rst>`_
+   * - r08
+     - both
+     - sign-off, final testbench
+     - as r06
+     - as r06
+     - 0
+     - as r06
+     - 0
+     - 0
+     - as r06
+     - `r08 <r08_final_bench.rst>`_
