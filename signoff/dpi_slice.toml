@@ -44,15 +44,15 @@ sdc  = ["constraints/dpi_slice/capture.sdc"]
 # the slice.
 [[macro]]
 name  = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
+model = ["macros/fakeram_256x128.v", "macros/mbist_fault_column.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
+model = ["macros/fakeram_256x64.v", "macros/mbist_fault_column.v"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.v"]
+model = ["macros/fakeram7_256x32.v", "macros/mbist_fault_column.v"]
 
 # ----------------------------------------------------------------------
 # Scan

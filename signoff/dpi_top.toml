@@ -47,15 +47,15 @@ sdc  = ["constraints/dpi_top/capture.sdc"]
 # The kit's models OR every write into the old word.
 [[macro]]
 name  = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
+model = ["macros/fakeram_256x128.v", "macros/mbist_fault_column.v"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
+model = ["macros/fakeram_256x64.v", "macros/mbist_fault_column.v"]
 
 [[macro]]
 name  = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.v"]
+model = ["macros/fakeram7_256x32.v", "macros/mbist_fault_column.v"]
 
 # An early run of the top can take views of a placed slice from
 # elsewhere with -D slice_views=FOLDER.
