@@ -160,3 +160,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r06
      - `r08 <r08_final_bench.rst>`_
+   * - r09
+     - both
+     - sign-off, one fault module
+     - as r06
+     - as r06
+     - 0
+     - as r06
+     - 0
+     - 0
+     - as r06
+     - `r09 <r09_fault_module.rst>`_

@@ -26,13 +26,14 @@ levels are in `doc/images/`.*
 
 **Signed off at both levels.** The partition `dpi_slice` and the top
 `dpi_top` each give SIGNOFF PASS on the same routed layouts (run r06, both
-recorded in `runs/signoff.csv`, and again with the final testbench in run
-r08), with every mode judged at every corner and `signoff/pending` empty.
-`make signoff` from a clean checkout rebuilt both levels and reproduced
-both verdicts and every recorded figure (run r07). The project's own checks pass on those layouts:
-scan shift and capture through every chain, the four-state reset, MBIST
-through the TAP on the routed netlists, flat timing of the whole hierarchy,
-and the final floorplan, scan and SLVT targets.
+recorded in `runs/signoff.csv`, and again with the final testbench in runs
+r08 and r09), with every mode judged at every corner and `signoff/pending`
+empty. `make signoff` from a clean checkout rebuilt both levels and
+reproduced both verdicts and every recorded figure (run r07). The
+project's own checks pass on those layouts: scan shift and capture through
+every chain, the four-state reset, MBIST through the TAP on the routed
+netlists, flat timing of the whole hierarchy, and the final floorplan,
+scan and SLVT targets.
 
 **RTL freeze** is declared at commit 80a9f57, the last change to `rtl/`;
 the runs of the first full pass called for no further RTL change. The
@@ -69,8 +70,8 @@ run that produced it; the records are in `runs/`.
 | Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.95% VSS | 969e70c | r06 |
 | SLVT share of standard cells | 32% | 0.7% slice, 3.0% top | 1a4dde5 | r06 |
 | DRC and LVS | clean | clean at both levels | 0f534ec | r06 |
-| Slice sign-off | SIGNOFF PASS | PASS | 866ff5f, a094f05 | r06, r08 |
-| Top sign-off | SIGNOFF PASS | PASS | 0f534ec, a094f05 | r06, r08 |
+| Slice sign-off | SIGNOFF PASS | PASS | 866ff5f, e45178a | r06, r09 |
+| Top sign-off | SIGNOFF PASS | PASS | 0f534ec, e45178a | r06, r09 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.9 mW for the
 whole block (r06). Figures through the SRAMs rest on their typical-only
