@@ -135,6 +135,67 @@ module mbist_fault_column #(
     end
   end
 
+  // Planted stuck cells
+  //
+  // With +mbist_fault_plan=FILE the cells that FILE lists for this macro
+  // read their stuck values for the whole run, and nothing else changes.
+  // A line holds the macro as the MBIST testbench names it (u_ctx, u_act2,
+  // u_slice1/u_vec_lo), the data bit, the word address in hex and the stuck
+  // value. A line that does not parse stops the run, so that a plan never
+  // plants less than it lists.
+  localparam int PLAN_SITES = 4;
+
+  int          plan_count = 0;
+  reg  [7:0]   plan_address [PLAN_SITES];
+  int          plan_bit     [PLAN_SITES];
+  reg          plan_value   [PLAN_SITES];
+
+  initial begin
+    string       plan_file;
+    string       plan_macro;
+    string       line;
+    string       first;
+    string       extra;
+    int          channel;
+    int          line_number;
+    int          fields;
+    int          data_bit;
+    logic [31:0] address;
+    int          value;
+    if ($value$plusargs("mbist_fault_plan=%s", plan_file)) begin
+      plan_macro = mbist_fault_name($sformatf("%m"));
+      channel    = $fopen(plan_file, "r");
+      if (channel == 0) begin
+        $fatal(1, "MBIST FAULT PLAN ERROR: %s cannot be read", plan_file);
+      end
+      line_number = 0;
+      while ($fgets(line, channel) > 0) begin
+        line_number++;
+        first = "";
+        if ($sscanf(line, "%s", first) == 1 && first[0] != "#") begin
+          fields = $sscanf(line, "%s %d %h %d", first, data_bit, address, value);
+          if ($sscanf(line, "%s %s %s %s %s", extra, extra, extra, extra, extra) == 5) begin
+            fields = 5;
+          end
+          if (fields != 4 || data_bit < 0 || $isunknown(address) || address > 255 || value < 0 || value > 1) begin
+            $fatal(1, "MBIST FAULT PLAN ERROR: %s line %0d not parsed", plan_file, line_number);
+          end
+          if (plan_macro != "" && {first, "/u_ram"} == plan_macro) begin
+            if (data_bit >= WIDTH || plan_count == PLAN_SITES) begin
+              $fatal(1, "MBIST FAULT PLAN ERROR: %s line %0d has no site in %s", plan_file, line_number, first);
+            end
+            plan_address[plan_count] = 8'(address);
+            plan_bit[plan_count]     = data_bit;
+            plan_value[plan_count]   = value[0];
+            plan_count++;
+            $display("MBIST FAULT PLANTED %s: bit %0d of word 0x%h reads %0d", first, data_bit, 8'(address), value);
+          end
+        end
+      end
+      $fclose(channel);
+    end
+  end
+
   // Read word as the faulty cells show it
   function automatic [WIDTH-1:0] fault_read(input [WIDTH-1:0] word, input [7:0] address);
     fault_read = word;
@@ -144,6 +205,11 @@ module mbist_fault_column #(
       end
       if (address == fault_code[31:24]) begin
         fault_read[fault_code[7:0]] = fault_code[32];
+      end
+    end
+    for (int site = 0; site < plan_count; site++) begin
+      if (address == plan_address[site]) begin
+        fault_read[plan_bit[site]] = plan_value[site];
       end
     end
   endfunction

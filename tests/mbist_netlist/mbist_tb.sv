@@ -41,6 +41,7 @@ module mbist_tb;
   logic                   counting    = 1'b0;
   int                     core_cycles = 0;
   logic [RESULT_BITS-1:0] result;
+  string                  fault_plan;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -172,7 +173,11 @@ module mbist_tb;
     scan_ir(INSTRUCTION_MBIST_RESULT);
     scan_dr(RESULT_BITS, '0, result, 1'b0);
 
-    report();
+    if ($value$plusargs("mbist_fault_plan=%s", fault_plan)) begin
+      report_planted();
+    end else begin
+      report();
+    end
     $finish;
   end
 
@@ -224,6 +229,194 @@ module mbist_tb;
       $display("MBIST PASS: %0d macros pass, 5 controllers done", MACROS);
     end else begin
       $error("MBIST FAIL: %0d findings", failures);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Planted faults
+  // ---------------------------------------------------------------------------
+
+  // With +mbist_fault_plan=FILE the macro models plant the stuck cells of
+  // FILE, and exactly the listed macros must fail, each at the address
+  // where March C- first reads a planted cell. The second element (up, r0)
+  // meets cells stuck at 1 and the third (up, r1) cells stuck at 0, so the
+  // lowest cell stuck at 1 comes first, else the lowest stuck at 0.
+
+  int         planted_cells [MACROS];
+  logic       planted_high  [MACROS];
+  logic [7:0] lowest_high   [MACROS];
+  logic [7:0] lowest_low    [MACROS];
+
+  function automatic int macro_width(int macro);
+    if (macro == 0) begin
+      return 64;
+    end
+    return (macro < 5) ? 32 : 128;
+  endfunction
+
+  // Decimal or hex field up to limit, or -1 for any other text
+  function automatic int plan_number(string text, int radix, int limit);
+    int value;
+    int digit;
+    if (text.len() == 0 || text.len() > 3) begin
+      return -1;
+    end
+    value = 0;
+    for (int index = 0; index < text.len(); index++) begin
+      if (text[index] >= "0" && text[index] <= "9") begin
+        digit = text[index] - "0";
+      end else if (radix == 16 && text[index] >= "a" && text[index] <= "f") begin
+        digit = text[index] - "a" + 10;
+      end else if (radix == 16 && text[index] >= "A" && text[index] <= "F") begin
+        digit = text[index] - "A" + 10;
+      end else begin
+        return -1;
+      end
+      value = value * radix + digit;
+    end
+    return (value > limit) ? -1 : value;
+  endfunction
+
+  // Reads the plan and returns the number of lines refused
+  function automatic int read_plan(output int cells, output int macros);
+    int    channel;
+    int    line_number;
+    int    refused;
+    int    fields;
+    int    macro;
+    int    data_bit;
+    int    address;
+    int    value;
+    int    sites [$];
+    string line;
+    string name;
+    string bit_text;
+    string address_text;
+    string value_text;
+    string extra;
+
+    cells   = 0;
+    macros  = 0;
+    refused = 0;
+    for (int index = 0; index < MACROS; index++) begin
+      planted_cells[index] = 0;
+      planted_high[index]  = 1'b0;
+      lowest_high[index]   = 8'hff;
+      lowest_low[index]    = 8'hff;
+    end
+
+    channel = $fopen(fault_plan, "r");
+    if (channel == 0) begin
+      $display("MBIST plan %s cannot be read", fault_plan);
+      return 1;
+    end
+    line_number = 0;
+    while ($fgets(line, channel) > 0) begin
+      line_number++;
+      name = "";
+      if ($sscanf(line, "%s", name) != 1 || name[0] == "#") begin
+        continue;
+      end
+
+      fields = $sscanf(line, "%s %s %s %s", name, bit_text, address_text, value_text);
+      if ($sscanf(line, "%s %s %s %s %s", extra, extra, extra, extra, extra) == 5) begin
+        fields = 5;
+      end
+      macro  = -1;
+      for (int index = 0; index < MACROS; index++) begin
+        if (macro_name(index) == name) begin
+          macro = index;
+        end
+      end
+      data_bit = (macro < 0) ? -1 : plan_number(bit_text, 10, macro_width(macro) - 1);
+      address  = plan_number(address_text, 16, 255);
+      value    = plan_number(value_text, 10, 1);
+      if (fields != 4 || macro < 0 || data_bit < 0 || address < 0 || value < 0 || address_text.len() != 2) begin
+        $display("MBIST plan %s line %0d not parsed", fault_plan, line_number);
+        refused++;
+        continue;
+      end
+      if ((macro * 256 + address) * 128 + data_bit inside {sites}) begin
+        $display("MBIST plan %s line %0d repeats a cell", fault_plan, line_number);
+        refused++;
+        continue;
+      end
+      sites.push_back((macro * 256 + address) * 128 + data_bit);
+
+      if (planted_cells[macro] == 0) begin
+        macros++;
+      end
+      planted_cells[macro]++;
+      cells++;
+      if (value == 1) begin
+        planted_high[macro] = 1'b1;
+        lowest_high[macro]  = (8'(address) < lowest_high[macro]) ? 8'(address) : lowest_high[macro];
+      end else begin
+        lowest_low[macro]   = (8'(address) < lowest_low[macro]) ? 8'(address) : lowest_low[macro];
+      end
+    end
+    $fclose(channel);
+
+    if (cells == 0) begin
+      $display("MBIST plan %s lists no cell", fault_plan);
+      refused++;
+    end
+    return refused;
+  endfunction
+
+  function automatic void report_planted();
+    int failures;
+    int cells;
+    int macros;
+    int passing;
+
+    failures = read_plan(cells, macros);
+    $display("MBIST plan %s: %0d stuck cells in %0d macros", fault_plan, cells, macros);
+
+    if (result[4:0] !== 5'b11111) begin
+      $display("MBIST done bits %b, expected 11111", result[4:0]);
+      failures++;
+    end
+
+    passing = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      logic       fail;
+      logic [7:0] address;
+      logic [7:0] expected;
+      fail     = result[5 + 9 * macro];
+      address  = result[6 + 9 * macro +: 8];
+      expected = planted_high[macro] ? lowest_high[macro] : lowest_low[macro];
+      if (planted_cells[macro] == 0) begin
+        if (fail !== 1'b0 || address !== 8'h00) begin
+          $display("MBIST macro %0d %s reports fail %b, address 0x%h, with no cell planted",
+                   macro, macro_name(macro), fail, address);
+          failures++;
+        end else begin
+          passing++;
+        end
+      end else if (fail !== 1'b1) begin
+        $display("MBIST macro %0d %s passes, planted first failing address 0x%h", macro, macro_name(macro), expected);
+        failures++;
+      end else if (address !== expected) begin
+        $display("MBIST macro %0d %s fails, first failing address 0x%h, planted 0x%h",
+                 macro, macro_name(macro), address, expected);
+        failures++;
+      end else begin
+        $display("MBIST macro %0d %s fails, first failing address 0x%h as planted", macro, macro_name(macro), address);
+      end
+    end
+
+    $display("MBIST core cycles %0d from the start update to the end of the result scan (limit %0d)",
+             core_cycles, CYCLE_LIMIT);
+    if (core_cycles > CYCLE_LIMIT) begin
+      failures++;
+    end
+
+    if (failures == 0) begin
+      $display("MBIST FAULTS PASS: %0d macros fail as planted, %0d macros pass, 5 controllers done, %0d core cycles",
+               macros, passing, core_cycles);
+    end else begin
+      $error("MBIST FAULTS FAIL: %0d findings", failures);
     end
   endfunction
 
