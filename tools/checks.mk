@@ -257,10 +257,10 @@ selftest-mbist:
 # ----------------------------------------------------------------------
 
 .PHONY: checks selftest-checks
-checks: check-reset-x check-scan-shift check-mbist
-selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-mbist
+checks: check-reset-x check-scan-shift check-mbist check-mbist-faults
+selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-mbist selftest-mbist-faults
 
 help::
 	@echo "checks           reset, scan shift and capture, and MBIST simulation checks"
-	@echo "                 (check-reset-x, check-scan-shift, check-mbist)"
+	@echo "                 (check-reset-x, check-scan-shift, check-mbist, check-mbist-faults)"
 	@echo "selftest-checks  bad inputs that those checks must refuse"
