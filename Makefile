@@ -88,6 +88,22 @@ define write_stamp
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 endef
 
+# Committed sources of the layout stages count by content as well. Each
+# has a stamp below the build folder whose date moves only when the
+# file's hash changes. A missing stamp is written when the rules are read
+# and dated at the epoch, so that a build folder kept across a new
+# checkout of the same sources is reused.
+STAMP_DIR     := $(BUILD)/stamps
+source_stamp   = $(shell stamp=$(STAMP_DIR)/$(1).sha; test -f $$stamp || \
+                   { mkdir -p $$(dirname $$stamp) && sha256sum $(1) | cut -d ' ' -f 1 > $$stamp && touch -d @0 $$stamp; }; \
+                   echo $$stamp)
+source_stamps  = $(foreach file,$(sort $(1)),$(call source_stamp,$(file)))
+
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d ' ' -f 1 > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
+
 FORCE:
 .PHONY: FORCE
 .SECONDARY:
@@ -124,6 +140,11 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/route_top.mk
 -include tools/checks.mk
+-include tools/mbist_faults.mk
+-include tools/test_handoff.mk
+-include tools/scan_expect.mk
+-include flow/reports.mk
+-include tools/reports.mk
 
 # ----------------------------------------------------------------------
 # Synthesis

@@ -60,30 +60,30 @@ endef
 # Slice
 # ----------------------------------------------------------------------
 
-$(SLICE_LAYOUT)/2_1_floorplan.odb: $(SYNTH_NETLIST_dpi_slice) $(SLICE_SDC_FILES) flow/dpi_slice/floorplan.tcl \
-                                   $(SLICE_SETTINGS) $(FLOW_COMMON)
+$(SLICE_LAYOUT)/2_1_floorplan.odb: $(SYNTH_NETLIST_dpi_slice) \
+  $(call source_stamps,$(SLICE_SDC_FILES) flow/dpi_slice/floorplan.tcl $(SLICE_SETTINGS) $(FLOW_COMMON))
 	$(call run_stage,$(SLICE_ENV),flow/dpi_slice/floorplan.tcl,$(SLICE_LAYOUT)/2_1_floorplan.log)
 
-$(SLICE_LAYOUT)/2_2_pdn.odb: $(SLICE_LAYOUT)/2_1_floorplan.odb flow/dpi_slice/pdn.tcl
+$(SLICE_LAYOUT)/2_2_pdn.odb: $(SLICE_LAYOUT)/2_1_floorplan.odb $(call source_stamps,flow/dpi_slice/pdn.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/dpi_slice/pdn.tcl,$(SLICE_LAYOUT)/2_2_pdn.log)
 
-$(SLICE_LAYOUT)/3_1_scan_swap.odb: $(SLICE_LAYOUT)/2_2_pdn.odb flow/scan_swap.tcl
+$(SLICE_LAYOUT)/3_1_scan_swap.odb: $(SLICE_LAYOUT)/2_2_pdn.odb $(call source_stamps,flow/scan_swap.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/scan_swap.tcl,$(SLICE_LAYOUT)/3_1_scan_swap.log)
 
-$(SLICE_LAYOUT)/3_2_gpl.odb: $(SLICE_LAYOUT)/3_1_scan_swap.odb flow/global_place.tcl
+$(SLICE_LAYOUT)/3_2_gpl.odb: $(SLICE_LAYOUT)/3_1_scan_swap.odb $(call source_stamps,flow/global_place.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/global_place.tcl,$(SLICE_LAYOUT)/3_2_gpl.log)
 
-$(SLICE_LAYOUT)/3_3_scan.odb: $(SLICE_LAYOUT)/3_2_gpl.odb flow/scan_stitch.tcl
+$(SLICE_LAYOUT)/3_3_scan.odb: $(SLICE_LAYOUT)/3_2_gpl.odb $(call source_stamps,flow/scan_stitch.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/scan_stitch.tcl,$(SLICE_LAYOUT)/3_3_scan.log)
 
-$(SLICE_LAYOUT)/3_4_place.odb: $(SLICE_LAYOUT)/3_3_scan.odb flow/place_repair.tcl
+$(SLICE_LAYOUT)/3_4_place.odb: $(SLICE_LAYOUT)/3_3_scan.odb $(call source_stamps,flow/place_repair.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/place_repair.tcl,$(SLICE_LAYOUT)/3_4_place.log)
 
 $(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST): $(SLICE_LAYOUT)/3_4_place.odb ;
 
 # Each corner's view is written in a session of its own, one after the
 # other, so that parallel make runs no more sessions at once.
-SLICE_VIEW_INPUTS := $(SLICE_LAYOUT)/3_4_place.odb $(SLICE_VIEWS_SDC) flow/slice_views.tcl
+SLICE_VIEW_INPUTS  = $(SLICE_LAYOUT)/3_4_place.odb $(call source_stamps,$(SLICE_VIEWS_SDC) flow/slice_views.tcl)
 
 $(SLICE_VIEWS)/dpi_slice_ss.lib: $(SLICE_VIEW_INPUTS)
 	$(call run_stage,$(SLICE_ENV) LAYOUT_CORNER=SS,flow/slice_views.tcl,$(SLICE_VIEWS)/views_ss.log)
@@ -100,23 +100,23 @@ $(SLICE_VIEWS)/dpi_slice.lef: $(SLICE_VIEWS)/dpi_slice_ss.lib ;
 # Top
 # ----------------------------------------------------------------------
 
-$(TOP_LAYOUT)/2_1_floorplan.odb: $(SYNTH_NETLIST_dpi_top) $(TOP_SDC_FILES) flow/dpi_top/floorplan.tcl \
-                                 $(TOP_SETTINGS) $(FLOW_COMMON) flow/top_pins.txt $(SLICE_VIEW_FILES)
+$(TOP_LAYOUT)/2_1_floorplan.odb: $(SYNTH_NETLIST_dpi_top) $(SLICE_VIEW_FILES) \
+  $(call source_stamps,$(TOP_SDC_FILES) flow/dpi_top/floorplan.tcl $(TOP_SETTINGS) $(FLOW_COMMON) flow/top_pins.txt)
 	$(call run_stage,$(TOP_ENV),flow/dpi_top/floorplan.tcl,$(TOP_LAYOUT)/2_1_floorplan.log)
 
-$(TOP_LAYOUT)/2_2_pdn.odb: $(TOP_LAYOUT)/2_1_floorplan.odb flow/dpi_top/pdn.tcl
+$(TOP_LAYOUT)/2_2_pdn.odb: $(TOP_LAYOUT)/2_1_floorplan.odb $(call source_stamps,flow/dpi_top/pdn.tcl)
 	$(call run_stage,$(TOP_ENV),flow/dpi_top/pdn.tcl,$(TOP_LAYOUT)/2_2_pdn.log)
 
-$(TOP_LAYOUT)/3_1_scan_swap.odb: $(TOP_LAYOUT)/2_2_pdn.odb flow/scan_swap.tcl
+$(TOP_LAYOUT)/3_1_scan_swap.odb: $(TOP_LAYOUT)/2_2_pdn.odb $(call source_stamps,flow/scan_swap.tcl)
 	$(call run_stage,$(TOP_ENV),flow/scan_swap.tcl,$(TOP_LAYOUT)/3_1_scan_swap.log)
 
-$(TOP_LAYOUT)/3_2_gpl.odb: $(TOP_LAYOUT)/3_1_scan_swap.odb flow/global_place.tcl
+$(TOP_LAYOUT)/3_2_gpl.odb: $(TOP_LAYOUT)/3_1_scan_swap.odb $(call source_stamps,flow/global_place.tcl)
 	$(call run_stage,$(TOP_ENV),flow/global_place.tcl,$(TOP_LAYOUT)/3_2_gpl.log)
 
-$(TOP_LAYOUT)/3_3_scan.odb: $(TOP_LAYOUT)/3_2_gpl.odb flow/scan_stitch.tcl
+$(TOP_LAYOUT)/3_3_scan.odb: $(TOP_LAYOUT)/3_2_gpl.odb $(call source_stamps,flow/scan_stitch.tcl)
 	$(call run_stage,$(TOP_ENV),flow/scan_stitch.tcl,$(TOP_LAYOUT)/3_3_scan.log)
 
-$(TOP_LAYOUT)/3_4_place.odb: $(TOP_LAYOUT)/3_3_scan.odb flow/place_repair.tcl
+$(TOP_LAYOUT)/3_4_place.odb: $(TOP_LAYOUT)/3_3_scan.odb $(call source_stamps,flow/place_repair.tcl)
 	$(call run_stage,$(TOP_ENV),flow/place_repair.tcl,$(TOP_LAYOUT)/3_4_place.log)
 
 $(TOP_PLACED_DEF): $(TOP_LAYOUT)/3_4_place.odb ;
@@ -125,12 +125,12 @@ $(TOP_PLACED_DEF): $(TOP_LAYOUT)/3_4_place.odb ;
 # Pictures
 # ----------------------------------------------------------------------
 
-$(SLICE_LAYOUT)/dpi_slice.png: $(SLICE_PLACED_DEF) flow/picture.tcl
+$(SLICE_LAYOUT)/dpi_slice.png: $(SLICE_PLACED_DEF) $(call source_stamps,flow/picture.tcl)
 	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MACROS="fakeram_256x128" \
 	  $(PICTURE_RUN) flow/picture.tcl > $(SLICE_LAYOUT)/picture.log 2>&1 || { tail -5 $(SLICE_LAYOUT)/picture.log; exit 1; }
 	@echo "picture $@"
 
-$(TOP_LAYOUT)/dpi_top.png: $(TOP_PLACED_DEF) $(SLICE_VIEWS)/dpi_slice.lef flow/picture.tcl
+$(TOP_LAYOUT)/dpi_top.png: $(TOP_PLACED_DEF) $(SLICE_VIEWS)/dpi_slice.lef $(call source_stamps,flow/picture.tcl)
 	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MACROS="fakeram_256x64 fakeram7_256x32" \
 	  PICTURE_BLOCKS=$(SLICE_VIEWS)/dpi_slice.lef \
 	  $(PICTURE_RUN) flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 || { tail -5 $(TOP_LAYOUT)/picture.log; exit 1; }

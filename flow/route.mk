@@ -24,21 +24,21 @@ SLICE_FINAL_GDS := $(SLICE_LAYOUT)/6_final.gds
 # Slice stages
 # ----------------------------------------------------------------------
 
-$(SLICE_LAYOUT)/4_2_cts_repair.odb: $(SLICE_LAYOUT)/3_4_place.odb flow/clock_tree.tcl \
-                                    $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(SLICE_MODES)
+$(SLICE_LAYOUT)/4_2_cts_repair.odb: $(SLICE_LAYOUT)/3_4_place.odb \
+  $(call source_stamps,flow/clock_tree.tcl $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(SLICE_MODES))
 	$(call run_stage,$(SLICE_ROUTE_ENV),flow/clock_tree.tcl,$(SLICE_LAYOUT)/4_cts.log)
 
 $(SLICE_LAYOUT)/4_1_cts.odb: $(SLICE_LAYOUT)/4_2_cts_repair.odb ;
 
-$(SLICE_LAYOUT)/5_2_route.odb: $(SLICE_LAYOUT)/4_2_cts_repair.odb flow/route.tcl
+$(SLICE_LAYOUT)/5_2_route.odb: $(SLICE_LAYOUT)/4_2_cts_repair.odb $(call source_stamps,flow/route.tcl)
 	$(call run_stage,$(SLICE_ROUTE_ENV),flow/route.tcl,$(SLICE_LAYOUT)/5_route.log)
 
 $(SLICE_LAYOUT)/5_1_grt.odb: $(SLICE_LAYOUT)/5_2_route.odb ;
 
-$(SLICE_LAYOUT)/5_3_eco.odb: $(SLICE_LAYOUT)/5_2_route.odb flow/eco.tcl $(ECO_PARASITICS)
+$(SLICE_LAYOUT)/5_3_eco.odb: $(SLICE_LAYOUT)/5_2_route.odb $(call source_stamps,flow/eco.tcl) $(ECO_PARASITICS)
 	$(call run_stage,$(SLICE_ECO_ENV),flow/eco.tcl,$(SLICE_LAYOUT)/5_3_eco.log)
 
-$(SLICE_LAYOUT)/6_final.odb: $(SLICE_LAYOUT)/5_3_eco.odb flow/finish.tcl
+$(SLICE_LAYOUT)/6_final.odb: $(SLICE_LAYOUT)/5_3_eco.odb $(call source_stamps,flow/finish.tcl)
 	$(call run_stage,$(SLICE_ROUTE_ENV),flow/finish.tcl,$(SLICE_LAYOUT)/6_final.log)
 
 $(SLICE_FINAL_DEF) $(SLICE_LAYOUT)/6_final.v $(SLICE_LAYOUT)/6_final.spef: $(SLICE_LAYOUT)/6_final.odb ;
@@ -56,7 +56,7 @@ GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_CELLS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_EMPTY := fakeram.*
 
-$(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF) scripts/def_to_gds.py
+$(SLICE_FINAL_GDS): $(SLICE_FINAL_DEF) $(call source_stamps,scripts/def_to_gds.py)
 	@echo "gds $@"
 	@$(PYTHON) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)' \
