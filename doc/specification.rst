@@ -53,14 +53,19 @@ following units, from the ports inwards:
 * The TAP on ``tck`` starts the five MBIST controllers (one in each slice,
   one at the top) and reads their results.
 
-The slice parameter RULES sets how many rules each slice implements. Its
-value is set after the first synthesis, within 192 to 256, to bring the slice
-nearest its cell estimate. It is kept here only.
+The slice parameter RULES sets how many rules each slice implements. The
+requirements accept 192 to 320 after trial synthesis. The slice is built
+with 256, the most that its macros hold. A lane entry is the pair of
+256x128 macros of one nibble lane, 256 rule bits side by side, and the
+running vector is the pair of vector macros, also 256 bits. A rule beyond
+256 would need a third macro in each lane and a third vector macro, nine
+more macros a slice and 113 in all, against the 77 that the design fixes.
+Fewer rules than 256 would leave macro columns unused and save no macro.
 
 =========  =======  ============================================
 Parameter  Value    Range
 =========  =======  ============================================
-RULES      256      192 to 256, set after the first synthesis
+RULES      256      192 to 320 accepted; 256 fills the macro pairs
 =========  =======  ============================================
 
 3. Pipeline and latency
@@ -474,8 +479,9 @@ project's own script.
 
 The plan estimated 20,000 instances for a slice and 15,000 for the top's
 own logic, about 95,000 in all. The first synthesis with RULES = 256 (run
-r01) gave 10,588 cells for a slice and 6,946 for the top, so RULES stays at
-256, the top of its range, and the estimate is corrected to these counts.
+r01) gave 10,588 cells for a slice and 6,946 for the top. RULES stays at
+256, which the macros fix (section 2), and the estimate is corrected to
+these counts.
 No logic was added and no function cut. Placed with their tap cells (run
 r02), a slice holds 20,815 instances and the top 15,129 of its own, about
 98,400 in all, so the plan's figure of about 95,000 placed instances holds

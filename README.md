@@ -51,7 +51,7 @@ run that produced it; the records are in `runs/`.
 | Throughput at full rate | 8 cycles per window | 8 | 4f0c53b | r06, bench `test=workload` |
 | Latency, last word to record | 14 cycles | 11 | 4f0c53b | r06, bench `test=workload` |
 | MBIST through the TAP, 77 macros | 40,000 core cycles | 18,045 (bench), 17,856 (routed netlists) | 4f0c53b, 2c8fe04 | r06 |
-| RULES per slice | 192 to 256 | 256 | b37b6bd | r01 |
+| RULES per slice | 192 to 320 accepted | 256, the rule bits of one lane's macro pair | b37b6bd | r01 |
 | Slice cells at synthesis | planned 20,000 | 10,558 | 80a9f57 | r06 |
 | Top cells at synthesis, own logic | planned 15,000 | 6,944 | 80a9f57 | r06 |
 | Slice placed instances, taps included | | 20,781 | 80a9f57 | r03 |
