@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------
+# reports.mk
+# Hold buffer and clock tree reports, routed levels
+# ----------------------------------------------------------------------
+
+# Include this after tools/layout.mk, which gives the session command,
+# and tools/checks.mk, which gives check_refuses.
+
+REPORTS_DIR     ?= $(BUILD)/reports
+REPORTS_THREADS ?= 2
+REPORTS_CASES   := tests/cases/reports
+REPORT_CORNERS  := SS FF
+
+HOLD_RECORDS    := $(REPORTS_DIR)/hold_buffers
+HOLD_MODES      ?= func mbist shift capture
+HOLD_REPORT     := $(REPORTS_DIR)/hold_buffers.txt
+
+CLOCK_RECORDS   := $(REPORTS_DIR)/clock_trees
+CLOCK_MODES     ?= func shift
+CLOCK_REPORT    := $(REPORTS_DIR)/clock_trees.txt
+
+# The router names every buffer of its hold repair hold<N>.
+HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
+
+# The flow repairs hold to 10 ps of slack, and at the SRAM inputs with
+# 20 ps of uncertainty in place of the constraints' 8 ps, which is 22 ps
+# in the constraints' terms (flow/route_settings.tcl).
+HOLD_FLOW_MARGIN      := 10
+HOLD_FLOW_SRAM_MARGIN := 22
+
+# The router warns of the slices' scan pins that case analysis ties at
+# the top (STA-3793), which the layout hooks also let pass.
+REPORT_TOLERATED := STA-3793
+
+REPORT_SLICE_NETLIST ?= $(BUILD)/dpi_slice/layout/6_final.v
+REPORT_TOP_NETLIST   ?= $(BUILD)/dpi_top/layout/6_final.v
+REPORT_SLICE_SPEF    ?= $(BUILD)/dpi_slice/layout/6_final.spef
+REPORT_TOP_SPEF      ?= $(BUILD)/dpi_top/layout/6_final.spef
+REPORT_SLICE_VIEWS   ?= $(BUILD)/dpi_slice/views
+
+SLICE_CLOCKS := clk
+TOP_CLOCKS   := clk hclk tck
+
+# ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+# Arguments: script, scope, mode, corner, constraints, record, slice
+# SPEF, slice netlist, clocks.
+report_session = PLATFORM_DIR=$(PLATFORM_DIR) \
+  REPORT_SCOPE=$(2) \
+  REPORT_MODE=$(3) \
+  REPORT_CORNER=$(4) \
+  REPORT_SDC=$(5) \
+  REPORT_OUTPUT=$(6) \
+  REPORT_CLOCKS="$(9)" \
+  REPORT_THREADS=$(REPORTS_THREADS) \
+  REPORT_TOLERATED='$(REPORT_TOLERATED)' \
+  HOLD_BUFFER_PATTERN='$(HOLD_BUFFER_PATTERN)' \
+  REPORT_SLICE_NETLIST=$(8) \
+  REPORT_TOP_NETLIST=$(REPORT_TOP_NETLIST) \
+  REPORT_SLICE_SPEF=$(7) \
+  REPORT_TOP_SPEF=$(REPORT_TOP_SPEF) \
+  REPORT_SLICE_VIEWS=$(REPORT_SLICE_VIEWS) \
+  $(LAYOUT_RUN) $(1)
+
+# A session counts only with its closing line and a closed record.
+# Arguments: script, scope, mode, corner, records folder.
+report_run = record=$(5)/$(2)_$(3)_$(4).txt; log=$(5)/$(2)_$(3)_$(4).log; \
+  if [ $(2) = slice ]; then level=dpi_slice; clocks="$(SLICE_CLOCKS)"; else level=dpi_top; clocks="$(TOP_CLOCKS)"; fi; \
+  status=0; \
+  $(call report_session,$(1),$(2),$(3),$(4),constraints/$$level/$(3).sdc,$$record,$(REPORT_SLICE_SPEF),$(REPORT_SLICE_NETLIST),$$clocks) > $$log 2>&1 || status=$$?; \
+  if [ $$status -ne 0 ] || ! grep -q ' complete in ' $$log || ! grep -q '^end' $$record 2>/dev/null; then \
+    grep -h '^FAIL\|ERROR\|rror:' $$log | head -5; \
+    echo "FAIL  session $(2) $(3) $(4): exit $$status ($$log)"; \
+    exit 1; \
+  fi; \
+  echo "ran   $$(grep -h ' complete in ' $$log)"
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+.PHONY: help report-hold-buffers report-clock-trees selftest-reports
+help::
+	@echo "report-hold-buffers  hold buffers of both routed levels by protected endpoint"
+	@echo "report-clock-trees   clock insertion delay, skew and depth, slice, top and flat"
+	@echo "selftest-reports     those reports on bad inputs, must fail"
+
+# The routed netlists and parasitics are read as they are and never
+# rebuilt from here, so they are no prerequisites.
+report-hold-buffers: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/timing_scope.tcl
+	@mkdir -p $(HOLD_RECORDS)
+	@rm -f $(HOLD_RECORDS)/*.txt $(HOLD_RECORDS)/*.log $(HOLD_REPORT)
+	@set -e; \
+	for scope in slice top; do \
+	  for mode in $(HOLD_MODES); do \
+	    for corner in $(REPORT_CORNERS); do \
+	      $(call report_run,scripts/hold_buffers.tcl,$${scope},$${mode},$${corner},$(HOLD_RECORDS)); \
+	    done; \
+	  done; \
+	done
+	@echo "not run: the TT corner, and the flat scope, where the hold buffers are those of the two levels"
+	@$(PYTHON) scripts/hold_buffers.py --build $(BUILD) --output $(HOLD_REPORT) \
+	  --margin $(HOLD_FLOW_MARGIN) --sram-margin $(HOLD_FLOW_SRAM_MARGIN) $(HOLD_RECORDS)/*.txt
+
+report-clock-trees: scripts/clock_trees.tcl scripts/clock_trees.py scripts/timing_scope.tcl
+	@mkdir -p $(CLOCK_RECORDS)
+	@rm -f $(CLOCK_RECORDS)/*.txt $(CLOCK_RECORDS)/*.log $(CLOCK_REPORT)
+	@set -e; \
+	for scope in slice top flat; do \
+	  for mode in $(CLOCK_MODES); do \
+	    for corner in $(REPORT_CORNERS); do \
+	      $(call report_run,scripts/clock_trees.tcl,$${scope},$${mode},$${corner},$(CLOCK_RECORDS)); \
+	    done; \
+	  done; \
+	done
+	@echo "not run: the TT corner, and the modes $(filter-out $(CLOCK_MODES),func mbist shift capture)"
+	@$(PYTHON) scripts/clock_trees.py --build $(BUILD) --output $(CLOCK_REPORT) $(CLOCK_RECORDS)/*.txt
+
+# ----------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------
+
+REPORTS_SELFTEST := $(REPORTS_DIR)/selftest
+
+# Arguments: script, scope, mode, corner, constraints, name, slice SPEF,
+# slice netlist.
+report_case = $(call report_session,$(1),$(2),$(3),$(4),$(5),$(REPORTS_SELFTEST)/$(6).txt,$(7),$(8),$(SLICE_CLOCKS))
+
+selftest-reports: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/clock_trees.tcl scripts/clock_trees.py
+	@mkdir -p $(REPORTS_SELFTEST)
+	@sed -f $(REPORTS_CASES)/hold_buffers_renamed.sed $(REPORT_SLICE_NETLIST) > $(REPORTS_SELFTEST)/no_hold_buffers.v
+	@sed -f $(REPORTS_CASES)/hold_buffers_renamed.sed $(REPORT_SLICE_SPEF) > $(REPORTS_SELFTEST)/no_hold_buffers.spef
+	$(call check_refuses,selftest-reports no hold buffers,$(REPORTS_SELFTEST)/no_hold_buffers.log,so there are no hold buffers to sort,\
+	  $(call report_case,scripts/hold_buffers.tcl,slice,func,FF,constraints/dpi_slice/func.sdc,no_hold_buffers,$(REPORTS_SELFTEST)/no_hold_buffers.spef,$(REPORTS_SELFTEST)/no_hold_buffers.v))
+	$(call check_refuses,selftest-reports clock without sinks,$(REPORTS_SELFTEST)/clock_without_sinks.log,FAIL  clock trees slice func SS: clock clk has no sinks,\
+	  $(call report_case,scripts/clock_trees.tcl,slice,func,SS,$(REPORTS_CASES)/clock_without_sinks.sdc,clock_without_sinks,$(REPORT_SLICE_SPEF),$(REPORT_SLICE_NETLIST)))
+	$(call check_refuses,selftest-reports missing parasitics,$(REPORTS_SELFTEST)/missing_parasitics.log,FAIL  clock trees slice func SS: missing input,\
+	  $(call report_case,scripts/clock_trees.tcl,slice,func,SS,constraints/dpi_slice/func.sdc,missing_parasitics,$(REPORTS_SELFTEST)/absent.spef,$(REPORT_SLICE_NETLIST)))
+	$(call check_refuses,selftest-reports cut hold record,$(REPORTS_SELFTEST)/cut_hold_record.log,FAIL  report hold buffers: .*the record is incomplete,\
+	  $(PYTHON) scripts/hold_buffers.py --build $(BUILD) --output $(REPORTS_SELFTEST)/cut_hold_record.rpt --margin 10 --sram-margin 22 $(REPORTS_CASES)/cut_hold_record.txt)
+	$(call check_refuses,selftest-reports clock record without sinks,$(REPORTS_SELFTEST)/clock_record_without_sinks.log,FAIL  report clock trees: .*no clock sinks,\
+	  $(PYTHON) scripts/clock_trees.py --build $(BUILD) --output $(REPORTS_SELFTEST)/clock_record_without_sinks.rpt $(REPORTS_CASES)/clock_record_without_sinks.txt)
+	@rm -f $(REPORTS_SELFTEST)/no_hold_buffers.v $(REPORTS_SELFTEST)/no_hold_buffers.spef
