@@ -55,6 +55,10 @@ module scan_shift_tb;
   int                map_errors    [2];
   int                patterns;
 
+  // Per-flop capture record for the expected-value check
+  int                dump_file;
+  int                dump_count;
+
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
@@ -187,6 +191,7 @@ module scan_shift_tb;
     if (!$value$plusargs("capture_patterns=%d", patterns)) begin
       patterns = 1;
     end
+    open_dump();
     for (int pattern_index = 0; pattern_index < patterns; pattern_index++) begin
       capture(CLOCK_CLK);
 `ifdef SCAN_LEVEL_TOP
@@ -194,6 +199,9 @@ module scan_shift_tb;
 `endif
     end
     capture_report();
+    if (dump_file != 0) begin
+      $fclose(dump_file);
+    end
     $finish;
   end
 
@@ -301,6 +309,23 @@ module scan_shift_tb;
     map_read = 1'b1;
   endtask
 
+  // With +capture_dump=FILE each capture writes a line per flip-flop:
+  // chain, position, value loaded and value unloaded, both as seen at
+  // scan_out, under a line naming the capture and its clock.
+  task automatic open_dump();
+    string path;
+    dump_file  = 0;
+    dump_count = 0;
+    if ($value$plusargs("capture_dump=%s", path)) begin
+      dump_file = $fopen(path, "w");
+      if (dump_file == 0) begin
+        $error("SCAN CAPTURE FAIL: capture dump %s not writable", path);
+        $finish;
+      end
+      $fdisplay(dump_file, "# Written by tests/scan_shift/scan_shift_tb.sv: chain, position, loaded, unloaded");
+    end
+  endtask
+
   function automatic string clock_name(clock_type clock);
     return (clock == CLOCK_CLK) ? "clk" : "hclk";
   endfunction
@@ -356,6 +381,10 @@ module scan_shift_tb;
   // sample length on, the new pattern must come out as in shift.
   function automatic void judge(clock_type clock);
     int load_count;
+    if (dump_file != 0) begin
+      $fdisplay(dump_file, "capture %0d %s", dump_count, clock_name(clock));
+      dump_count++;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       int   chain_length;
       logic invert_bit;
@@ -375,6 +404,9 @@ module scan_shift_tb;
         position = chain_length - 1 - sample;
         value    = unloaded[chain][sample];
         loaded   = load_bits[chain][load_count - chain_length + sample] ^ invert_bit;
+        if (dump_file != 0) begin
+          $fdisplay(dump_file, "%0d %0d %b %b", chain, position, loaded, value);
+        end
         // Only a macro output, never read in test_mode, may leave X in a
         // capturing flop, and each such flop is listed by name.
         if (member_domain[chain][position] == clock_name(clock)) begin
