@@ -257,12 +257,12 @@ selftest-mbist:
 # ----------------------------------------------------------------------
 
 .PHONY: checks selftest-checks
-checks: check-reset-x check-scan-shift check-mbist check-mbist-faults check-mbist-vectors
-selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-mbist selftest-mbist-faults \
-                 selftest-test-handoff
+checks: check-reset-x check-scan-shift check-scan-expect check-mbist check-mbist-faults check-mbist-vectors
+selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-scan-expect \
+                 selftest-scan-unobserved selftest-mbist selftest-mbist-faults selftest-test-handoff
 
 help::
 	@echo "checks           reset, scan shift and capture, and MBIST simulation checks"
-	@echo "                 (check-reset-x, check-scan-shift, check-mbist, check-mbist-faults,"
-	@echo "                 check-mbist-vectors)"
+	@echo "                 (check-reset-x, check-scan-shift, check-scan-expect, check-mbist,"
+	@echo "                 check-mbist-faults, check-mbist-vectors)"
 	@echo "selftest-checks  bad inputs that those checks must refuse"
