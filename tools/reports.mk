@@ -10,6 +10,7 @@ REPORTS_DIR     ?= $(BUILD)/reports
 REPORTS_THREADS ?= 2
 REPORTS_CASES   := tests/cases/reports
 REPORT_CORNERS  := SS FF
+CLOCK_CORNERS   := TT SS FF
 
 HOLD_RECORDS    := $(REPORTS_DIR)/hold_buffers
 HOLD_MODES      ?= func mbist shift capture
@@ -110,12 +111,12 @@ report-clock-trees: scripts/clock_trees.tcl scripts/clock_trees.py scripts/timin
 	@set -e; \
 	for scope in slice top flat; do \
 	  for mode in $(CLOCK_MODES); do \
-	    for corner in $(REPORT_CORNERS); do \
+	    for corner in $(CLOCK_CORNERS); do \
 	      $(call report_run,scripts/clock_trees.tcl,$${scope},$${mode},$${corner},$(CLOCK_RECORDS)); \
 	    done; \
 	  done; \
 	done
-	@echo "not run: the TT corner, and the modes $(filter-out $(CLOCK_MODES),func mbist shift capture)"
+	@echo "not run: the modes $(filter-out $(CLOCK_MODES),func mbist shift capture)"
 	@$(PYTHON) scripts/clock_trees.py --build $(BUILD) --output $(CLOCK_REPORT) $(CLOCK_RECORDS)/*.txt
 
 # ----------------------------------------------------------------------
