@@ -143,7 +143,6 @@ include tools/tools.mk
 -include tools/mbist_faults.mk
 -include tools/test_handoff.mk
 -include tools/scan_expect.mk
--include flow/reports.mk
 -include tools/reports.mk
 
 # ----------------------------------------------------------------------
@@ -232,6 +231,36 @@ eq-placed: $(SLICE_PLACED_NETLIST)
 	$(MAKE) eq-slice EQ_NETLIST=$(SLICE_PLACED_NETLIST) EQ_SCAN=1
 
 # ----------------------------------------------------------------------
+# Hardened blocks in the merged GDS
+# ----------------------------------------------------------------------
+
+# Each slice instance of the merged top GDS must span the place and take
+# the orientation that the top's DEF gives it. Each case moves or turns
+# one instance in a copy of the DEF and must be refused.
+GDS_BLOCKS_CHECK = $(PYTHON) scripts/check_gds_blocks.py --gds $(TOP_FINAL_GDS) --top dpi_top \
+  --block dpi_slice --lef $(SLICE_VIEWS)/dpi_slice.lef
+GDS_BLOCKS_CASES := slice_shifted slice_unflipped
+
+.PHONY: check-gds-blocks selftest-gds-blocks
+check-gds-blocks: $(TOP_FINAL_GDS) $(TOP_FINAL_DEF)
+	@$(GDS_BLOCKS_CHECK) --def $(TOP_FINAL_DEF)
+
+selftest-gds-blocks: $(TOP_FINAL_GDS) $(TOP_FINAL_DEF)
+	@mkdir -p $(BUILD)/checks/gds_blocks
+	$(foreach case,$(GDS_BLOCKS_CASES),\
+	  @sed -f tests/cases/gds_blocks/$(case).sed $(TOP_FINAL_DEF) > $(BUILD)/checks/gds_blocks/$(case).def$(newline)\
+	  @if $(GDS_BLOCKS_CHECK) --def $(BUILD)/checks/gds_blocks/$(case).def > $(BUILD)/checks/gds_blocks/$(case).log 2>&1; then \
+	    echo "FAIL  selftest-gds-blocks $(case): the check took the bad input"; exit 1; \
+	  fi$(newline)\
+	  @grep -q "GDS BLOCKS FAIL: 2 faults" $(BUILD)/checks/gds_blocks/$(case).log || \
+	    { tail -3 $(BUILD)/checks/gds_blocks/$(case).log; echo "FAIL  selftest-gds-blocks $(case): refused for another reason"; exit 1; }$(newline)\
+	  @echo "pass  selftest-gds-blocks $(case): $$(grep -h -m1 '^FAIL' $(BUILD)/checks/gds_blocks/$(case).log)"$(newline))
+
+help::
+	@echo "check-gds-blocks    slice instances of the merged GDS against the top's DEF"
+	@echo "selftest-gds-blocks  moved and turned slices that that check must refuse"
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -242,7 +271,7 @@ signoff: signoff-slice signoff-top
 # check reads the slice's report. The project's own checks run after the
 # command on the same layouts, whatever its verdict, and a failure of
 # either fails the target.
-SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing
+SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing check-gds-blocks
 
 signoff-slice: route-slice
 	signoff run signoff/dpi_slice.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dpi_slice
