@@ -276,7 +276,9 @@ SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing check-gds-bloc
 signoff-slice: route-slice
 	signoff run signoff/dpi_slice.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dpi_slice
 
-signoff-top: route-top signoff-slice
+# The hand-off is built first, because the top's sign-off compares the
+# committed small views with the ones just built.
+signoff-top: route-top signoff-slice handoff
 	@status=0; \
 	signoff run signoff/dpi_top.toml -j $(THREADS) -D build=$(BUILD) -D slice_views=$(SLICE_VIEWS) \
 	  --out $(BUILD)/signoff/dpi_top || status=1; \

@@ -117,32 +117,177 @@ $(TOP_VIEWS_DIR)/views.done: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.spe
 
 $(TOP_VIEWS_FILES): $(TOP_VIEWS_DIR)/views.done ;
 
-# Everything that chip integration takes, in one folder with the SHA-256
-# of each file. One set of extraction rules serves every corner.
-HANDOFF_DIR := $(BUILD)/handoff
-
-HANDOFF_FILES = $(TOP_FINAL_GDS):dpi_top.gds \
-                $(TOP_VIEWS_DIR)/dpi_top.lef:dpi_top.lef \
-                $(foreach corner,ss ff tt,$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib:dpi_top_$(corner).lib) \
-                $(TOP_LAYOUT)/6_final.v:dpi_top.v \
-                $(SLICE_LAYOUT)/6_final.v:dpi_slice.v \
-                $(TOP_LAYOUT)/6_final.spef:dpi_top.spef \
-                $(SLICE_LAYOUT)/6_final.spef:dpi_slice.spef \
-                $(foreach mode,func mbist shift capture,constraints/dpi_top/$(mode).sdc:sdc/$(mode).sdc) \
-                constraints/dpi_top/environment.sdc:sdc/environment.sdc \
-                constraints/dpi_top/functional.sdc:sdc/functional.sdc \
-                constraints/dpi_top/test.sdc:sdc/test.sdc \
-                flow/top_pins.txt:dpi_top_pins.txt
-
-.PHONY: top-views handoff
+.PHONY: top-views
 top-views: $(TOP_VIEWS_FILES)
 
-handoff: $(TOP_VIEWS_FILES) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final.v $(SLICE_LAYOUT)/6_final.v
+# ----------------------------------------------------------------------
+# Hand-off constraints
+# ----------------------------------------------------------------------
+
+# Each mode's constraints are written out whole, with the port budgets
+# that count from the routed tree's mean arrival resolved to numbers, so
+# that integration can read them without the sign-off command's helper.
+# Sign-off times the constraints in OpenROAD, so the arrivals and port
+# slacks are read there too, one session for each mode and corner.
+HANDOFF_SDC_DIR   := $(BUILD)/dpi_top/handoff_sdc
+HANDOFF_MODES     := func mbist shift capture
+HANDOFF_THREADS   ?= 2
+HANDOFF_TIMEOUT_S ?= 900
+HANDOFF_TOLERANCE := 0.1
+HANDOFF_CASES     := tests/cases/handoff_sdc
+TCLSH             ?= tclsh
+
+HANDOFF_SDC_CORNERS   := SS TT FF
+HANDOFF_SDC_FILES     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+                           $(HANDOFF_SDC_DIR)/dpi_top_$(mode)_$(call lower,$(corner)).sdc))
+HANDOFF_COMPARE_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+                           $(HANDOFF_SDC_DIR)/compare_$(mode)_$(corner).txt))
+
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+HANDOFF_SDC_INPUTS     = $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.spef $(SLICE_ROUTED_VIEWS) scripts/port_timing.tcl
+
+STA_RUN = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# A session that fails, stops or runs past its time leaves no report.
+# Arguments: constraints, corner, report.
+port_timing = PLATFORM_DIR=$(PLATFORM_DIR) \
+  PORT_CORNER=$(2) \
+  PORT_SDC=$(1) \
+  PORT_DEF=$(TOP_FINAL_DEF) \
+  PORT_SPEF=$(TOP_LAYOUT)/6_final.spef \
+  PORT_SLICE_LEF=$(SLICE_VIEWS)/dpi_slice.lef \
+  PORT_SLICE_LIB=$(SLICE_VIEWS)/dpi_slice_$(call lower,$(2)).lib \
+  PORT_REPORT=$(3) \
+  timeout $(HANDOFF_TIMEOUT_S) $(STA_RUN) scripts/port_timing.tcl > $(basename $(3)).log 2>&1 \
+  || { rm -f $(3); grep -h "^FAIL\|^constraints:\|ERROR\|^Error" $(basename $(3)).log | head -5; \
+       echo "FAIL  port timing $(notdir $(1)) $(2): no report ($(basename $(3)).log)"; exit 1; }
+
+# Arguments: mode, corner.
+define handoff_sdc_sessions
+$(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt: $(HANDOFF_SDC_INPUTS) $(TOP_MODES)
+	@mkdir -p $$(@D)
+	@echo "port timing $(1) $(2), mode constraints"
+	@$$(call port_timing,constraints/dpi_top/$(1).sdc,$(2),$$@)
+
+$(HANDOFF_SDC_DIR)/handoff_$(1)_$(2).txt: $(HANDOFF_SDC_INPUTS) $(HANDOFF_SDC_DIR)/dpi_top_$(1)_$(call lower,$(2)).sdc
+	@echo "port timing $(1) $(2), hand-off constraints"
+	@$$(call port_timing,$(HANDOFF_SDC_DIR)/dpi_top_$(1)_$(call lower,$(2)).sdc,$(2),$$@)
+
+# Each file resolves the budgets with one corner's arrivals, the late one
+# for -max and the early one for -min, so that setup and hold both stand
+# at that corner.
+$(HANDOFF_SDC_DIR)/dpi_top_$(1)_$(call lower,$(2)).sdc: $(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt \
+                                                        scripts/handoff_sdc.tcl $(TOP_MODES)
+	@$(TCLSH) scripts/handoff_sdc.tcl $(1) constraints/dpi_top/$(1).sdc $$< $$< $$@
+
+$(HANDOFF_SDC_DIR)/compare_$(1)_$(2).txt: $(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt $(HANDOFF_SDC_DIR)/handoff_$(1)_$(2).txt \
+                                          scripts/compare_port_timing.tcl
+	@$(TCLSH) scripts/compare_port_timing.tcl $(1) $(HANDOFF_TOLERANCE) $$@ $$(word 1,$$^) $$(word 2,$$^)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_sessions,$(mode),$(corner)))))
+
+.PHONY: handoff-sdc check-handoff-sdc selftest-handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# The verdicts stand in the comparison files, so that a later call that
+# reruns nothing prints them again.
+check-handoff-sdc: $(HANDOFF_COMPARE_FILES)
+	@grep -h "^pass\|^note\|^FAIL" $^
+	@echo "HANDOFF SDC PASS: $(words $(HANDOFF_MODES)) modes at $(words $(HANDOFF_SDC_CORNERS)) corners, each loaded without warnings"
+
+# The command runs in a shell of its own, so that its exit is caught.
+# Arguments: case, command, expected message.
+handoff_refuses = status=0; \
+  ( $(2) ) > $(HANDOFF_SELFTEST)/$(1).out 2>&1 || status=$$?; \
+  if [ $$status -eq 0 ]; then \
+    echo "FAIL  selftest-handoff-sdc $(1): the bad input was taken"; exit 1; \
+  fi; \
+  if ! grep -q '$(3)' $(HANDOFF_SELFTEST)/$(1).out; then \
+    tail -5 $(HANDOFF_SELFTEST)/$(1).out; \
+    echo "FAIL  selftest-handoff-sdc $(1): refused for another reason"; exit 1; \
+  fi; \
+  echo "pass  selftest-handoff-sdc $(1): exit $$status, $$(grep -m1 '$(3)' $(HANDOFF_SELFTEST)/$(1).out)"
+
+HANDOFF_SELFTEST := $(HANDOFF_SDC_DIR)/selftest
+HANDOFF_FUNC      = $(HANDOFF_SDC_DIR)/mode_func_SS.txt
+
+# A mode file that leans on the helper in a way the generator cannot
+# resolve, a port that the top does not have, and one budget 10 ps off.
+HANDOFF_STRAY_RUN  = $(TCLSH) scripts/handoff_sdc.tcl func $(HANDOFF_CASES)/stray_arrival.sdc $(HANDOFF_FUNC) $(HANDOFF_FUNC) \
+  $(HANDOFF_SELFTEST)/stray_arrival.sdc
+HANDOFF_PORT_RUN   = $(call port_timing,$(HANDOFF_SELFTEST)/missing_port.sdc,SS,$(HANDOFF_SELFTEST)/missing_port_SS.txt)
+HANDOFF_BUDGET_RUN = $(TCLSH) scripts/compare_port_timing.tcl func $(HANDOFF_TOLERANCE) $(HANDOFF_SELFTEST)/budget_off.txt \
+  $(HANDOFF_FUNC) $(HANDOFF_SELFTEST)/budget_off_SS.txt
+
+selftest-handoff-sdc: $(HANDOFF_FUNC) $(HANDOFF_SDC_DIR)/dpi_top_func_ss.sdc
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@$(call handoff_refuses,stray_arrival,$(HANDOFF_STRAY_RUN),^FAIL  handoff sdc func: unparsed line)
+	@sed -f $(HANDOFF_CASES)/missing_port.sed $(HANDOFF_SDC_DIR)/dpi_top_func_ss.sdc > $(HANDOFF_SELFTEST)/missing_port.sdc
+	@$(call handoff_refuses,missing_port,$(HANDOFF_PORT_RUN),^FAIL  port timing missing_port.sdc SS: warnings in)
+	@sed -f $(HANDOFF_CASES)/budget_off.sed $(HANDOFF_SDC_DIR)/dpi_top_func_ss.sdc > $(HANDOFF_SELFTEST)/budget_off.sdc
+	@$(call port_timing,$(HANDOFF_SELFTEST)/budget_off.sdc,SS,$(HANDOFF_SELFTEST)/budget_off_SS.txt)
+	@$(call handoff_refuses,budget_off,$(HANDOFF_BUDGET_RUN),^FAIL  handoff sdc func SS setup: .* differ from the mode constraints)
+
+# ----------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------
+
+# Everything that chip integration takes, in one folder with the SHA-256
+# of each file. The small views are committed in handoff/ as well, where
+# sign-off compares them with the ones built here.
+HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_TEST_DIR   := $(BUILD)/test_handoff
+HANDOFF_TEST_NAMES := dpi_top_scan_chains.txt dpi_slice_scan_chains.txt dpi_top_tap.txt dpi_top_mbist_vectors.txt
+HANDOFF_CORNERS    := ss tt ff
+
+HANDOFF_SMALL := dpi_top.lef \
+                 $(foreach corner,$(HANDOFF_CORNERS),dpi_top_$(corner).lib) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dpi_top_$(mode)_$(corner).sdc)) \
+                 dpi_top_pins.txt \
+                 $(HANDOFF_TEST_NAMES)
+
+# ASAP7 has one set of extraction rules, so the SS parasitics of each
+# level are also those of TT and FF, as links to one file.
+HANDOFF_FILES = $(TOP_FINAL_GDS):dpi_top.gds \
+                $(TOP_VIEWS_DIR)/dpi_top.lef:dpi_top.lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib:dpi_top_$(corner).lib) \
+                $(TOP_LAYOUT)/6_final.v:dpi_top.v \
+                $(SLICE_LAYOUT)/6_final.v:dpi_slice.v \
+                $(TOP_LAYOUT)/6_final.spef:dpi_top_ss.spef \
+                $(SLICE_LAYOUT)/6_final.spef:dpi_slice_ss.spef \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                  $(HANDOFF_SDC_DIR)/dpi_top_$(mode)_$(corner).sdc:dpi_top_$(mode)_$(corner).sdc)) \
+                flow/top_pins.txt:dpi_top_pins.txt \
+                $(foreach name,$(HANDOFF_TEST_NAMES),$(HANDOFF_TEST_DIR)/$(name):$(name)) \
+                handoff/README.rst:README.rst
+
+.PHONY: handoff handoff-tests handoff-update
+
+# The test files come from the target test-handoff, which a checkout
+# without its make include does not have.
+handoff-tests:
+	@$(MAKE) --no-print-directory test-handoff || \
+	  { echo "handoff: make test-handoff failed or does not exist, and the hand-off needs its test files" >&2; exit 1; }
+	@for name in $(HANDOFF_TEST_NAMES); do \
+	  test -s $(HANDOFF_TEST_DIR)/$$name || { echo "handoff: test-handoff wrote no $(HANDOFF_TEST_DIR)/$$name" >&2; exit 1; }; \
+	done
+
+handoff: $(TOP_VIEWS_FILES) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final.v $(SLICE_LAYOUT)/6_final.v \
+         $(TOP_LAYOUT)/6_final.spef $(SLICE_LAYOUT)/6_final.spef $(HANDOFF_COMPARE_FILES) handoff-tests
 	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/sdc
+	@mkdir -p $(HANDOFF_DIR)
 	@$(foreach entry,$(HANDOFF_FILES),cp $(word 1,$(subst :, ,$(entry))) $(HANDOFF_DIR)/$(word 2,$(subst :, ,$(entry))) &&) true
+	@$(foreach level,dpi_top dpi_slice,$(foreach corner,tt ff,ln $(HANDOFF_DIR)/$(level)_ss.spef $(HANDOFF_DIR)/$(level)_$(corner).spef &&)) true
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@grep -h "^pass\|^note\|^FAIL" $(HANDOFF_COMPARE_FILES)
 	@echo "hand-off in $(HANDOFF_DIR): $$(find $(HANDOFF_DIR) -type f | wc -l) files"
+
+# The built small views replace the committed ones, to be committed with
+# the run that made them.
+handoff-update: handoff
+	@$(foreach name,$(HANDOFF_SMALL),cp $(HANDOFF_DIR)/$(name) handoff/$(name) &&) true
+	@echo "handoff/: $(words $(HANDOFF_SMALL)) small views from $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------
 # Pictures of the routed levels
@@ -194,4 +339,8 @@ help::
 	@echo "check-final-layout  floorplan, scan and SLVT targets on both routed levels"
 	@echo "route-pictures   pictures of both routed levels"
 	@echo "top-views        abstract and per-corner timing views of the routed top"
-	@echo "handoff          GDS, views, netlists, parasitics and constraints for chip integration"
+	@echo "handoff-sdc      stand-alone constraints of each mode, budgets from the routed tree"
+	@echo "check-handoff-sdc  hand-off constraints loaded and their port slacks against the modes'"
+	@echo "selftest-handoff-sdc  hand-off constraints checks on bad inputs, must fail"
+	@echo "handoff          GDS, views, netlists, parasitics, constraints and test files for integration"
+	@echo "handoff-update   copy the built small views into handoff/ for commit"

@@ -158,6 +158,96 @@ from   = ["trst_n"]
 reason = "IEEE 1149.1 reset, asynchronous on the TAP registers with no release synchronizer, released while tms is held at 1"
 
 # ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# The small views committed in handoff/ must equal those that make
+# handoff has just built from this checkout.
+[[rebuilt]]
+committed = "handoff/dpi_top.lef"
+built     = "$build/handoff/dpi_top.lef"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_ss.lib"
+built     = "$build/handoff/dpi_top_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_tt.lib"
+built     = "$build/handoff/dpi_top_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_ff.lib"
+built     = "$build/handoff/dpi_top_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_func_ss.sdc"
+built     = "$build/handoff/dpi_top_func_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_func_tt.sdc"
+built     = "$build/handoff/dpi_top_func_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_func_ff.sdc"
+built     = "$build/handoff/dpi_top_func_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_mbist_ss.sdc"
+built     = "$build/handoff/dpi_top_mbist_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_mbist_tt.sdc"
+built     = "$build/handoff/dpi_top_mbist_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_mbist_ff.sdc"
+built     = "$build/handoff/dpi_top_mbist_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_shift_ss.sdc"
+built     = "$build/handoff/dpi_top_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_shift_tt.sdc"
+built     = "$build/handoff/dpi_top_shift_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_shift_ff.sdc"
+built     = "$build/handoff/dpi_top_shift_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_capture_ss.sdc"
+built     = "$build/handoff/dpi_top_capture_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_capture_tt.sdc"
+built     = "$build/handoff/dpi_top_capture_tt.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_capture_ff.sdc"
+built     = "$build/handoff/dpi_top_capture_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_pins.txt"
+built     = "$build/handoff/dpi_top_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_scan_chains.txt"
+built     = "$build/handoff/dpi_top_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/dpi_slice_scan_chains.txt"
+built     = "$build/handoff/dpi_slice_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_tap.txt"
+built     = "$build/handoff/dpi_top_tap.txt"
+
+[[rebuilt]]
+committed = "handoff/dpi_top_mbist_vectors.txt"
+built     = "$build/handoff/dpi_top_mbist_vectors.txt"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
