@@ -27,8 +27,8 @@ TOP_POWER_SOURCES := signoff/dpi_top_power.toml
 # placed ones, so that a parallel make never writes both at once.
 SLICE_ROUTED_VIEWS := $(TOP_LAYOUT)/slice_views_routed.done
 
-$(SLICE_ROUTED_VIEWS): $(SLICE_LAYOUT)/6_final.odb $(SLICE_LAYOUT)/6_final.spef $(SLICE_VIEWS_SDC) \
-                       flow/slice_views_routed.tcl | $(SLICE_VIEW_FILES)
+$(SLICE_ROUTED_VIEWS): $(SLICE_LAYOUT)/6_final.odb $(SLICE_LAYOUT)/6_final.spef \
+                       $(call source_stamps,$(SLICE_VIEWS_SDC) flow/slice_views_routed.tcl) | $(SLICE_VIEW_FILES)
 	$(call run_stage,$(SLICE_ENV) LAYOUT_CORNER=SS,flow/slice_views_routed.tcl,$(SLICE_VIEWS)/routed_ss.log)
 	$(call run_stage,$(SLICE_ENV) LAYOUT_CORNER=FF,flow/slice_views_routed.tcl,$(SLICE_VIEWS)/routed_ff.log)
 	$(call run_stage,$(SLICE_ENV) LAYOUT_CORNER=TT,flow/slice_views_routed.tcl,$(SLICE_VIEWS)/routed_tt.log)
@@ -47,21 +47,21 @@ endif
 # Top stages
 # ----------------------------------------------------------------------
 
-$(TOP_LAYOUT)/4_2_cts_repair.odb: $(TOP_LAYOUT)/3_4_place.odb flow/dpi_top/clock_tree.tcl \
-                                  $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(TOP_MODES)
+$(TOP_LAYOUT)/4_2_cts_repair.odb: $(TOP_LAYOUT)/3_4_place.odb \
+  $(call source_stamps,flow/dpi_top/clock_tree.tcl $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(TOP_MODES))
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/dpi_top/clock_tree.tcl,$(TOP_LAYOUT)/4_cts.log)
 
 $(TOP_LAYOUT)/4_1_cts.odb: $(TOP_LAYOUT)/4_2_cts_repair.odb ;
 
-$(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/4_2_cts_repair.odb flow/route.tcl
+$(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/4_2_cts_repair.odb $(call source_stamps,flow/route.tcl)
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/route.tcl,$(TOP_LAYOUT)/5_route.log)
 
 $(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/5_2_route.odb ;
 
-$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb flow/eco.tcl $(TOP_ECO_PARASITICS)
+$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb $(call source_stamps,flow/eco.tcl) $(TOP_ECO_PARASITICS)
 	$(call run_stage,$(TOP_ECO_ENV),flow/eco.tcl,$(TOP_LAYOUT)/5_3_eco.log)
 
-$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_3_eco.odb flow/finish.tcl
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/5_3_eco.odb $(call source_stamps,flow/finish.tcl)
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/finish.tcl,$(TOP_LAYOUT)/6_final.log)
 
 $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.v $(TOP_LAYOUT)/6_final.spef: $(TOP_LAYOUT)/6_final.odb ;
@@ -76,13 +76,13 @@ $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.v $(TOP_LAYOUT)/6_final.spef: $(TOP_LAYOU
 # DEF's folder.
 TOP_GDS_LEFS := $(GDS_LEFS) $(abspath $(SLICE_VIEWS)/dpi_slice.lef)
 
-$(TOP_LAYOUT)/6_final_top.gds: $(TOP_FINAL_DEF) scripts/def_to_gds.py
+$(TOP_LAYOUT)/6_final_top.gds: $(TOP_FINAL_DEF) $(call source_stamps,scripts/def_to_gds.py)
 	@echo "gds $@"
 	@$(PYTHON) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)|dpi_slice' \
 	  --out $@ > $(TOP_LAYOUT)/6_final_gds.log 2>&1 || { tail -5 $(TOP_LAYOUT)/6_final_gds.log; exit 1; }
 
-$(TOP_FINAL_GDS): $(TOP_LAYOUT)/6_final_top.gds $(SLICE_FINAL_GDS) scripts/merge_gds.py
+$(TOP_FINAL_GDS): $(TOP_LAYOUT)/6_final_top.gds $(SLICE_FINAL_GDS) $(call source_stamps,scripts/merge_gds.py)
 	@echo "gds $@"
 	@$(PYTHON) scripts/merge_gds.py --top $< --block dpi_slice=$(SLICE_FINAL_GDS) \
 	  --out $@ >> $(TOP_LAYOUT)/6_final_gds.log 2>&1 || { tail -5 $(TOP_LAYOUT)/6_final_gds.log; exit 1; }
@@ -108,8 +108,8 @@ TOP_VIEWS_FILES := $(TOP_VIEWS_DIR)/dpi_top.lef \
                    $(foreach corner,ss ff tt,$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib)
 TOP_VIEWS_ENV    = $(TOP_ENV) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) TOP_VIEWS_SDC=$(TOP_VIEWS_SDC)
 
-$(TOP_VIEWS_DIR)/views.done: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.spef $(TOP_VIEWS_SDC) \
-                             constraints/dpi_top/functional.sdc flow/top_views.tcl
+$(TOP_VIEWS_DIR)/views.done: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.spef \
+  $(call source_stamps,$(TOP_VIEWS_SDC) constraints/dpi_top/functional.sdc flow/top_views.tcl)
 	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=SS,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_ss.log)
 	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=FF,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_ff.log)
 	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=TT,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_tt.log)
@@ -144,7 +144,7 @@ HANDOFF_COMPARE_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
                            $(HANDOFF_SDC_DIR)/compare_$(mode)_$(corner).txt))
 
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-HANDOFF_SDC_INPUTS     = $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.spef $(SLICE_ROUTED_VIEWS) scripts/port_timing.tcl
+HANDOFF_SDC_INPUTS     = $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.spef $(SLICE_ROUTED_VIEWS) $(call source_stamps,scripts/port_timing.tcl)
 
 STA_RUN = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
@@ -164,7 +164,7 @@ port_timing = PLATFORM_DIR=$(PLATFORM_DIR) \
 
 # Arguments: mode, corner.
 define handoff_sdc_sessions
-$(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt: $(HANDOFF_SDC_INPUTS) $(TOP_MODES)
+$(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt: $(HANDOFF_SDC_INPUTS) $(call source_stamps,$(TOP_MODES))
 	@mkdir -p $$(@D)
 	@echo "port timing $(1) $(2), mode constraints"
 	@$$(call port_timing,constraints/dpi_top/$(1).sdc,$(2),$$@)
@@ -177,11 +177,11 @@ $(HANDOFF_SDC_DIR)/handoff_$(1)_$(2).txt: $(HANDOFF_SDC_INPUTS) $(HANDOFF_SDC_DI
 # for -max and the early one for -min, so that setup and hold both stand
 # at that corner.
 $(HANDOFF_SDC_DIR)/dpi_top_$(1)_$(call lower,$(2)).sdc: $(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt \
-                                                        scripts/handoff_sdc.tcl $(TOP_MODES)
+                                                        $(call source_stamps,scripts/handoff_sdc.tcl $(TOP_MODES))
 	@$(TCLSH) scripts/handoff_sdc.tcl $(1) constraints/dpi_top/$(1).sdc $$< $$< $$@
 
 $(HANDOFF_SDC_DIR)/compare_$(1)_$(2).txt: $(HANDOFF_SDC_DIR)/mode_$(1)_$(2).txt $(HANDOFF_SDC_DIR)/handoff_$(1)_$(2).txt \
-                                          scripts/compare_port_timing.tcl
+                                          $(call source_stamps,scripts/compare_port_timing.tcl)
 	@$(TCLSH) scripts/compare_port_timing.tcl $(1) $(HANDOFF_TOLERANCE) $$@ $$(word 1,$$^) $$(word 2,$$^)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_sessions,$(mode),$(corner)))))
@@ -293,13 +293,13 @@ handoff-update: handoff
 # Pictures of the routed levels
 # ----------------------------------------------------------------------
 
-$(SLICE_LAYOUT)/dpi_slice_routed.png: $(SLICE_LAYOUT)/6_final.def flow/picture.tcl
+$(SLICE_LAYOUT)/dpi_slice_routed.png: $(SLICE_LAYOUT)/6_final.def $(call source_stamps,flow/picture.tcl)
 	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MACROS="fakeram_256x128" \
 	  $(PICTURE_RUN) flow/picture.tcl > $(SLICE_LAYOUT)/picture_routed.log 2>&1 \
 	  || { tail -5 $(SLICE_LAYOUT)/picture_routed.log; exit 1; }
 	@echo "picture $@"
 
-$(TOP_LAYOUT)/dpi_top_routed.png: $(TOP_FINAL_DEF) $(SLICE_VIEWS)/dpi_slice.lef flow/picture.tcl
+$(TOP_LAYOUT)/dpi_top_routed.png: $(TOP_FINAL_DEF) $(SLICE_VIEWS)/dpi_slice.lef $(call source_stamps,flow/picture.tcl)
 	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_MACROS="fakeram_256x64 fakeram7_256x32" \
 	  PICTURE_BLOCKS=$(SLICE_VIEWS)/dpi_slice.lef \
 	  $(PICTURE_RUN) flow/picture.tcl > $(TOP_LAYOUT)/picture_routed.log 2>&1 \
