@@ -259,7 +259,8 @@ selftest-mbist:
 .PHONY: checks selftest-checks
 checks: check-reset-x check-scan-shift check-scan-expect check-mbist check-mbist-faults check-mbist-vectors
 selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-scan-expect \
-                 selftest-scan-unobserved selftest-mbist selftest-mbist-faults selftest-test-handoff
+                 selftest-scan-unobserved selftest-mbist selftest-mbist-faults selftest-test-handoff \
+                 selftest-handoff-sdc selftest-gds-blocks
 
 help::
 	@echo "checks           reset, scan shift and capture, and MBIST simulation checks"
