@@ -13,41 +13,55 @@ dpi Integration Notes
 
 ``dpi_top`` is delivered as a hardened block that contains four placed
 copies of ``dpi_slice``. The repository's Makefile builds the views below
-from a clean checkout, and ``make handoff`` collects them in one folder with
-the SHA-256 of each file.
+from a clean checkout, and ``make handoff`` collects them in one folder
+(``build/handoff``) with the SHA-256 of each file. The small views are also
+committed in the repository's ``handoff`` folder, and the sign-off of the
+top holds them equal to the ones that the flow builds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 58 20
 
    * - View
      - Contents
+     - Committed
    * - GDS
-     - ``dpi_top`` merged with the slice and the macro layouts
+     - ``dpi_top`` merged with the slice; the SRAMs are black boxes that
+       the SoC's GDS merge fills with the macro layouts
+     - no
    * - LEF
      - abstract of ``dpi_top``, signal pins on the south edge on M5 and M7,
-       supply straps on M8 and M9
+       supply pins on M9
+     - yes
    * - Liberty
-     - one timing view per corner (SS 0.63 V 100 C, FF, TT), each written
+     - one timing view per corner (SS 0.63 V 100 C, TT, FF), each written
        with only that corner loaded, from constraints without a driving
        cell, derate or case analysis on the test ports, so that one view
        serves every mode; the chip applies its own drivers and derates
-   * - netlist
-     - final Verilog netlist of ``dpi_top`` and ``dpi_slice``
+     - yes
+   * - netlists
+     - final Verilog netlists of ``dpi_top`` and ``dpi_slice``
+     - no
    * - SPEF
-     - extracted parasitics of each level; one set of extraction rules
-       serves every corner
+     - extracted parasitics of each level at SS, TT and FF; one set of
+       extraction rules serves every corner, so the three files of a level
+       hold the same values
+     - no
    * - SDC
-     - one file per mode: func, mbist, shift, capture, with the files that
-       they source; the port budgets call ``at_mean_arrival`` from the
-       sign-off command's SDC helpers, which the chip's timer must provide
+     - one file per mode (func, mbist, shift, capture) that stands alone:
+       the port budgets are numbers resolved from the routed clock
+       arrivals (section 5)
+     - yes
    * - pin order
      - the top's pin-order file
+     - yes
+   * - test files
+     - scan chains of each level, the TAP registers and the MBIST tester
+       vectors (section 6)
+     - yes
 
-Until both levels sign off, every timing, power and area figure in these
-views is an estimate. Paths through the SRAM macros rest on their
-typical-only Liberty with a 10% derate, so they stay estimates after
-sign-off as well.
+Paths through the SRAM macros rest on their typical-only Liberty with a
+10% derate, so their timing figures are estimates.
 
 2. Pins
 =======
@@ -68,12 +82,13 @@ Group  Ports
 7      ``scan_out[39:0]``
 =====  =================================================
 
-The bit order within each group is given by the pin-order file. M8 and M9
-over the block carry the supply straps. The supply is brought in by bumps
-at a 50 um pitch over the whole die.
+The bit order within each group is given by the pin-order file.
 
 3. Clocks and resets
 ====================
+
+3.1 Clocks
+----------
 
 The SoC must supply the clocks below. They are asynchronous to each other.
 
@@ -86,6 +101,44 @@ tck      50 MHz      50 MHz          asynchronous in every mode
 =======  ==========  ==============  =====================================
 
 A capture cycle must pulse either ``clk`` or ``hclk``, never both.
+
+The insertion delay of each clock from its port to the clock pins of the
+flip-flops, latches and SRAMs, and the skew between them, are listed below
+for the routed block with its four slices (run r12 on the layouts of run
+r06, ``make report-clock-trees``). Each arrival is the mean of the early
+and the late arrival, in which the 5% derates cancel. The func and shift
+modes give the same figures.
+
+======  ======  ======  =========  ==========  =========  ========
+Clock   Corner  Sinks   Least      Greatest    Mean       Skew
+                        (ps)       (ps)        (ps)       (ps)
+======  ======  ======  =========  ==========  =========  ========
+clk     SS      16,357  355.5      544.7       529.1      189.2
+clk     TT      16,357  277.3      411.1       396.6      133.8
+clk     FF      16,357  233.7      335.4       320.9      101.7
+hclk    SS      279     544.8      547.3       546.2      2.5
+hclk    TT      279     405.7      408.2       407.0      2.5
+hclk    FF      279     323.1      326.1       324.7      3.0
+tck     SS      766     457.7      485.6       462.1      27.9
+tck     TT      766     344.7      356.0       348.0      11.3
+tck     FF      766     275.4      286.1       282.6      10.7
+======  ======  ======  =========  ==========  =========  ========
+
+The flip-flops of ``clk`` alone (slices and top, without the SRAMs) lie
+within 38.0 ps at SS. The least arrival of ``clk`` is the clock pin of the
+action macro ``u_act1``: ``u_act1``, ``u_act3`` and the context macro
+``u_ctx`` are clocked 125 to 155 ps ahead of the top's registers at SS,
+and sign-off times every path to and from them. The depth of the ``clk``
+tree comes from the slices. It takes ``clk`` from the south port up the
+spine to the four slice pins in seven buffer levels and 294 ps at SS, and
+the slice's own tree adds about 6 levels and 237 ps, so that the slice
+registers sit at a mean of 530.6 ps. The top balances its own registers
+to that, at about 14 levels and a mean of 510.3 ps. Cells carry 86% of the
+delay, about 32 ps a level at SS. ``hclk`` passes 12 delay buffers at its
+root, so that its arrival meets that of ``clk`` in shift and capture.
+
+3.2 Resets
+----------
 
 The resets may be applied in any order, alone or together. Their
 requirements are listed below.
@@ -104,11 +157,66 @@ requirements are listed below.
        transfer to this slave must occur while it is low.
    * - ``trst_n``
      - Low for at least 20 ns, ``tck`` may be stopped. ``tms`` must be 1 at
-       any rising ``tck`` edge within 10 ns after the release. ``trst_n`` must be low at power-up, because the TAP has no
+       any rising ``tck`` edge within 10 ns after the release.
+       ``trst_n`` must be low at power-up, because the TAP has no
        power-on reset of its own.
 
-4. Interfaces
-=============
+``rst_n`` and ``hresetn`` are asynchronous at the pins and each is
+synchronized to its own clock, so their release needs no timing from the
+SoC. Each is bounded to one period of its clock in the constraints.
+``trst_n`` sets and clears the TAP registers directly and is bounded to
+half a ``tck`` period.
+
+4. Supplies and power grid
+==========================
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both are
+brought in by bumps over the whole die. The grid is listed below, from the
+bumps down.
+
+=========  ========  ===========  =========  ====================================
+Layer      Width     Pitch        Level      Use
+           (um)      (um)
+=========  ========  ===========  =========  ====================================
+M9         1.6       12.5         top        supply pins, bump landing
+M8         1.6       12.5         top        straps
+M7         0.544     5.4          top        straps, joined to the slices' M6
+M6         0.288     5.4          both       straps; the slice's supply pins
+M5         0.12      5.4 (2.7)    both       straps (over the macros, joining
+                                             their M4 pins)
+M1, M2     0.018     row pitch    both       rails
+=========  ========  ===========  =========  ====================================
+
+The vias between M6 and M7 are placed at a cut pitch of 0.34 um by
+0.08 um, and those between M8 and M9 at 0.114 um, to meet the deck's via
+spacing.
+
+The IR figures rest on a bump model: bumps at a 50 um pitch for each rail
+over the whole die, ``VDD`` and ``VSS`` columns and rows half a pitch
+apart, each bump a 16 um pad on M9 fed at points 1 um apart along the M9
+straps under it (3,672 points for ``VDD`` and 3,264 for ``VSS``). The
+points are written from the routed DEF by ``scripts/bump_sources.py``.
+
+The figures are listed below (run r06, static drop on the workload run at
+TT).
+
+============================  =============  =====================
+Item                          Value          Limit
+============================  =============  =====================
+power, whole block            473.9 mW       estimate
+power, one slice              112.2 mW       estimate
+IR drop at the top, VDD       0.77%          2.0%
+IR drop at the top, VSS       0.95%          2.0%
+IR drop in a slice            0.22%          0.4%
+============================  =============  =====================
+
+The specification's limit of 3% per rail at 1.25 times full-rate power is
+2.4% at the simulated power, and it is shared between the levels, whose
+drops add: 2.0% at the top and 0.4% in a slice. The macros' power is taken
+from their views and is an estimate.
+
+5. Interfaces and port budgets
+==============================
 
 The stream input and the result output follow AXI4-Stream valid and ready
 rules on ``clk``. The AHB-Lite slave decodes ``ahb_haddr[15:0]`` and takes
@@ -116,25 +224,184 @@ rules on ``clk``. The AHB-Lite slave decodes ``ahb_haddr[15:0]`` and takes
 transfers, and every other access gets an ERROR response. The behaviour of
 every port is defined in the dpi Classifier Interface.
 
-5. Test
+The SoC's side of each boundary path gets the budgets of the requirements,
+counted from the clock edge at the block's registers. The budget B of each
+port group is listed below for each mode, in ps; every minimum budget is 0.
+
+=========================================  ======  ===========  ===============
+Ports                                      Clock   func, mbist  shift, capture
+=========================================  ======  ===========  ===============
+stream (``s_axis_*``)                      clk     376          4,000
+result (``m_res_*``)                       clk     424          4,000
+scan (``scan_in``, ``scan_out``,           clk     held by      4,000
+``scan_en``, ``test_mode``)                        case
+AHB-Lite (``ahb_*``)                       hclk    938          4,000
+TAP (``tms``, ``tdi``, ``tdo``)            tck     8,000        8,000
+=========================================  ======  ===========  ===============
+
+The hand-off SDC of each mode and corner gives these budgets as numbers
+against the clock at the port: an input's maximum delay is B plus the late
+arrival of the clock at the reference register, its minimum delay the
+early arrival, an output's maximum delay B minus the late arrival and its
+minimum delay minus the early arrival. The reference register is the one
+nearest the clock's mean arrival in the routed tree. The arrivals used are
+listed below (make handoff on the layouts of run r06), in ps.
+
+=======  ======================  ======  ===========  ===========
+Clock    Modes                   Corner  Early        Late
+=======  ======================  ======  ===========  ===========
+clk      all                     SS      478.2-478.8  543.2-543.8
+clk      all                     TT      358.4-358.5  406.9-407.0
+clk      all                     FF      290.0-290.2  328.7-328.9
+hclk     all                     SS      512.2-512.4  580.1-580.2
+hclk     all                     TT      381.5-381.9  431.0-432.0
+hclk     all                     FF      304.3-305.2  343.0-344.3
+tck      func, mbist, capture    SS      433.1        491.2
+tck      shift                   SS      448.4        506.6
+tck      func, mbist, capture    TT      325.8        370.4
+tck      shift                   TT      334.0        376.6
+tck      func, mbist, capture    FF      264.9        300.4
+tck      shift                   FF      268.1        302.2
+=======  ======================  ======  ===========  ===========
+
+Each hand-off file is meant for its own corner. Loaded on the routed top,
+every port's setup and hold slack agrees with that of the mode constraints
+within 0.1 ps at each corner (``make check-handoff-sdc``, 12 files). The
+asynchronous resets and the clock crossings are constrained as in the mode
+constraints (section 3.2).
+
+6. Test
 =======
+
+6.1 Scan
+--------
 
 ``scan_in`` and ``scan_out`` bits 7:0 carry the top's 8 chains, and bits
 8+8k to 15+8k carry the 8 chains of slice k. Every chain end is gated with
-``test_mode``, so ``scan_out`` is 0 in func and mbist. The chain lengths are
-given by the flow's scan report and are equal within 2% at each level. A
-chain inverts its data when it holds an odd number of flip-flops.
+``test_mode``, so ``scan_out`` is 0 in func and mbist. A chain inverts its
+data when it holds an odd number of inverting elements, and the chain file
+gives each chain's polarity.
 
 During shift and capture the tester holds ``test_mode`` = 1, ``trst_n`` low,
 ``rst_n`` and ``hresetn`` high. ``scan_en`` is 1 in shift and may switch in
-capture within its 0 to 4 ns input budget.
+capture within its 0 to 4 ns input budget. ``clk`` and ``hclk`` share one
+100 MHz waveform in shift. A capture cycle pulses ``clk`` alone or ``hclk``
+alone: the 279 ``hclk`` flops hold while ``clk`` captures, and the other way
+round. The top's chains 4 to 7 each change from ``clk`` to ``hclk`` once,
+through a lockup latch that is transparent while ``clk`` is low.
+
+The scan chains of each level are listed in ``dpi_slice_scan_chains.txt``
+and ``dpi_top_scan_chains.txt``, which ``make test-handoff`` writes from the
+routed netlists with the same trace as the scan shift simulation. A file is
+written only when the trace finds no fault. Each chain starts with a
+``chain`` line that gives its ports, its length in flip-flops, the lockup
+latches at that level and its polarity. A chain is ``inverting`` when
+``scan_out`` gives the complement of the bit shifted in at ``scan_in``. The
+lines below it list the elements from ``scan_in`` to ``scan_out`` with the
+fields below.
+
+==========  ==========================================================
+Field       Meaning
+==========  ==========================================================
+position    0 for the flip-flop next to ``scan_in``, ``-`` for a lockup
+            latch, which holds no shift position
+kind        ``flop``, ``lockup`` or ``block``
+clock       clock port of the level that clocks the element
+edge        ``rising`` for a flip-flop, ``low`` for a lockup latch that
+            is transparent while its clock is low
+cell        library cell
+instance    instance name of the netlist, without the Verilog escape
+==========  ==========================================================
+
+At the top, the 32 chains on ``scan_in[39:8]`` pass through the slices. Each
+is given as one ``block`` line with its positions, the slice instance, the
+pins where it enters and leaves (``u_slice``\ k ``scan_in[j]`` to
+``scan_out[j]`` for top chain 8 + 8k + j) and the slice chain that it runs
+through. The elements inside are those of that chain in the slice file. The
+chains of run r13 are summarized below.
+
+=====  ======  ==========  ==========  ==============  =================
+Level  Chains  Flip-flops  Length      Lockup latches  Clocks
+=====  ======  ==========  ==========  ==============  =================
+slice  8       3,762       470, 471    0               ``clk``
+top    40      16,555      188 to 471  4               ``clk``, ``hclk``
+=====  ======  ==========  ==========  ==============  =================
+
+6.2 TAP and MBIST
+-----------------
 
 The TAP is IEEE 1149.1 with IDCODE 0x1D91_5001. Its manufacturer code, bits
 11:1, is delivered as 0 and must be set by chip integration. It is one
 constant in the top's TAP unit, so setting it needs a rebuild of the top or a
 metal change there.
 
-6. Software
+The TAP file ``dpi_top_tap.txt`` gives the instruction register length
+(4), the value captured in Capture-IR (4'b0101), the instruction loaded in
+Test-Logic-Reset (IDCODE), the IDCODE value and the instructions below. The
+values are read from the RTL, and the flip-flops of each TAP register, the
+macros and the width of the slice's result port are counted in the routed
+netlists, where any difference stops the generator.
+
+=======  ============  ===================  ======
+Opcode   Instruction   Data register (RTL)  Length
+=======  ============  ===================  ======
+0001     IDCODE        ``idcode_shift``     32
+1000     MBIST_CTRL    ``control_shift``    6
+1001     MBIST_RESULT  ``result_shift``     698
+others   BYPASS        ``bypass_shift``     1
+=======  ============  ===================  ======
+
+``MBIST_CTRL`` bit 0 is start, and bits 1 to 5 select the controllers
+``u_mbist`` and ``u_slice0/u_mbist`` to ``u_slice3/u_mbist``. The file lists
+every field of ``MBIST_RESULT``: the done bit of each controller in bits 4:0,
+then for each of the 77 macros its fail bit and its 8-bit first failing
+address, by instance name. The register map is specified in the dpi
+Classifier Interface, section 9.
+
+An MBIST run is started by an Update-DR of ``MBIST_CTRL`` with start and the
+select bits set, in func mode (``test_mode`` = 0) with ``rst_n`` and
+``hresetn`` high and ``clk`` at its functional frequency. Every controller
+runs March C- on its macros and reports done within 2,640 ``clk`` cycles.
+``MBIST_RESULT`` is then read, and start and select are cleared. A run
+destroys the contents of the selected macros (section 7).
+
+``dpi_top_mbist_vectors.txt`` holds that run as tester vectors, one line per
+``tck`` period of 20 ns with the cycle number, ``tck``, ``tms``, ``tdi``, the
+expected ``tdo`` and a wait, followed by a comment that names the TAP state
+and the register bit on ``tdo``. ``tms`` and ``tdi`` are applied at the start
+of the period with ``tck`` low, and ``tck`` rises at half the period (``P``,
+a return-to-zero pulse). ``tdo`` is compared just before that edge, or not
+at all where the file gives ``X``. After the period ``tck`` stays low for the
+number of ``clk`` cycles in the wait column. Header lines give the periods
+of ``clk`` (941 ps), ``hclk`` (1,876 ps) and ``tck`` (20,000 ps) and the reset
+time (20,000 ps). ``rst_n``, ``hresetn`` and ``trst_n`` are low from time 0
+with ``tms`` = 1, ``tck`` stopped and ``clk`` and ``hclk`` running, and are
+released together when cycle 1 begins. The last line, ``end``, gives the
+number of cycles and of compared bits. The sequence is listed below.
+
+==========  ==========================================================
+Cycles      Step
+==========  ==========================================================
+1 to 6      Test-Logic-Reset with ``tms`` = 1, then Run-Test/Idle
+7 to 43     IDCODE read, 32 bits compared
+44 to 53    IR loaded with MBIST_CTRL, the captured 0101 compared
+54 to 64    ``MBIST_CTRL`` shifted with start and all 5 select bits set.
+            The Update-DR in cycle 64 starts the run, and 3,000 ``clk``
+            cycles follow.
+65 to 74    IR loaded with MBIST_RESULT
+75 to 777   ``MBIST_RESULT`` read, all 698 bits compared: done 1 for all
+            5 controllers, fail 0 and address 0 for all 77 macros
+778 to 798  IR loaded with MBIST_CTRL, start and select cleared
+==========  ==========================================================
+
+The wait of 3,000 ``clk`` cycles covers the 2,640 cycles from the Update-DR
+to done with about 14% to spare. The start of the run and the end of the
+result scan are 18,165 core cycles apart, against the limit of 40,000.
+``make check-mbist-vectors`` replays the file on the routed netlists of both
+levels and compares ``tdo`` on every line that gives a value: in run r13,
+754 bits on 798 cycles, with no mismatch.
+
+7. Software
 ===========
 
 After reset, software waits until ``STATUS.core_ready`` reads 1, loads the
@@ -154,21 +421,44 @@ should clear ``CTRL.enable`` between windows before the run.
 A completed flow keeps its context entry, so later windows of the same flow
 ID are dropped. Software must write ``FLUSH`` before flow IDs are reused.
 
-7. Figures
+8. Figures
 ==========
 
-The key figures for planning are listed below. All are estimates or planned
-values until sign-off.
+The key figures of the signed-off block are listed below.
 
-============================  ===========================  ===============
-Item                          Value                        Status
-============================  ===========================  ===============
-die                           427.6 x 612.4 um (0.26 mm2)  placed, run r02
-instances                     about 98,400                 placed, run r02
-SRAM macros                   77                           fixed
-full-rate power               about 0.3 W                  estimate
-static IR share of the top    2.0%, slice 0.4%             planned
-latency                       11 core cycles               planned
-throughput                    1 window per 8 cycles        planned
-MBIST start to result         about 17,830 cycles          planned
-============================  ===========================  ===============
+==============================  ===============================  ==========
+Item                            Value                            Run
+==============================  ===============================  ==========
+die                             430.0 x 616.7 um (0.265 mm2)     r06
+placed instances, taps and      118,618, of them 18,774 hold     r06, r12
+SRAMs included                  buffers
+SRAM macros                     77                               r06
+power at TT on the workload     473.9 mW                         r06
+latency                         11 core cycles                   r06
+throughput                      1 window per 8 core cycles       r06
+MBIST start to result           17,856 core cycles               r13
+setup / hold, flat              +59.8 ps at SS / +7.4 ps at FF   r13
+==============================  ===============================  ==========
+
+9. Known limits
+===============
+
+The limits below are known at hand-off.
+
+- Paths through the SRAM macros rest on their typical-only timing views
+  with a 10% derate, so their slack and the macros' power are estimates.
+- Scan does not observe the logic that ends only at SRAM inputs (14,158
+  cells in the block), and 9,660 flops that load SRAM outputs capture an
+  unknown value, because ``test_mode`` keeps the macros disabled. MBIST
+  covers the macros through the collars' own inputs. The dpi Verification
+  Plan, section 6.3, gives the counts and the design change that would
+  cover them.
+- The sign-off DRC deck runs on sampled windows of the die. The README
+  gives the share of each die that the deck has seen.
+- Hold repair leaves 4,009 hold buffers in each slice and 2,738 at the
+  top. By an estimate about two thirds are not needed for sign-off, mostly
+  margin at the SRAM inputs and after the clock tree. Recovering them is
+  left for a later release.
+- ``u_act1``, ``u_act3`` and ``u_ctx`` are clocked 125 to 155 ps ahead of
+  the top's registers (section 3.1).
+- The IDCODE manufacturer code is 0 (section 6.2).

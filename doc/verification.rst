@@ -247,6 +247,11 @@ edge of ``tck``.
 The project's own scripts cover what the sign-off command does not measure.
 Each has a bad input in the test cases on which it is seen to fail.
 
+6.1 Scripts
+-----------
+
+The scripts and what each checks are listed below.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
@@ -264,6 +269,24 @@ Each has a bad input in the test cases on which it is seen to fail.
        the pulsed clock must unload a known value, and shifting after the
        capture must still work. The chain trace gives each member's clock,
        traced through the tree to its port. Covers R2 and S4.
+   * - scan capture against the RTL
+     - The capture run above writes each flop's loaded and unloaded value.
+       The RTL of the same level, with the project's macro models, gets the
+       loaded values by register name (a netlist flop carries its RTL
+       register's name), the same constant inputs with ``test_mode`` = 1 and
+       ``scan_en`` = 0, and one edge of the same clock. Its registers are
+       then compared with the unloaded values bit by bit. The inversions
+       along each chain, flop outputs included, are traced from the
+       netlist. Every chain flop must map to an RTL register bit. An unknown
+       value is accepted only at a flop whose input logic is fed by macro
+       outputs alone, and each such flop is listed by name.
+   * - unobserved logic report
+     - Every logic cell of the routed netlists is followed forward to the
+       flops, latches, clock gates, macros and output ports that it
+       reaches. Cells that reach macro input pins and nothing else are
+       counted for the slice and for the top's own logic, with the macro
+       pins that they reach, together with the flops that capture an
+       unknown value in the check above.
    * - four-state reset simulation
      - All state starts unknown. ``tck`` is held at 0 across the ``trst_n``
        pulse and the release of ``rst_n``. After the resets no control
@@ -283,6 +306,23 @@ Each has a bad input in the test cases on which it is seen to fail.
        run the TAP procedure, read all 77 results, and report the core
        cycles against 40,000. A model with one stuck bit must be reported
        at its macro and address, and at no other. Covers R7 and R14.
+   * - MBIST with planted cells
+     - The same TAP procedure runs on the RTL and on the routed netlists
+       with stuck cells that the macro models plant from a plan
+       (``+mbist_fault_plan``). Exactly the planted macros must report
+       fail, each at the address where March C- first reads one of its
+       planted cells. Every other macro must read fail 0 and address 0x00,
+       all five done bits must be 1, and the run must end within 40,000
+       core cycles. Each model must report every cell that the plan lists
+       for it. Covers R14.
+   * - test files and MBIST vector replay
+     - The scan chain lists refuse a netlist whose trace finds a fault, and
+       the top's list requires each slice run to match the slice's own
+       chain. The TAP file refuses RTL that it cannot parse, an opcode
+       given twice and a register length that differs in the routed
+       netlist. The vector replay drives the routed netlists of both levels
+       from the vector file alone and compares ``tdo`` on every line that
+       gives a value.
    * - floorplan and scan target check
      - On the placed design and the flow's settings, and again on the
        routed DEFs of both levels: utilization (routed, without fill),
@@ -291,17 +331,50 @@ Each has a bad input in the test cases on which it is seen to fail.
        latch at every ``clk`` to ``hclk`` change, each synchronizer's first
        stage followed by its own second stage, and the SLVT share against
        32% of the standard cells. Covers R15.
+   * - hold buffer and clock tree reports
+     - Not checks, but reports of the routed levels that refuse bad inputs:
+       the hold buffers sorted by the endpoints that they protect, and the
+       insertion delay and skew of every clock at each level and flat
+       (dpi Integration Notes, sections 3 and 8).
 
-The results of run r06 on the routed levels are listed below
-(``make checks check-final-layout check-flat-timing`` and the matching
-self-tests).
+The planted cells are listed below. Every bit of the address is 1 in at
+least one expected first failing address and 0 in another. March C- reads
+cells stuck at 1 in its second element and cells stuck at 0 in its third,
+so the expected first failing address of a macro is its lowest cell stuck
+at 1, else its lowest cell stuck at 0. In ``u_slice1/u_vec_lo`` the cell
+stuck at 1 is therefore read first, although the cell stuck at 0 sits at a
+lower address.
+
+=======================  ======  ========  =======  ========  =============
+Macro                    Result  Data bit  Address  Stuck at  First failing
+=======================  ======  ========  =======  ========  =============
+``u_ctx``                0       41        0x5A     1         0x5A
+``u_act2``               3       31        0xE7     0         0xE7
+``u_slice0/u_lane2_hi``  10      127       0x81     1         0x81
+``u_slice1/u_lane5_lo``  33      0         0x42     0         0x42
+``u_slice1/u_vec_lo``    39      17        0x13     0         0xB6
+``u_slice1/u_vec_lo``    39      90        0xB6     1         0xB6
+``u_slice2/u_lane7_hi``  56      64        0x24     1         0x24
+``u_slice2/u_vec_hi``    58      100       0xC3     0         0xC3
+``u_slice3/u_lane0_lo``  59      63        0x18     1         0x18
+=======================  ======  ========  =======  ========  =============
+
+The result index is the macro's order in ``MBIST_RESULT`` (dpi Classifier
+Interface, section 9.4).
+
+6.2 Results
+-----------
+
+Run r13 ran the scripts on the routed layouts of run r06 (``make checks
+check-final-layout check-flat-timing report-scan-unobserved`` and the
+matching self-tests). The results are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Check
-     - Result (run r06)
+     - Result (run r13 on the layouts of r06)
    * - scan shift
      - slice 8 chains of 470 to 471 flops, top 40 chains of 188 to 471
        flops, 974 shift cycles, no error
@@ -309,11 +382,33 @@ self-tests).
      - top: ``clk`` alone captures 16,276 flops and 279 ``hclk`` flops hold;
        ``hclk`` alone captures 279 and 16,276 hold; 4 lockup latches; no
        flop of the other clock changed in 16 patterns each
+   * - scan capture against the RTL, slice
+     - 16 ``clk`` captures of 3,762 flops, 60,192 values compared, 45,344
+       of them known in both, 7,460 changed by the capture, no mismatch,
+       every flop mapped. 2,304 flops capture an unknown value from the
+       macros (``u_west.lane_bits`` and ``u_east.lane_bits``, 768 each,
+       ``u_centre.u_lo.lane_bits``, ``u_centre.u_hi.lane_bits`` and
+       ``u_centre.stored``, 256 each).
+   * - scan capture against the RTL, top
+     - 16 ``clk`` and 16 ``hclk`` captures of 16,555 flops, 529,760 values
+       compared, 453,427 of them known in both, 32,729 changed by the
+       capture, no mismatch, every flop mapped. 9,660 flops capture an
+       unknown value: the five registers above in each slice (9,216), 354
+       ``bist_fail`` and ``bist_fail_address`` bits of the slice collars,
+       and 90 of the top's own (``u_merge.record_data``, 32,
+       ``u_context.evicted_flow``, 20, the four ``u_context.decide_*``
+       flags and 34 collar bits of the action and context macros).
    * - four-state reset
      - 3 scenarios pass on RTL and on the routed top netlist
    * - MBIST on the routed netlists
      - 77 macros pass, 17,856 core cycles from the start update to the end
        of the result scan (limit 40,000)
+   * - MBIST with planted cells
+     - RTL and routed netlists: 9 cells planted in 8 macros, the 8 macros
+       fail at their planted first failing addresses, 69 macros pass, 5
+       controllers done, 17,856 core cycles (limit 40,000)
+   * - MBIST vectors on the routed netlists
+     - 754 ``tdo`` bits compared on 798 ``tck`` cycles, no mismatch
    * - flat timing
      - all 4 modes: setup +59.8 ps at SS, hold +7.4 ps at FF, no failing
        endpoint
@@ -322,19 +417,91 @@ self-tests).
        3.0% of the top's standard cells, chains within 0.16% and 0.33% of
        their means
    * - bad inputs
-     - every self-test case is refused: 3 reset, 2 shift, 2 capture, 1
-       MBIST, 3 flat timing, 3 floorplan
+     - every self-test case is refused: 3 reset, 2 shift, 2 capture, 2
+       scan capture against the RTL, 2 unobserved logic report, 1 MBIST,
+       3 MBIST with planted cells, 6 test files and vectors, 3 flat
+       timing, 3 floorplan, 5 reports
+
+The bad inputs of the newer scripts are these. The scan capture against
+the RTL is given a slice netlist with the NOR2 before
+``u_centre.u_hi.partial[100]`` replaced by a NAND2 (6 mismatches, at that
+flop alone) and one with a renamed flop (reported unmapped). The
+unobserved logic report is given a missing netlist and a slice netlist
+without macros. The MBIST run with planted cells is given two copies of
+the routed top netlist, one with the fail bit of ``u_slice1/u_lane5_lo``
+and one with address bit 7 of ``u_slice2/u_vec_hi`` held at 0 between
+slice and TAP, on which the all-pass run still passes, and a plan with a
+line that does not parse. The test files are given a slice netlist with
+one scan input left open, an opcode written as an expression, two
+instructions on one opcode, a top netlist with one ``MBIST_CTRL`` shift
+bit renamed, a vector file with one expected ``tdo`` bit flipped and a
+vector file cut after 500 lines.
+
+6.3 What scan leaves unobserved
+-------------------------------
+
+With ``test_mode`` = 1 the macros are neither written nor read, so the
+logic that drives only macro inputs (address, write data, write enable,
+chip enable and the MBIST multiplexers of the collars) has no path to a
+scan flop. MBIST drives the macros through the collars' own side, so the
+functional side of each collar multiplexer and the logic in front of it
+are tested by neither. The flops that load macro outputs capture an
+unknown value and test nothing on their read side. The counts of run r13
+are given in the following table.
+
+=======================  ======  ==============  ==================  ========
+Level                    Macros  Macro input     Cells ending only   X flops
+                                 pins            at macro inputs
+=======================  ======  ==============  ==================  ========
+dpi_slice                18      2,502           3,341 of 12,879     2,304
+dpi_top, own logic       5       247             794 of 9,737        90
+Whole block              77      10,255          14,158              9,660
+=======================  ======  ==============  ==================  ========
+
+In the slice, 2,903 of those cells reach only write data pins, 274 only
+address pins, 131 only enables, 21 only macro clock pins and 12 several
+kinds. Every macro input pin of both levels has at least one such cell in
+front of it, a cone of 1 to 33 cells in the slice and 1 to 40 at the top.
+
+A test-mode bypass of each macro would cover both. In the SRAM wrapper,
+``test_mode`` would select a fold of the macro inputs in place of the read
+data: each write data bit, with the eight address bits, write enable and
+chip enable folded by exclusive OR into ten of the data bits. The flops
+that load the read data then observe every cone above and capture known
+values. It takes 2,304 2:1 multiplexers and 180 XOR2 cells in each slice
+and 192 multiplexers and 50 XOR2 cells at the top. The multiplexer sits on
+the read path from each macro to its flops at 941 ps, so that path must be
+timed again, and the cells that reach only the macro clock pins stay
+unobserved unless the bypass is registered on the macro clock. An RTL
+change of this kind reopens the design review. Observation flops alone,
+an exclusive OR tree of each macro's inputs into a few new scan flops,
+would cover the input cones without touching the read path, but would
+leave the 9,660 flops that capture an unknown value. Neither change is
+made.
+
+6.4 Known limits
+----------------
 
 The known limits of these scripts are listed below.
 
 - In capture, a flop whose input logic is fed only by macro outputs may
-  unload an unknown value and is counted, not failed: ``test_mode`` holds
-  every macro's chip enable off, so the macros are never read in test and
-  their outputs stay unknown. In r06 this is 9,660 of the top's 16,276
-  ``clk`` flops. Captured values are checked for being known, not against
-  expected values, since the block has no pattern generator.
+  unload an unknown value and is listed, not failed, because
+  ``test_mode`` holds every macro's chip enable off and the macros are
+  never read in test. The RTL holds ``bist_fail`` and
+  ``bist_fail_address`` of a collar where the netlist gives an unknown
+  value, and these 388 flops of the top are counted apart. Which collar
+  flops capture an unknown value depends on the loaded MBIST state, so
+  their count changes with the patterns.
 - The capture simulation has no cell delays, so the 0 to 4 ns window of
-  ``scan_en`` is covered by timing sign-off in capture only.
+  ``scan_en`` is covered by timing sign-off in capture only. The MBIST
+  vector replay has no cell delays either.
+- The run with planted cells sees the fail and address bits of the 8
+  planted macros at 1. The other 69 macros are seen at fail 0 and address
+  0x00 only, so a result bit of theirs held at 0 is not found. Coupling
+  faults and faults on the macro pins are not planted.
+- The scan chain files give each chain's polarity, not the inversion of
+  each element, and are read from the routed Verilog netlists, not the
+  DEF files, since the flow writes both from the same database.
 - Flat timing reads the flow's own extraction for both corners; the
   sign-off command's per-corner files may be named instead.
   Hold inside a slice read the same flat as alone (+7.4 ps at FF).
