@@ -261,6 +261,40 @@ help::
 	@echo "selftest-gds-blocks  moved and turned slices that that check must refuse"
 
 # ----------------------------------------------------------------------
+# DRC windows seen
+# ----------------------------------------------------------------------
+
+# The sign-off DRC deck runs on a sample of each die's windows, and
+# --seed draws another. DRC_RUNS names the drc folders of runs on one GDS
+# as NAME=FOLDER, and DRC_WINDOWS the die's windows as the runs' note
+# gives them. The self-test drops one window's report from a copy of the
+# first run, which must be refused.
+DRC_RUNS    ?= default=$(BUILD)/signoff/dpi_top/drc
+DRC_WINDOWS ?= 2728
+DRC_WINDOWS_SELFTEST := $(BUILD)/checks/drc_windows
+
+.PHONY: report-drc-windows selftest-drc-windows
+report-drc-windows:
+	@$(PYTHON) scripts/drc_windows.py --windows $(DRC_WINDOWS) $(DRC_RUNS)
+
+selftest-drc-windows:
+	@rm -rf $(DRC_WINDOWS_SELFTEST)
+	@mkdir -p $(DRC_WINDOWS_SELFTEST)/run
+	@cp $(lastword $(subst =, ,$(firstword $(DRC_RUNS))))/window* $(DRC_WINDOWS_SELFTEST)/run/
+	@rm $(DRC_WINDOWS_SELFTEST)/run/window0.lyrdb
+	@if $(PYTHON) scripts/drc_windows.py --windows $(DRC_WINDOWS) bad=$(DRC_WINDOWS_SELFTEST)/run \
+	  > $(DRC_WINDOWS_SELFTEST)/run.log 2>&1; then \
+	  echo "FAIL  selftest-drc-windows: the report took a run with a missing report"; exit 1; \
+	fi
+	@grep -q "windows but .* reports" $(DRC_WINDOWS_SELFTEST)/run.log || \
+	  { cat $(DRC_WINDOWS_SELFTEST)/run.log; echo "FAIL  selftest-drc-windows: refused for another reason"; exit 1; }
+	@echo "pass  selftest-drc-windows: $$(tail -1 $(DRC_WINDOWS_SELFTEST)/run.log)"
+
+help::
+	@echo "report-drc-windows  windows of the die that DRC runs have seen (DRC_RUNS=name=folder ...)"
+	@echo "selftest-drc-windows  a run with a missing window report, must be refused"
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
