@@ -450,9 +450,12 @@ The limits below are known at hand-off.
 - Scan does not observe the logic that ends only at SRAM inputs (14,158
   cells in the block), and 9,660 flops that load SRAM outputs capture an
   unknown value, because ``test_mode`` keeps the macros disabled. MBIST
-  covers the macros through the collars' own inputs. The dpi Verification
-  Plan, section 6.3, gives the counts and the design change that would
-  cover them.
+  covers the macros through the collars' own inputs. In a slice 3,341 of
+  12,879 logic cells are unobserved, at the top 794 of 9,737 (run r13). A
+  test-mode bypass in each SRAM wrapper, which folds the macro inputs into
+  the read data, would cover both at the cost of a multiplexer on each
+  941 ps read path; the dpi Verification Plan, section 6.3, gives its
+  size.
 - The sign-off DRC deck runs on sampled windows of the die. The README
   gives the share of each die that the deck has seen.
 - Hold repair leaves 4,009 hold buffers in each slice and 2,738 at the
