@@ -48,9 +48,9 @@ top holds them equal to the ones that the flow builds.
        hold the same values
      - no
    * - SDC
-     - one file per mode (func, mbist, shift, capture) that stands alone:
-       the port budgets are numbers resolved from the routed clock
-       arrivals (section 5)
+     - one file per mode (func, mbist, shift, capture) and corner (SS,
+       TT, FF) that stands alone: the port budgets are numbers resolved
+       from the routed clock arrivals at that corner (section 5)
      - yes
    * - pin order
      - the top's pin-order file

@@ -171,3 +171,47 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r06
      - `r09 <r09_fault_module.rst>`_
+   * - r10
+     - both
+     - sign-off with release bars and outline goals
+     - as r06
+     - as r06
+     - 0
+     - as r06
+     - 0
+     - 0
+     - as r06
+     - `r10 <r10_release_bars.rst>`_
+   * - r11
+     - both
+     - DRC on four further window draws
+     - as r06
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as r06
+     - `r11 <r11_drc_seeds.rst>`_
+   * - r12
+     - both
+     - hold buffer and clock tree reports
+     - as r06
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as r06
+     - `r12 <r12_reports.rst>`_
+   * - r13
+     - both
+     - production test on the routed netlists
+     - as r06
+     - +59.8 (flat)
+     - 0
+     - +7.4 (flat)
+     - n/a
+     - n/a
+     - as r06
+     - `r13 <r13_production_test.rst>`_
