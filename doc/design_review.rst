@@ -39,7 +39,7 @@ covering test or run.
      - The completing window's own context write closes the entry. Nothing
        touches the context when a record leaves.
      - ``eviction``, ``random``
-     - passed: ``eviction``, ``random``, ``rules`` (r04)
+     - passed: ``eviction``, ``random``, ``rules`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R2
      - With ``clk`` and ``hclk`` asynchronous in shift and capture, hold
        across the lockup latches is never timed and a late ``hclk`` edge
@@ -48,7 +48,7 @@ covering test or run.
      - Both clocks use one tester waveform in shift and are timed together.
        Only ``tck`` stays asynchronous.
      - timing sign-off in shift (hold at FF), scan shift simulation
-     - passed: shift hold at FF +7.9 ps in the slice and +10.0 ps at the top, lockup latches included (r06); scan shift and capture simulation of the routed chains (r06)
+     - passed: shift hold at FF +7.9 ps in the slice and +10.0 ps at the top, lockup latches included (r06); scan shift and capture simulation of the routed chains (r06). Final run: r14, release 1.0 from a clean checkout.
    * - R3
      - Slice views written under one mode's case analysis lose the arcs of
        the other modes, and a top mbist SDC naming slice registers matches
@@ -57,7 +57,7 @@ covering test or run.
      - Slice views come from an SDC without case analysis on scan ports.
        Each level's mbist SDC names only its own controller.
      - timing sign-off of the top in shift and mbist
-     - passed: the top times every mode on the signed-off slice's views, written one corner a session (r06); flat timing of both levels agrees, setup +59.8 ps at SS and hold +7.4 ps at FF (r06)
+     - passed: the top times every mode on the signed-off slice's views, written one corner a session (r06); flat timing of both levels agrees, setup +59.8 ps at SS and hold +7.4 ps at FF (r06). Final run: r14, release 1.0 from a clean checkout.
    * - R4
      - Two 4-word windows end 4 cycles apart and the second reads a vector
        in the cycle the first writes it, and a 9-word window wraps the word
@@ -67,7 +67,7 @@ covering test or run.
        dropped whole with no context or vector access, so accepted windows
        end at least 8 cycles apart.
      - ``framing`` with the no-double-request assertion
-     - passed: ``framing`` with the slice assertions (r04)
+     - passed: ``framing`` with the slice assertions (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R5
      - With ``tck`` stopped during ``trst_n``, a synchronous TAP reset never
        acts, and an unknown start bit of 1 runs March C- in the field.
@@ -75,14 +75,14 @@ covering test or run.
      - ``trst_n`` sets the TAP registers asynchronously (released as in S2).
        The core starts MBIST only on a start edge seen after its own reset.
      - four-state reset simulation
-     - passed: four-state reset check, three scenarios (r03)
+     - passed: four-state reset check, three scenarios (r03). Final run: r14, release 1.0 from a clean checkout.
    * - R6
      - ``hresetn`` during a table commit clears the staging data while the
        core still samples it, so a corrupt entry is written.
      - medium
      - ``hresetn`` clears the request only, never the staging data.
      - ``fabric_reset``
-     - passed: ``fabric_reset`` (r04)
+     - passed: ``fabric_reset`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R7
      - The kit's SRAM models OR each write into the old word, so March C-
        w0 clears nothing and an evicted flow's vector leaks into the next.
@@ -90,14 +90,14 @@ covering test or run.
      - The project's own overwrite models of the three macros are used in
        every simulation and named as the macros' models for sign-off.
      - final-netlist MBIST simulation, ``eviction``
-     - passed: own models in every simulation; netlist MBIST simulation of the placed netlists (r03)
+     - passed: own models in every simulation; netlist MBIST simulation of the placed netlists (r03). Final run: r14, release 1.0 from a clean checkout.
    * - R8
      - A second direction-0 window after the first clears rule bits and
        turns a match into no match.
      - medium
      - A window of a direction already seen is dropped and counted.
      - ``eviction``, ``random``
-     - passed: ``eviction``, ``random`` (r04)
+     - passed: ``eviction``, ``random`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R9
      - A window reads its slot, the flush clears it, and the window writes
        its entry back, so the flow survives the flush.
@@ -105,7 +105,7 @@ covering test or run.
      - A flush stops the stream, drains the pipeline and then writes all 256
        entries.
      - ``flush`` (offsets 0 to 7)
-     - passed: ``flush`` (r04)
+     - passed: ``flush`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R10
      - Every table write costs the stream a word slot, so a rule reload
        slows the stream below one window per 8 cycles.
@@ -113,7 +113,7 @@ covering test or run.
      - The throughput target holds without table writes, and each write
        costs exactly one slot, a fill 256.
      - ``workload`` (without and with a reload)
-     - passed: 8 cycles per window; 8.28 with a reload (r04)
+     - passed: 8 cycles per window; 8.28 with a reload (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R11
      - With ``rst_n`` low and ``hresetn`` high, a counter read waits for an
        acknowledge that never comes and stalls the bus through the reset and
@@ -122,7 +122,7 @@ covering test or run.
      - Every core-domain access while the core is not ready ends at once
        with a two-cycle ERROR and no effect.
      - ``core_reset``
-     - passed: ``core_reset`` (r04)
+     - passed: ``core_reset`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - R12
      - A false path on ``scan_out`` removes its hold check, and ``scan_in``
        bits into a slice reach arcs that no case analysis blocks.
@@ -130,7 +130,7 @@ covering test or run.
      - Each level gates its ``scan_out`` with ``test_mode``, and the top also
        gates the ``scan_in`` bits to the slices, so no exception is needed.
      - timing sign-off of both levels in func and mbist
-     - passed: func and mbist constrained at both levels, no exception on the scan ports (r06)
+     - passed: func and mbist constrained at both levels, no exception on the scan ports (r06). Final run: r14, release 1.0 from a clean checkout.
    * - R13
      - With one source point per bump, ASAP7's thin M9 reads about 2.7% and
        a 1.6% top share fails.
@@ -138,7 +138,7 @@ covering test or run.
      - Each bump is a 16 um pad fed at points along the M9 straps. The 2.4%
        at simulated power is split 0.4% slice and 2.0% top.
      - static IR at both levels
-     - passed: slice 0.22% against 0.4%, top 0.77% (VDD) and 0.95% (VSS) against 2.0% with the sign-off run fed at the bump points (r06)
+     - passed: slice 0.22% against 0.4%, top 0.77% (VDD) and 0.95% (VSS) against 2.0% with the sign-off run fed at the bump points (r06). Final run: r14, release 1.0 from a clean checkout.
    * - R14
      - Reading the 77 results one macro at a time takes about 73,600 core
        cycles against the limit of 40,000.
@@ -146,7 +146,7 @@ covering test or run.
      - One 698-bit ``MBIST_RESULT`` register captures all results and the
        done bits at once.
      - final-netlist MBIST simulation, ``mbist``
-     - passed: 18,045 core cycles in the bench, 17,856 on the placed netlists (r03, r04)
+     - passed: 18,045 core cycles in the bench, 17,856 on the placed netlists (r03, r04); on the routed netlists with 8 planted failing macros, each reported at its first failing address (r13). Final run: r14, release 1.0 from a clean checkout.
    * - R15
      - A slice core sized from the synthesized cell area ends at 51 to 53%
        utilization after scan swap, taps and routing growth.
@@ -154,7 +154,7 @@ covering test or run.
      - The core is sized from the scan-inserted area with taps plus 15% and
        fixed at RTL freeze from the placed netlist.
      - floorplan check of the flow
-     - passed: routed slice at 49.7% without fill, by the sign-off run and the final layout check (r06)
+     - passed: routed slice at 49.7% without fill, by the sign-off run and the final layout check (r06). Final run: r14, release 1.0 from a clean checkout.
    * - S1
      - A later window of a completed flow finds the entry closed, starts the
        flow again, and its new result replaces the one already sent.
@@ -164,7 +164,7 @@ covering test or run.
        without an evicted record, and software flushes before reusing flow
        IDs.
      - ``eviction``
-     - passed: ``eviction`` (r04)
+     - passed: ``eviction`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - S2
      - A release synchronizer on ``trst_n`` makes the TAP miss the first two
        ``tck`` edges after the release, against IEEE 1149.1.
@@ -172,7 +172,7 @@ covering test or run.
      - The TAP's asynchronous resets come straight from ``trst_n``, and
        ``tms`` = 1 is required around the release.
      - ``tap``, four-state reset simulation
-     - passed: ``tap`` (r04)
+     - passed: ``tap`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - S3
      - An AHB write addressed during ``hresetn`` is lost but answered with
        OKAY after the reset.
@@ -180,27 +180,30 @@ covering test or run.
      - A data-phase register that ``hresetn`` does not clear holds
        ``ahb_hreadyout`` low in reset and gives the ERROR response after it.
      - ``fabric_reset``
-     - passed: ``fabric_reset`` (r04)
+     - passed: ``fabric_reset`` (r04). Final run: r14, release 1.0 from a clean checkout.
    * - S4
      - Capture relies on the tester's ``clk`` and ``hclk`` edges being
        aligned within picoseconds.
      - medium
      - Each capture cycle pulses only one of ``clk`` and ``hclk``.
      - scan shift simulation, timing sign-off in capture
-     - passed: scan capture simulation on the routed netlists, ``clk`` alone and ``hclk`` alone, 16 patterns each, no flop of the other clock changed (r06); no pattern generator is part of the block
+     - passed: scan capture simulation on the routed netlists, ``clk`` alone and ``hclk`` alone, 16 patterns each, no flop of the other clock changed (r06); captured values equal the RTL's, bit by bit, at both levels (r13). Final run: r14, release 1.0 from a clean checkout.
    * - S5
      - ``scan_en`` is held constant in both scan modes, so its switching
        before the capture pulse is never timed.
      - medium
      - ``scan_en`` is left free in capture with its 0 to 4 ns input delay.
      - timing sign-off in capture
-     - passed: capture setup and hold with scan_en free at both levels (r06)
+     - passed: capture setup and hold with scan_en free at both levels (r06). Final run: r14, release 1.0 from a clean checkout.
 
 2. Runs
 =======
 
 The status column names the run of the runs table in which the covering
-test or check passed on the current design, or says what is still open.
+test or check passed on the current design, and the final run in which it
+passed again: r14, which rebuilt the release from a clean checkout and
+ran every bench run, the whole sign-off of both levels, the release bars
+and the project's own checks.
 Runs r03, r04, r05 and r06 are the placement after the RTL timing fixes,
 the slice's whole sign-off, which ran every bench run, the top's first
 whole sign-off, and the whole sign-off of both levels on the final layouts

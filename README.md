@@ -24,24 +24,27 @@ levels are in `doc/images/`.*
 
 ## Status
 
-**Signed off at both levels.** The partition `dpi_slice` and the top
-`dpi_top` each give SIGNOFF PASS on the same routed layouts (run r06, both
-recorded in `runs/signoff.csv`, and again with the final testbench in runs
-r08 and r09), with every mode judged at every corner and `signoff/pending`
-empty. `make signoff` from a clean checkout rebuilt both levels and
-reproduced both verdicts and every recorded figure (run r07). The
-project's own checks pass on those layouts: scan shift and capture through
-every chain, the four-state reset, MBIST through the TAP on the routed
-netlists, flat timing of the whole hierarchy, and the final floorplan,
-scan and SLVT targets.
+**Release 1.0** is commit b59605f. From a clean checkout of that
+commit, `make signoff` rebuilt both levels to GDS and gave SIGNOFF PASS for
+the partition `dpi_slice` and the top `dpi_top`, with every mode judged at
+every corner, the project's own checks passing on the same layouts, and
+the committed hand-off views equal to the rebuilt ones; the release bars
+(`signoff run --release`) then passed at both levels (run r14).
+`signoff/pending` is empty and `runs/signoff.csv` holds the figures of
+those runs.
 
-**RTL freeze** is declared at commit 80a9f57, the last change to `rtl/`;
-the runs of the first full pass called for no further RTL change. The
-macro simulation models gained test-only cell faults at commit bbaf22f,
-because run r06 left MBIST mutants alive; without their plusarg they
-behave as before. A later RTL change needs a reason from a report, a review or a
+**RTL freeze** is declared at commit 80a9f57, the last change to `rtl/`.
+The macro simulation models gained test-only cell faults at commit bbaf22f
+and planted cells at commit e20f9d2; without their plusargs they behave as
+before. A later RTL change needs a reason from a report, a review or a
 failing test. The slice core (193.4 x 291.6 um) and the top die
-(430.0 x 616.7 um) are fixed from that RTL's placed netlist.
+(430.0 x 616.7 um) are fixed from that RTL's placed netlist, and the
+specification's limits hold both outlines as goals.
+
+Open items: none in `signoff/pending`. The known limits are listed in the
+integration notes: SRAM timing on typical-only views, logic that scan does
+not observe behind the disabled SRAMs, DRC on sampled windows (below), and
+hold-buffer margin that a later release may recover.
 
 Each target is listed below with its measured figure, the commit and the
 run that produced it; the records are in `runs/`.
@@ -56,27 +59,79 @@ run that produced it; the records are in `runs/`.
 | Top cells at synthesis, own logic | planned 15,000 | 6,944 | 80a9f57 | r06 |
 | Slice placed instances, taps included | | 20,781 | 80a9f57 | r03 |
 | Top placed instances, own, taps included | | 15,165 | 80a9f57 | r03 |
-| Slice setup / hold, signed off | 0 ps | +86.4 ps at SS / +7.9 ps at FF | 866ff5f | r06 |
-| Top setup / hold, signed off | 0 ps | +66.7 ps at SS / +10.0 ps at FF | 0f534ec | r06 |
-| Flat timing, both levels, 4 modes | 0 ps | +59.8 ps at SS / +7.4 ps at FF | 009a044 | r06 |
+| Routed instances, taps and SRAMs included | about 95,000 planned | 118,618, of them 18,774 hold buffers (table below) | 866ff5f | r12 |
+| Slice setup / hold, signed off | 0 ps | +86.4 ps at SS / +7.9 ps at FF | 866ff5f, b59605f | r06, r14 |
+| Top setup / hold, signed off | 0 ps | +66.7 ps at SS / +10.0 ps at FF | 0f534ec, b59605f | r06, r14 |
+| Flat timing, both levels, 4 modes | 0 ps | +59.8 ps at SS / +7.4 ps at FF | 009a044, b59605f | r06, r13, r14 |
 | Slice utilization, routed without fill | 50% | 49.7% | 1a4dde5 | r06 |
 | Slice placed, scan-inserted cell area | | 2,331 um2 | 80a9f57 | r03 |
 | Slice core outline | 3:2 | 193.4 x 291.6 um | 866ff5f | r06 |
+| Slice die area, goal | 57,000 um2 | 56,913 um2 | 866ff5f | r10, r14 |
 | Top die | | 430.0 x 616.7 um (0.265 mm2) | 866ff5f | r06 |
+| Top die area, goal | 265,500 um2 | 265,174 um2 | 866ff5f | r10, r14 |
 | Channel between slices | 12 um | 10.1 um | 1a4dde5 | r06 |
 | Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189 | 866ff5f | r06 |
-| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone | 009a044 | r06 |
+| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone | 009a044 | r06, r13 |
+| Scan capture against the RTL, routed netlists | no mismatch | 0 mismatches in 589,952 values, both levels | 691e313 | r13 |
+| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass | e20f9d2 | r13 |
+| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | 694bcdf | r13 |
+| Clock insertion and skew, flat, clk at SS | | mean 529.1 ps, skew 189.2 ps (flops 38.0 ps) | 866ff5f | r12 |
 | Static IR drop, slice | 0.4% | 0.22% | 866ff5f | r06 |
 | Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.95% VSS | 969e70c | r06 |
 | SLVT share of standard cells | 32% | 0.7% slice, 3.0% top | 1a4dde5 | r06 |
-| DRC and LVS | clean | clean at both levels | 0f534ec | r06 |
-| Slice sign-off | SIGNOFF PASS | PASS | 866ff5f, e45178a | r06, r09 |
-| Top sign-off | SIGNOFF PASS | PASS | 0f534ec, e45178a | r06, r09 |
+| DRC and LVS | clean | clean at both levels | 0f534ec | r06, r14 |
+| DRC windows seen over five draws | | slice 292 of 600 (48.7%), top 1,702 of 2,728 (62.4%), no judged marker | 866ff5f | r11 |
+| Slice sign-off | SIGNOFF PASS | PASS | 866ff5f, e45178a, b59605f | r06, r09, r14 |
+| Top sign-off | SIGNOFF PASS | PASS | 0f534ec, e45178a, b59605f | r06, r09, r14 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS | 39e0491, b59605f | r10, r14 |
+| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | b59605f | r14 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.9 mW for the
 whole block (r06). Figures through the SRAMs rest on their typical-only
-timing view and are estimates. The DRC deck of the sign-off command runs on
-a subset of the die's windows (546 of 2,728 at the top).
+timing view and are estimates.
+
+The hold buffers of the routed levels are sorted below by the endpoints
+that they protect (run r12). "Not needed" is an estimate of the buffers
+whose endpoints meet hold at 0 ps without any hold buffer; none of the
+classes comes from a flow error, and recovering the margin is left for a
+later release.
+
+| Class | Slice buffers | Not needed | Top buffers | Not needed |
+|---|---|---|---|---|
+| SRAM inputs | 2,119 | 1,765 | 663 | 643 |
+| scan inputs and lockup latches | 1,124 | 779 | 401 | 398 |
+| ports | 641 | 15 | 189 | 0 |
+| slice pins | | | 9 | 9 |
+| register to register | 125 | 122 | 1,476 | 1,276 |
+| all | 4,009 | 2,681 | 2,738 | 2,326 |
+
+The clock trees of the flat block (run r12) are listed below, as the mean
+of early and late arrival at every flip-flop, latch and SRAM clock pin.
+
+| Clock | Corner | Least (ps) | Greatest (ps) | Mean (ps) | Skew (ps) |
+|---|---|---|---|---|---|
+| clk | SS | 355.5 | 544.7 | 529.1 | 189.2 |
+| clk | TT | 277.3 | 411.1 | 396.6 | 133.8 |
+| clk | FF | 233.7 | 335.4 | 320.9 | 101.7 |
+| hclk | SS / TT / FF | 544.8 / 405.7 / 323.1 | 547.3 / 408.2 / 326.1 | 546.2 / 407.0 / 324.7 | 2.5 / 2.5 / 3.0 |
+| tck | SS / TT / FF | 457.7 / 344.7 / 275.4 | 485.6 / 356.0 / 286.1 | 462.1 / 348.0 / 282.6 | 27.9 / 11.3 / 10.7 |
+
+The least arrival of clk belongs to the action and context macros
+`u_act1`, `u_act3` and `u_ctx`, clocked 125 to 155 ps ahead of the top's
+registers; the flops of clk lie within 38.0 ps. The top's clk tree is deep
+because it is balanced to the slices: seven levels and 294 ps to the slice
+pins, then the slice's own tree of about 237 ps.
+
+The sign-off DRC deck checks a sample of each die's 10 um windows in a run:
+120 of the slice's 600 and 546 of the top's 2,728. Over the default draw
+and four further seeds (run r11) it has seen 292 of the slice's windows
+(48.7% of that die) and 1,702 of the top's (62.4%), with no judged marker
+in any draw; the rest of each die has not been checked by the deck. In one
+top draw the command's check of the GDS against the database reported the
+two mirrored slices as misplaced, although the GDS places them exactly as
+the DEF does. That is taken as a fault of the command (a 'tool:' finding,
+described in run r11), and the project's own `make check-gds-blocks`
+stands in for it; the default draw, which the release runs use, passes.
 
 <img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r06">
 <img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r06">
@@ -97,17 +152,21 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make synth-slice synth-top` | Synthesis of both levels. |
 | `make layout-slice layout-top` | Floorplan, power grid, scan, placement. |
 | `make route-slice route-top` | Clock tree, routing, ECO, fill, DEF and GDS of each level. |
-| `make checks` | The project's own simulation checks on the routed netlists: four-state reset, scan shift and capture through every chain, MBIST through the TAP. |
+| `make checks` | The project's own simulation checks on the routed netlists: four-state reset, scan shift and capture through every chain, scan capture against the RTL, MBIST through the TAP with all macros passing and with planted cells, and the replay of the MBIST tester vectors. |
 | `make check-flat-timing` | Flat timing of the routed top with its four slices, every mode at SS and FF. |
 | `make check-final-layout` | Floorplan, scan and SLVT targets on both routed levels. |
-| `make selftest-checks selftest-flat-timing selftest-floorplan` | Bad inputs that the project's own checks must refuse. |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, parasitics and constraints for chip integration. |
+| `make check-gds-blocks` | The slice instances of the merged GDS against the top's DEF. |
+| `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
+| `make report-drc-windows DRC_RUNS=...` | The share of the die that sign-off DRC runs have seen together. |
+| `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks. |
 
 ## Documents
 
 The specification is in `doc/specification.rst`, what is seen at the ports
 and registers in `doc/interface.rst`, the review table in
-`doc/design_review.rst`, the test plan in `doc/verification.rst` and the
-notes for chip integration in `doc/integration.rst`. `runs/README.rst`
+`doc/design_review.rst`, the test plan in `doc/verification.rst`, the
+notes for chip integration in `doc/integration.rst` and the release in
+`doc/release.rst`. `runs/README.rst`
 lists every run that decided something, with a record of each.
