@@ -215,3 +215,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - n/a
      - as r06
      - `r13 <r13_production_test.rst>`_
+   * - r14
+     - both
+     - release 1.0 from a clean checkout, release bars
+     - as r06
+     - +66.7 (top), +86.4 (slice)
+     - 0
+     - +10.0 (top), +7.9 (slice)
+     - 0
+     - 0
+     - as r06
+     - `r14 <r14_release.rst>`_
