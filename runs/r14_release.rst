@@ -69,9 +69,13 @@ at FF, top +66.7 ps and +10.0 ps, flat +59.8 ps and +7.4 ps, slice die
 because no planted fault is listed for the command; the project's bad
 inputs run in ``make selftest-*``. ``antenna`` is not applicable on ASAP7.
 
+``make report-hold-buffers report-clock-trees report-scan-unobserved`` on
+the release build then gave the tables of runs r12 and r13 again, line for
+line but for the build folder's name.
+
 CI (``.ci/run``) passed in a fresh clone with an empty HOME at commit
-a010df2, which differs from the release commit in run records only: 7
-passed, 0 failed. An earlier CI run at the release commit, started while
+a010df2 and at ba83d32, which differ from the release commit in documents
+and run records only: 7 passed, 0 failed each. An earlier CI run at the release commit, started while
 three sign-off runs and a DRC draw loaded the machine (load about 30),
 failed one step: the equivalence self-test ended INCONCLUSIVE (exit 2)
 instead of finding the changed gate. Run again on a quieter machine, it
