@@ -144,7 +144,7 @@ HANDOFF_COMPARE_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
                            $(HANDOFF_SDC_DIR)/compare_$(mode)_$(corner).txt))
 
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-HANDOFF_SDC_INPUTS     = $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.spef $(SLICE_ROUTED_VIEWS) $(call source_stamps,scripts/port_timing.tcl)
+HANDOFF_SDC_INPUTS     = $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.spef $(SLICE_ROUTED_VIEWS) $(call source_stamps,scripts/port_timing.tcl scripts/read_kit.tcl)
 
 STA_RUN = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 

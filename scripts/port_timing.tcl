@@ -32,30 +32,9 @@ foreach input [list $sdc_file $def_file $spef_file $slice_lef $slice_lib] {
 # Kit and layout
 # ----------------------------------------------------------------------
 
-set lef_flavours     {L R SL}
-set liberty_flavours {LVT RVT SLVT}
-
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour $lef_flavours {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach master $macro_masters {
-  read_lef $platform_dir/lef/$master.lef
-}
+source [file join [file dirname [info script]] read_kit.tcl]
+read_kit $platform_dir $corner $macro_masters
 read_lef $slice_lef
-
-# The first file of each group in name order is the one the layout flow
-# reads, where the kit ships two releases.
-set lib_dir $platform_dir/lib/NLDM
-foreach flavour $liberty_flavours {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
-}
 read_liberty $slice_lib
 
 read_def $def_file

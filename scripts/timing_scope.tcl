@@ -33,30 +33,7 @@ proc require_files {files} {
 # Kit
 # ----------------------------------------------------------------------
 
-proc read_scope_kit {platform_dir corner macros} {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach flavour {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach master $macros {
-    read_lef $platform_dir/lef/$master.lef
-  }
-
-  # The first file of each group in name order is the one the layout
-  # flow reads, where the kit ships two releases.
-  set lib_dir $platform_dir/lib/NLDM
-  foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib.gz]] 0]
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-  }
-
-  # The macros ship a typical view only, which serves every corner.
-  foreach master $macros {
-    read_liberty $lib_dir/$master.lib
-  }
-}
+source [file join [file dirname [info script]] read_kit.tcl]
 
 # ----------------------------------------------------------------------
 # Scope
@@ -85,7 +62,7 @@ proc load_scope {scope corner sdc_file} {
       set netlist [scope_input REPORT_SLICE_NETLIST]
       set spef    [scope_input REPORT_SLICE_SPEF]
       require_files [list $sdc_file $netlist $spef]
-      read_scope_kit $platform_dir $corner $slice_macros
+      read_kit $platform_dir $corner $slice_macros
       read_verilog $netlist
       if {[catch {link_design $slice_level} message]} {
         report_failure "link of $slice_level failed: $message"
@@ -98,7 +75,7 @@ proc load_scope {scope corner sdc_file} {
       set views   [scope_input REPORT_SLICE_VIEWS]
       set view    [file join $views ${slice_level}_[string tolower $corner].lib]
       require_files [list $sdc_file $netlist $spef $view [file join $views $slice_level.lef]]
-      read_scope_kit $platform_dir $corner $top_macros
+      read_kit $platform_dir $corner $top_macros
       read_lef [file join $views $slice_level.lef]
       read_liberty $view
       read_verilog $netlist
@@ -113,7 +90,7 @@ proc load_scope {scope corner sdc_file} {
       set top_spef      [scope_input REPORT_TOP_SPEF]
       set slice_spef    [scope_input REPORT_SLICE_SPEF]
       require_files [list $sdc_file $top_netlist $slice_netlist $top_spef $slice_spef]
-      read_scope_kit $platform_dir $corner [concat $slice_macros $top_macros]
+      read_kit $platform_dir $corner [concat $slice_macros $top_macros]
       read_verilog $slice_netlist
       read_verilog $top_netlist
       if {[catch {link_design -hier $top_level} message]} {
