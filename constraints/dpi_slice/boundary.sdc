@@ -28,3 +28,12 @@ set_input_delay  {*}$core_edge -max $outside_delay $slice_inputs
 set_input_delay  {*}$core_edge -min 0.0            $slice_inputs
 set_output_delay {*}$core_edge -max $outside_delay $slice_outputs
 set_output_delay {*}$core_edge -min 0.0            $slice_outputs
+
+# ----------------------------------------------------------------------
+# Hold budgets
+# ----------------------------------------------------------------------
+
+# The top's paths into and out of each slice are not 0 ps long, so the
+# minimum delays of most pins are raised to what the routed top gives,
+# less a margin. The file is generated, and its header names the run.
+source [file join [file dirname [info script]] hold_budgets.sdc]
