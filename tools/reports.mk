@@ -120,6 +120,81 @@ report-clock-trees: scripts/clock_trees.tcl scripts/clock_trees.py scripts/timin
 	@$(PYTHON) scripts/clock_trees.py --build $(BUILD) --output $(CLOCK_REPORT) $(CLOCK_RECORDS)/*.txt
 
 # ----------------------------------------------------------------------
+# Hold margins
+# ----------------------------------------------------------------------
+
+# Hold slack of every endpoint at FF under each parasitics source that the
+# flow repairs on, against sign-off's own extraction of the same layout.
+# The layouts are timed with the constraints they were signed off with:
+# those of MARGIN_COMMIT where it is given, else the working tree's.
+MARGIN_RECORDS := $(REPORTS_DIR)/hold_margins
+MARGIN_REPORT  := $(REPORTS_DIR)/hold_margins.txt
+MARGIN_SOURCES := placement global_route global_reroute extracted signoff
+MARGIN_COMMIT  ?=
+MARGIN_SDC_DIR := $(if $(MARGIN_COMMIT),$(MARGIN_RECORDS)/constraints_$(MARGIN_COMMIT),.)
+
+# Arguments: scope, level, source.
+margin_spef = $(if $(filter extracted,$(3)),$(BUILD)/$(2)/layout/6_final.spef,$(if $(filter signoff,$(3)),$(call BUDGET_PARASITICS,$(2))))
+
+.PHONY: report-hold-margins
+help::
+	@echo "report-hold-margins  hold estimates of the flow against sign-off's extraction, by class"
+
+report-hold-margins: scripts/hold_margins.tcl scripts/hold_margins.py scripts/read_kit.tcl
+	@rm -rf $(MARGIN_RECORDS)
+	@mkdir -p $(MARGIN_RECORDS)
+	$(if $(MARGIN_COMMIT),@mkdir -p $(MARGIN_SDC_DIR) && git archive $(MARGIN_COMMIT) constraints | tar -x -C $(MARGIN_SDC_DIR))
+	@set -e; \
+	$(foreach scope,slice top,$(foreach source,$(MARGIN_SOURCES),\
+	  log=$(MARGIN_RECORDS)/$(scope)_$(source).log; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) REPORT_SCOPE=$(scope) REPORT_SOURCE=$(source) \
+	  REPORT_MODES="$(HOLD_MODES)" REPORT_CORNER=FF REPORT_LAYOUT=$(BUILD)/dpi_$(scope)/layout \
+	  REPORT_SDC_DIR=$(MARGIN_SDC_DIR)/constraints/dpi_$(scope) \
+	  REPORT_SPEF=$(call margin_spef,$(scope),dpi_$(scope),$(source)) REPORT_SLICE_VIEWS=$(REPORT_SLICE_VIEWS) \
+	  REPORT_OUTPUT=$(MARGIN_RECORDS) REPORT_THREADS=$(REPORTS_THREADS) REPORT_TOLERATED='$(REPORT_TOLERATED)' \
+	  $(LAYOUT_RUN) scripts/hold_margins.tcl > $$log 2>&1 || { grep -h '^FAIL' $$log; echo "FAIL  session $(scope) $(source) ($$log)"; exit 1; }; \
+	  grep -q ' complete in ' $$log || { echo "FAIL  session $(scope) $(source) did not end ($$log)"; exit 1; }; \
+	  echo "ran   $$(grep -h ' complete in ' $$log)";))
+	@$(PYTHON) scripts/hold_margins.py --build $(BUILD) --output $(MARGIN_REPORT) \
+	  --signoff-timing slice=$(BUILD)/signoff/dpi_slice/timing --signoff-timing top=$(BUILD)/signoff/dpi_top/timing \
+	  --kit $(PLATFORM_DIR) \
+	  --derate-sdc $(MARGIN_SDC_DIR)/constraints/dpi_slice/environment.sdc \
+	  --derate-sdc $(MARGIN_SDC_DIR)/constraints/dpi_top/environment.sdc $(MARGIN_RECORDS)/*.txt
+	@echo "report $(MARGIN_REPORT)"
+
+# ----------------------------------------------------------------------
+# Slice hold budgets
+# ----------------------------------------------------------------------
+
+# The slice's minimum pin delays are read off a signed-off top, which is
+# built on the slice itself, so they are derived on demand and committed,
+# and no build makes them. The margin is derived in the specification,
+# section 11.5.
+BUDGET_RECORDS   := $(REPORTS_DIR)/slice_budgets
+BUDGET_MODES     := func mbist shift capture
+BUDGET_MARGIN    := 5
+BUDGET_HOLD_UNC  := 8
+BUDGET_OUTPUT    ?= constraints/dpi_slice/hold_budgets.sdc
+BUDGET_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/FF.spef
+
+.PHONY: slice-budgets
+help::
+	@echo "slice-budgets    slice pin hold budgets from the signed-off top of BUILD"
+
+slice-budgets: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
+slice-budgets: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
+slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
+	@mkdir -p $(BUDGET_RECORDS)
+	@rm -f $(BUDGET_RECORDS)/*.txt $(BUDGET_RECORDS)/*.log
+	@set -e; \
+	for mode in $(BUDGET_MODES); do \
+	  $(call report_run,scripts/slice_budgets.tcl,top,$${mode},FF,$(BUDGET_RECORDS)); \
+	done; \
+	$(call report_run,scripts/slice_budgets.tcl,slice,func,FF,$(BUDGET_RECORDS))
+	@$(PYTHON) scripts/slice_budgets.py --margin $(BUDGET_MARGIN) --uncertainty $(BUDGET_HOLD_UNC) \
+	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) $(BUDGET_RECORDS)/*.txt
+
+# ----------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------
 
