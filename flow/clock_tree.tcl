@@ -46,6 +46,9 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
+# Setup repair on global routes took some of these buffers out again.
+keep_port_nets $clock_ports
+
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
@@ -138,6 +141,7 @@ foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
 
+source [file join $flow_dir scan_reorder.tcl]
 save_stage 4_1_cts
 
 # ----------------------------------------------------------------------
@@ -153,16 +157,11 @@ estimate_parasitics -placement
 report_route_stage 4_1_cts
 
 # Setup repair can leave rebuffered bus nets over their slew limit, so
-# the limits are repaired again before hold.
+# the limits are repaired again after it. Hold waits for global routes,
+# because placement estimates read hold far worse than the routes give.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-
-unset_dont_use $repair_dont_use
-set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_dont_use
-set_dont_use $repair_dont_use
 
 detailed_placement
 check_placement -verbose

@@ -191,6 +191,18 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The nets between the ports and their buffers are kept from later
+# repairs, which would otherwise take some port buffers out again.
+proc keep_port_nets {clock_ports} {
+  set port_nets {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
+      lappend port_nets [[$bterm getNet] getName]
+    }
+  }
+  set_dont_touch [get_nets $port_nets]
+}
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------

@@ -79,11 +79,7 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin || $violation
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
 
-  unset_dont_use $repair_dont_use
-  set_dont_use $hold_dont_use
-  repair_timing -hold -hold_margin $eco_hold_margin
-  unset_dont_use $hold_dont_use
-  set_dont_use $repair_dont_use
+  repair_hold $eco_hold_margin
 
   # Cells that the repair left alone are locked, so that legalization
   # moves only the new and resized ones.

@@ -8,6 +8,7 @@
 
 ROUTE_SETTINGS := flow/route_settings.tcl
 ROUTE_HOOKS    ?= tools/route_hooks.tcl
+SCAN_REORDER   := flow/scan_reorder.tcl flow/scan_common.tcl
 SLICE_MODES    := $(wildcard constraints/dpi_slice/*.sdc)
 
 # Sign-off's SPEF files of an earlier run, one for each corner (SS, FF),
@@ -25,7 +26,7 @@ SLICE_FINAL_GDS := $(SLICE_LAYOUT)/6_final.gds
 # ----------------------------------------------------------------------
 
 $(SLICE_LAYOUT)/4_2_cts_repair.odb: $(SLICE_LAYOUT)/3_4_place.odb \
-  $(call source_stamps,flow/clock_tree.tcl $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(SLICE_MODES))
+  $(call source_stamps,flow/clock_tree.tcl $(SCAN_REORDER) $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(SLICE_MODES))
 	$(call run_stage,$(SLICE_ROUTE_ENV),flow/clock_tree.tcl,$(SLICE_LAYOUT)/4_cts.log)
 
 $(SLICE_LAYOUT)/4_1_cts.odb: $(SLICE_LAYOUT)/4_2_cts_repair.odb ;

@@ -35,11 +35,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
-unset_dont_use $repair_dont_use
-set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_dont_use
-set_dont_use $repair_dont_use
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

@@ -45,25 +45,36 @@ set clock_tree_limits    {}
 set slew_margin          10
 set cap_margin           10
 set setup_margin         10.0
-set hold_margin          10.0
-set macro_hold_margin    20.0
+
+# Hold is repaired on global routes and finished in the ECO stage on
+# extracted parasitics, each with the margin that covers its parasitics'
+# error against sign-off's. The SRAM clock pins take a hold uncertainty
+# of their own in place of the constraints' 8 ps, which covers their
+# typical-only view. The specification derives all three.
+set hold_margin          7.0
+set macro_hold_margin    21.0
 
 # Setup repair may take SLVT cells onto critical paths and hold repair
 # may take RVT buffers, but neither takes the other flavour.
 set repair_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R}
 set hold_dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
+# Options of the hold repair beyond OpenROAD's come from the hook file.
+set hold_repair_options  {}
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 
 # The vertical layers keep a smaller cut, because gcells that straddle
-# the edges of the macro columns went over a cut of 0.25.
+# the edges of the macro columns went over a cut of 0.25. M5 carries the
+# read data up the channels beside the slice's hi-lane columns, where one
+# gcell edge went one track over a cut of 0.15.
 #                        layer  capacity cut
 set route_adjustments   {M2     0.25
                          M3     0.15
                          M4     0.25
-                         M5     0.15
+                         M5     0.10
                          M6     0.25}
 set route_least_wns     -20.0
 set route_least_hold    -5.0
@@ -85,7 +96,7 @@ set fill_cells           {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 # ----------------------------------------------------------------------
 
 set eco_setup_margin     10.0
-set eco_hold_margin      5.0
+set eco_hold_margin      8.0
 
 # ----------------------------------------------------------------------
 # Layout tool hooks
@@ -191,6 +202,20 @@ proc add_macro_hold_margin {margin} {
     set_clock_uncertainty -hold $margin $pins
   }
   set_mode func
+}
+
+# Hold is repaired with RVT buffers and never at the cost of the worst
+# setup slack, because a hold buffer on a shared branch had taken 22 ps
+# from the slice's worst setup path.
+proc repair_hold {margin} {
+  global repair_dont_use hold_dont_use setup_margin setup_corner hold_repair_options
+  set setup_floor [tcl::mathfunc::max $setup_margin [scene_slack $setup_corner max]]
+  puts [format "hold repair to %.1f ps, keeping setup slack above %.1f ps" $margin $setup_floor]
+  unset_dont_use $repair_dont_use
+  set_dont_use $hold_dont_use
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_floor {*}$hold_repair_options
+  unset_dont_use $hold_dont_use
+  set_dont_use $repair_dont_use
 }
 
 proc scene_slack {scene side} {

@@ -48,7 +48,7 @@ endif
 # ----------------------------------------------------------------------
 
 $(TOP_LAYOUT)/4_2_cts_repair.odb: $(TOP_LAYOUT)/3_4_place.odb \
-  $(call source_stamps,flow/dpi_top/clock_tree.tcl $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(TOP_MODES))
+  $(call source_stamps,flow/dpi_top/clock_tree.tcl $(SCAN_REORDER) $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(TOP_MODES))
 	$(call run_stage,$(TOP_ROUTE_ENV),flow/dpi_top/clock_tree.tcl,$(TOP_LAYOUT)/4_cts.log)
 
 $(TOP_LAYOUT)/4_1_cts.odb: $(TOP_LAYOUT)/4_2_cts_repair.odb ;

@@ -4,6 +4,7 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir scan_common.tcl]
 
 load_stage 3_2_gpl
 
@@ -30,10 +31,6 @@ foreach inst [[block] getInsts] {
 # in the chain as well. Each second stage therefore leaves the list and
 # follows its first stage wherever that lands; a pair counts as two flops
 # when the level is cut into chains.
-proc is_first_stage {inst} {
-  return [regexp {_sync[./]first_stage} [$inst getName]]
-}
-
 set by_name {}
 foreach item $flops {
   dict set by_name [[lindex $item 0] getName] $item
@@ -183,45 +180,6 @@ proc place_at_port {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-proc chain_net {inst pin name} {
-  set iterm [$inst findITerm $pin]
-  set net   [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# The RTL ties each scan output low, so its driver and the tie cell
-# behind it are removed once they drive nothing else.
-proc remove_unloaded {inst} {
-  if {[cell_kind [$inst getMaster]] ni {buffer inverter tie logic}} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-        return
-      }
-    } else {
-      lappend inputs $net
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $inputs {
-    set driver [output_iterm $net]
-    if {$driver ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      remove_unloaded [$driver getInst]
-    }
-  }
-}
-
 set db            [ord::get_db]
 set lockup        [$db findMaster $lockup_master]
 set gate          [$db findMaster $scan_gate_master]
@@ -257,6 +215,8 @@ foreach order $chains {
     incr link
   }
 
+  # The RTL ties each scan output low, so its driver and the tie cell
+  # behind it are removed once they drive nothing else.
   set out_port [[block] findBTerm "scan_out\[$bit\]"]
   set out_net  [$out_port getNet]
   set driver   [output_iterm $out_net]

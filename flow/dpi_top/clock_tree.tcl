@@ -56,13 +56,7 @@ puts "port buffers beside those of buffer_ports: $port_buffers"
 # Setup repair rebuilt the AND gates behind some scan inputs and took
 # their buffers out, so the nets between ports and buffers are kept as
 # they are. The buffers themselves may still be sized.
-set port_nets {}
-foreach bterm [[block] getBTerms] {
-  if {[$bterm getNet] ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $clock_ports} {
-    lappend port_nets [[$bterm getNet] getName]
-  }
-}
-set_dont_touch [get_nets $port_nets]
+keep_port_nets $clock_ports
 
 # ----------------------------------------------------------------------
 # Modes
@@ -180,6 +174,11 @@ proc scene_arrival {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
+proc update_routes {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 set register_leaves {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
@@ -199,6 +198,17 @@ foreach inst [[block] getInsts] {
 # macro's clock arrives nearest the registers' mean, because the action
 # macros at the north end of the spine stand over 100 um from any
 # register and a leaf there would clock them late.
+#
+# The arrivals are judged on a trial global route. A placement estimate
+# prices the buffer's long wire to such a macro at the signal wire
+# values, whatever the clock wire layer, and gave it two and a half times
+# the delay it has once routed on M7. Judged that way, the macros were
+# clocked over 100 ps ahead of the registers after routing.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+
 set sram_buffer [lindex $clock_buffers 0]
 foreach entry $sram_pins {
   lassign $entry iterm root
@@ -224,10 +234,12 @@ foreach entry $sram_pins {
     stop_flow "no register leaf of $root for [$inst getName]"
   }
 
+  global_route -start_incremental
   $iterm connect [lindex $branch 0]
   set buffer [[block] findInst [get_full_name [insert_buffer -buffer_cell $sram_buffer -load_pins $pin \
     -buffer_name sram_clock_buffer -net_name sram_clock_net]]]
   set input [$buffer findITerm A]
+  update_routes
   if {![dict exists $port_clocks $root]} {
     stop_flow "[$inst getName] is clocked from $root, which is no clock port"
   }
@@ -240,10 +252,11 @@ foreach entry $sram_pins {
       break
     }
     set driver_box [[[output_iterm $net] getInst] getBBox]
+    global_route -start_incremental
     $buffer setLocation [$driver_box xMin] [$driver_box yMin]
     $input disconnect
     $input connect $net
-    estimate_parasitics -placement
+    update_routes
     set error [expr {[scene_arrival $pin $setup_corner] - $target}]
     if {$best_net eq "" || abs($error) < abs($best_error)} {
       set best_net   $net
@@ -254,16 +267,25 @@ foreach entry $sram_pins {
     }
   }
   set driver_box [[[output_iterm $best_net] getInst] getBBox]
+  global_route -start_incremental
   $buffer setLocation [$driver_box xMin] [$driver_box yMin]
   $input disconnect
   $input connect $best_net
-  puts [format "SRAM clock %s/clk fed from %s, %+.1f ps from the registers' mean" [$inst getName] \
-    [$best_net getName] $best_error]
+  update_routes
+  puts [format "SRAM clock %s/clk fed from %s, %+.1f ps from the registers' mean on global routes" \
+    [$inst getName] [$best_net getName] $best_error]
+}
+
+# The trial routes are dropped before the database is saved, and the
+# routing stage routes every net afresh.
+foreach net [[block] getNets] {
+  $net clearGuides
 }
 estimate_parasitics -placement
 
 detailed_placement
 check_placement -verbose
+source [file join $flow_dir scan_reorder.tcl]
 save_stage 4_1_cts
 
 # ----------------------------------------------------------------------
@@ -282,14 +304,6 @@ report_route_stage 4_1_cts
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
-
-# Hold is repaired in every mode at both corners, which takes in the
-# shift paths through the lockup latches at FF.
-unset_dont_use $repair_dont_use
-set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin
-unset_dont_use $hold_dont_use
-set_dont_use $repair_dont_use
 
 detailed_placement
 check_placement -verbose
