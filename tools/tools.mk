@@ -129,8 +129,6 @@ endif
 	    -e "s|@LIBS@|$(call eq_quoted_list,$(SS_LIBS))|" \
 	    -e "s|@CLOCKS@|$(call eq_quoted_list,$(EQ_CLOCKS_dpi_slice))|" \
 	    -e "s|@CONSTANTS@|$(EQ_CONSTANTS)|" \
-	    -e "s|@THREADS@|$(THREADS)|" \
-	    -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	    $(EQ_JOB_TEMPLATE) > $(@D)/job.yaml
 	@cd $(realpath $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -8 eqcheck.out; exit 1; }
 	@grep -h "Verdict" $(@D)/eqcheck.out | tee $@
