@@ -72,7 +72,6 @@ EQ_SCAN             ?= 0
 EQ_TAG              ?= $(if $(filter 1,$(EQ_SCAN)),placed,synth)
 EQ_DIR              := $(BUILD)/eq/dpi_slice.$(EQ_TAG)
 EQ_CLOCKS_dpi_slice := clk
-EQ_BUDGET_S         := 1800
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -167,7 +166,7 @@ eq-slice: $(EQ_DIR)/verdict.txt
 
 $(EQ_DIR)/inputs.sha: FORCE
 	$(call write_stamp,$(EQ_NETLIST) $(SLICE_FILES) $(EQ_JOB_TEMPLATE),\
-	  $(EQ_VERSION) $(SS_LIBS) $(EQ_SCAN) $(EQ_CLOCKS_dpi_slice) $(EQ_BUDGET_S))
+	  $(EQ_VERSION) $(SS_LIBS) $(EQ_SCAN) $(EQ_CLOCKS_dpi_slice))
 
 # ----------------------------------------------------------------------
 # Early sign-off of constraints and taps
@@ -293,6 +292,20 @@ selftest-drc-windows:
 help::
 	@echo "report-drc-windows  windows of the die that DRC runs have seen (DRC_RUNS=name=folder ...)"
 	@echo "selftest-drc-windows  a run with a missing window report, must be refused"
+
+# ----------------------------------------------------------------------
+# Block totals
+# ----------------------------------------------------------------------
+
+# Placed instances of both routed levels, and the area and power that
+# sign-off reports, added up over the top and its slice copies.
+.PHONY: report-block-totals
+report-block-totals:
+	@$(PYTHON) scripts/block_totals.py --slice-def $(SLICE_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --slice-report $(BUILD)/signoff/dpi_slice/report.json --top-report $(BUILD)/signoff/dpi_top/report.json
+
+help::
+	@echo "report-block-totals  instances, hold buffers, area and power of the whole block"
 
 # ----------------------------------------------------------------------
 # Sign-off
