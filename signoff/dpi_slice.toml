@@ -3,7 +3,7 @@
 # Sign-off configuration of the partition
 # ----------------------------------------------------------------------
 
-include = "signoff/dpi_slice.limits.toml"
+include = ["signoff/dpi_slice.limits.toml", "signoff/dpi_slice_budgets.toml"]
 design  = "designs/dpi_slice.json"
 
 # A trial build folder can be judged with -D build=FOLDER.
@@ -69,10 +69,13 @@ reason = "the layout flow swaps in scan flip-flops, stitches the chains and gate
 # ----------------------------------------------------------------------
 
 # The top takes 60% of the period on its side of every boundary path.
+# Its paths into and out of each slice take at least the minimum delays
+# that the included budgets give every pin, read off the routed top, and
+# which only tighten the bounds below.
 [[timing.port]]
 name       = ["*"]
-input_pct  = [0.0, 60.0]
-output_pct = [0.0, 60.0]
+input_pct  = [10.0, 60.0]
+output_pct = [30.0, 60.0]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 5.0
 
