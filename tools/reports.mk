@@ -168,13 +168,16 @@ report-hold-margins: scripts/hold_margins.tcl scripts/hold_margins.py scripts/re
 
 # The slice's minimum pin delays are read off a signed-off top, which is
 # built on the slice itself, so they are derived on demand and committed,
-# and no build makes them. The margin is derived in the specification,
+# and no build makes them. Sign-off's port budgets of the slice get each
+# pin's figure before the margin, which the constraints stay under. The margin is derived in the specification,
 # section 11.5.
 BUDGET_RECORDS   := $(REPORTS_DIR)/slice_budgets
 BUDGET_MODES     := func mbist shift capture
 BUDGET_MARGIN    := 5
 BUDGET_HOLD_UNC  := 8
 BUDGET_OUTPUT    ?= constraints/dpi_slice/hold_budgets.sdc
+BUDGET_SIGNOFF   ?= signoff/dpi_slice_budgets.toml
+BUDGET_PERIODS   := func=0.941 mbist=0.941 shift=10 capture=10
 BUDGET_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/FF.spef
 
 .PHONY: slice-budgets
@@ -192,7 +195,8 @@ slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing
 	done; \
 	$(call report_run,scripts/slice_budgets.tcl,slice,func,FF,$(BUDGET_RECORDS))
 	@$(PYTHON) scripts/slice_budgets.py --margin $(BUDGET_MARGIN) --uncertainty $(BUDGET_HOLD_UNC) \
-	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) $(BUDGET_RECORDS)/*.txt
+	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) --budgets $(BUDGET_SIGNOFF) \
+	  $(addprefix --period ,$(BUDGET_PERIODS)) $(BUDGET_RECORDS)/*.txt
 
 # ----------------------------------------------------------------------
 # Self-test
