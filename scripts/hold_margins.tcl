@@ -20,7 +20,7 @@ proc report_failure {message} {
   exit 2
 }
 
-source [file join [file dirname [info script]] read_kit.tcl]
+source [file join [file dirname [info script]] timing_scope.tcl]
 
 if {$scope ni {slice top}} {
   report_failure "scope must be slice or top"
@@ -156,24 +156,9 @@ proc load_parasitics {} {
 # with these parasitics, which are loaded once more behind the SDC so
 # that the loads it sets are timed too.
 load_parasitics
-set ::clock_tree_built 1
 foreach mode $modes {
   set_mode $mode
-  set sdc_file [file join $sdc_dir $mode.sdc]
-  tee -variable sdc_log [list read_sdc $sdc_file]
-  set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log]
-  if {[info exists ::env(REPORT_TOLERATED)]} {
-    foreach tolerated $::env(REPORT_TOLERATED) {
-      set warnings [lsearch -all -inline -not $warnings "*$tolerated*"]
-    }
-  }
-  if {[llength $warnings] > 0} {
-    foreach warning $warnings {
-      puts "constraints: $warning"
-    }
-    report_failure "warnings in $sdc_file: [llength $warnings]"
-  }
-  set_propagated_clock [all_clocks]
+  read_scope_constraints [file join $sdc_dir $mode.sdc]
 }
 set_mode [lindex $modes 0]
 load_parasitics

@@ -123,7 +123,14 @@ proc load_scope {scope corner sdc_file} {
   # the SDC sets after them would otherwise be timed wrongly.
   read_scope_parasitics $parasitics
 
-  # Port budgets count from the mean arrival of the routed tree.
+  read_scope_constraints $sdc_file
+  read_scope_parasitics $parasitics
+  return [lsort $slice_copies]
+}
+
+# Reads one mode's constraints with the clocks propagated. Port budgets
+# count from the mean arrival of the routed tree.
+proc read_scope_constraints {sdc_file} {
   set ::clock_tree_built 1
   tee -variable sdc_log [list read_sdc $sdc_file]
   set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $sdc_log]
@@ -139,8 +146,6 @@ proc load_scope {scope corner sdc_file} {
     report_failure "warnings in $sdc_file: [llength $warnings]"
   }
   set_propagated_clock [all_clocks]
-  read_scope_parasitics $parasitics
-  return [lsort $slice_copies]
 }
 
 # ----------------------------------------------------------------------
