@@ -23,11 +23,11 @@ CLOCK_REPORT    := $(REPORTS_DIR)/clock_trees.txt
 # The router names every buffer of its hold repair hold<N>.
 HOLD_BUFFER_PATTERN ?= ^hold[0-9]+$$
 
-# The flow repairs hold to 10 ps of slack, and at the SRAM inputs with
-# 20 ps of uncertainty in place of the constraints' 8 ps, which is 22 ps
-# in the constraints' terms (flow/route_settings.tcl).
-HOLD_FLOW_MARGIN      := 10
-HOLD_FLOW_SRAM_MARGIN := 22
+# The flow finishes its hold repair at 8 ps of slack, and at the SRAM
+# inputs with 21 ps of uncertainty in place of the constraints' 8 ps,
+# which is 21 ps in the constraints' terms (flow/route_settings.tcl).
+HOLD_FLOW_MARGIN      := 8
+HOLD_FLOW_SRAM_MARGIN := 21
 
 # The router warns of the slices' scan pins that case analysis ties at
 # the top (STA-3793), which the layout hooks also let pass.
