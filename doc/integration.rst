@@ -104,8 +104,8 @@ A capture cycle must pulse either ``clk`` or ``hclk``, never both.
 
 The insertion delay of each clock from its port to the clock pins of the
 flip-flops, latches and SRAMs, and the skew between them, are listed below
-for the routed block with its four slices (run r12 on the layouts of run
-r06, ``make report-clock-trees``). Each arrival is the mean of the early
+for the routed block with its four slices (run r15, ``make
+report-clock-trees``). Each arrival is the mean of the early
 and the late arrival, in which the 5% derates cancel. The func and shift
 modes give the same figures.
 
@@ -113,29 +113,28 @@ modes give the same figures.
 Clock   Corner  Sinks   Least      Greatest    Mean       Skew
                         (ps)       (ps)        (ps)       (ps)
 ======  ======  ======  =========  ==========  =========  ========
-clk     SS      16,357  355.5      544.7       529.1      189.2
-clk     TT      16,357  277.3      411.1       396.6      133.8
-clk     FF      16,357  233.7      335.4       320.9      101.7
-hclk    SS      279     544.8      547.3       546.2      2.5
-hclk    TT      279     405.7      408.2       407.0      2.5
-hclk    FF      279     323.1      326.1       324.7      3.0
-tck     SS      766     457.7      485.6       462.1      27.9
-tck     TT      766     344.7      356.0       348.0      11.3
-tck     FF      766     275.4      286.1       282.6      10.7
+clk     SS      16,358  474.6      534.8       511.1      60.2
+clk     TT      16,358  360.8      405.5       382.9      44.7
+clk     FF      16,358  290.8      331.0       309.6      40.2
+hclk    SS      279     516.4      519.0       517.6      2.6
+hclk    TT      279     382.0      385.0       383.5      3.0
+hclk    FF      279     302.6      306.1       304.6      3.5
+tck     SS      766     479.0      515.0       485.3      36.0
+tck     TT      766     362.2      374.4       365.9      12.2
+tck     FF      766     295.0      302.9       297.4      7.9
 ======  ======  ======  =========  ==========  =========  ========
 
-The flip-flops of ``clk`` alone (slices and top, without the SRAMs) lie
-within 38.0 ps at SS. The least arrival of ``clk`` is the clock pin of the
-action macro ``u_act1``: ``u_act1``, ``u_act3`` and the context macro
-``u_ctx`` are clocked 125 to 155 ps ahead of the top's registers at SS,
-and sign-off times every path to and from them. The depth of the ``clk``
-tree comes from the slices. It takes ``clk`` from the south port up the
-spine to the four slice pins in seven buffer levels and 294 ps at SS, and
-the slice's own tree adds about 6 levels and 237 ps, so that the slice
-registers sit at a mean of 530.6 ps. The top balances its own registers
-to that, at about 14 levels and a mean of 510.3 ps. Cells carry 86% of the
-delay, about 32 ps a level at SS. ``hclk`` passes 12 delay buffers at its
-root, so that its arrival meets that of ``clk`` in shift and capture.
+The slice registers of ``clk`` lie within 54.8 ps at SS, and the top's
+own sinks, its SRAMs included, within 33.6 ps. The least arrival of
+``clk`` is the clock pin of the action macro ``u_act1``, 21.3 ps ahead of
+the mean of the top's own sinks. The other action macros lie within 3.4 ps
+of that mean and the context macro ``u_ctx`` 12.3 ps after it. The depth of the ``clk`` tree comes from the
+slices. It takes ``clk`` from the south port up the spine to the four
+slice pins in seven buffer levels and 275 ps at SS, and the slice's own
+tree adds about 6 levels and 237 ps, so that the slice registers sit at a
+mean of 512.3 ps. The top balances its own registers to that, at about 14
+levels and a mean of 495.9 ps. Cells carry 85% of the delay. ``hclk``
+passes 11 delay buffers at its root, so that its arrival meets that of ``clk`` in shift and capture.
 
 3.2 Resets
 ----------
@@ -197,17 +196,17 @@ apart, each bump a 16 um pad on M9 fed at points 1 um apart along the M9
 straps under it (3,672 points for ``VDD`` and 3,264 for ``VSS``). The
 points are written from the routed DEF by ``scripts/bump_sources.py``.
 
-The figures are listed below (run r06, static drop on the workload run at
+The figures are listed below (run r15, static drop on the workload run at
 TT).
 
 ============================  =============  =====================
 Item                          Value          Limit
 ============================  =============  =====================
-power, whole block            473.9 mW       estimate
+power, whole block            473.6 mW       estimate
 power, one slice              112.2 mW       estimate
 IR drop at the top, VDD       0.77%          2.0%
-IR drop at the top, VSS       0.95%          2.0%
-IR drop in a slice            0.22%          0.4%
+IR drop at the top, VSS       0.96%          2.0%
+IR drop in a slice            0.23%          0.4%
 ============================  =============  =====================
 
 The specification's limit of 3% per rail at 1.25 times full-rate power is
@@ -245,23 +244,23 @@ arrival of the clock at the reference register, its minimum delay the
 early arrival, an output's maximum delay B minus the late arrival and its
 minimum delay minus the early arrival. The reference register is the one
 nearest the clock's mean arrival in the routed tree. The arrivals used are
-listed below (make handoff on the layouts of run r06), in ps.
+listed below (make handoff on the layouts of run r15), in ps.
 
 =======  ======================  ======  ===========  ===========
 Clock    Modes                   Corner  Early        Late
 =======  ======================  ======  ===========  ===========
-clk      all                     SS      478.2-478.8  543.2-543.8
-clk      all                     TT      358.4-358.5  406.9-407.0
-clk      all                     FF      290.0-290.2  328.7-328.9
-hclk     all                     SS      512.2-512.4  580.1-580.2
-hclk     all                     TT      381.5-381.9  431.0-432.0
-hclk     all                     FF      304.3-305.2  343.0-344.3
-tck      func, mbist, capture    SS      433.1        491.2
-tck      shift                   SS      448.4        506.6
-tck      func, mbist, capture    TT      325.8        370.4
-tck      shift                   TT      334.0        376.6
-tck      func, mbist, capture    FF      264.9        300.4
-tck      shift                   FF      268.1        302.2
+clk      all                     SS      464.4-466.1  526.0-528.1
+clk      all                     TT      346.1-347.1  394.1-395.3
+clk      all                     FF      280.2-280.7  318.4-319.0
+hclk     all                     SS      485.6        548.8-549.6
+hclk     all                     TT      359.4-360.1  405.4-406.9
+hclk     all                     FF      285.1-286.3  321.0-322.9
+tck      func, mbist, capture    SS      454.6        516.3
+tck      shift                   SS      467.0        527.1
+tck      func, mbist, capture    TT      343.1        388.7
+tck      shift                   TT      350.9        395.8
+tck      func, mbist, capture    FF      279.2        315.7
+tck      shift                   FF      284.2        320.1
 =======  ======================  ======  ===========  ===========
 
 Each hand-off file is meant for its own corner. Loaded on the routed top,
@@ -269,6 +268,16 @@ every port's setup and hold slack agrees with that of the mode constraints
 within 0.1 ps at each corner (``make check-handoff-sdc``, 12 files). The
 asynchronous resets and the clock crossings are constrained as in the mode
 constraints (section 3.2).
+
+Inside the block, each slice is closed alone against minimum delays at its
+pins that the top provides. They were read off the signed-off top of
+release 1.0 at FF in every mode, with the top's hold buffers at zero
+delay, and each pin takes its least figure over the four slices, less
+5 ps. The dpi Classifier Specification, section 11.5, derives them and
+lists them by port. They are 18 to 79 ps on most inputs and 39 to 246 ps
+on the outputs, against 0 ps before release 1.1. A new top layout must
+keep them, which flat timing of the block at SS and FF in every mode
+checks (``make check-flat-timing``).
 
 6. Test
 =======
@@ -430,14 +439,14 @@ The key figures of the signed-off block are listed below.
 Item                            Value                            Run
 ==============================  ===============================  ==========
 die                             430.0 x 616.7 um (0.265 mm2)     r06
-placed instances, taps and      118,618, of them 18,774 hold     r06, r12
+placed instances, taps and      109,053, of them 8,980 hold      r15
 SRAMs included                  buffers
 SRAM macros                     77                               r06
-power at TT on the workload     473.9 mW                         r06
+power at TT on the workload     473.6 mW                         r15
 latency                         11 core cycles                   r06
 throughput                      1 window per 8 core cycles       r06
-MBIST start to result           17,856 core cycles               r13
-setup / hold, flat              +59.8 ps at SS / +7.4 ps at FF   r13
+MBIST start to result           17,856 core cycles               r15
+setup / hold, flat              +58.7 ps at SS / +8.3 ps at FF   r15
 ==============================  ===============================  ==========
 
 9. Known limits
@@ -447,21 +456,23 @@ The limits below are known at hand-off.
 
 - Paths through the SRAM macros rest on their typical-only timing views
   with a 10% derate, so their slack and the macros' power are estimates.
-- Scan does not observe the logic that ends only at SRAM inputs (14,158
-  cells in the block), and 9,660 flops that load SRAM outputs capture an
-  unknown value, because ``test_mode`` keeps the macros disabled. MBIST
-  covers the macros through the collars' own inputs. In a slice 3,341 of
-  12,879 logic cells are unobserved, at the top 794 of 9,737 (run r13). A
+- Scan does not observe the logic that ends only at SRAM inputs (11,977
+  cells in the block, 14,158 in release 1.0, the difference being hold
+  buffers), and 9,661 flops that load SRAM outputs capture an unknown
+  value, because ``test_mode`` keeps the macros disabled. MBIST
+  covers the macros through the collars' own inputs. In a slice 2,780 of
+  10,771 logic cells are unobserved, at the top 857 of 8,603 (run r15). A
   test-mode bypass in each SRAM wrapper, which folds the macro inputs into
   the read data, would cover both at the cost of a multiplexer on each
   941 ps read path; the dpi Verification Plan, section 6.3, gives its
   size.
 - The sign-off DRC deck runs on sampled windows of the die. The README
   gives the share of each die that the deck has seen.
-- Hold repair leaves 4,009 hold buffers in each slice and 2,738 at the
-  top. By an estimate about two thirds are not needed for sign-off, mostly
-  margin at the SRAM inputs and after the clock tree. Recovering them is
-  left for a later release.
-- ``u_act1``, ``u_act3`` and ``u_ctx`` are clocked 125 to 155 ps ahead of
-  the top's registers (section 3.1).
+- Hold repair leaves 1,853 hold buffers in each slice and 1,568 at the
+  top, most of them for the derived margins and the SRAMs' typical-only
+  view (run r15).
+- The slice pin budgets of section 5 were read off the top of release
+  1.0, and the top of release 1.1 gives 30 of the 222 pins less than
+  their budget. Flat timing passes with at least 43.1 ps of hold slack
+  into and 68.4 ps out of every slice at FF.
 - The IDCODE manufacturer code is 0 (section 6.2).

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------
    release.rst
-   Release 1.0 of the dpi classifier block
+   Releases 1.0 and 1.1 of the dpi classifier block
    ----------------------------------------------------------------------
 
 #############################
-dpi Release 1.0
+dpi Releases
 #############################
 
 1. Release
@@ -131,3 +131,79 @@ No sign-off item is open. The known limits at release are listed below.
   clocked 125 to 155 ps ahead of the top's registers.
 - The IDCODE manufacturer code is delivered as 0.
 - The simulations of the routed netlists run without cell delays.
+
+5. Release 1.1
+==============
+
+Release 1.1 keeps the RTL, the testbench, the
+limits and the die outlines of release 1.0 and lays out both levels again
+to recover hold-buffer margin. Both levels gave SIGNOFF PASS on the new
+layouts, with every test of the routed netlists passing (run r15).
+
+5.1 Changes
+-----------
+
+- Hold is repaired on global routes with a margin of 7 ps and finished in
+  the ECO stage on the flow's extraction with 8 ps, no longer after the
+  clock tree on placement estimates. The SRAM clock pins are timed with
+  21 ps of hold uncertainty in both. The dpi Classifier Specification,
+  section 11.4, derives each margin from measured parasitics.
+- The router's hold repair pads only the endpoints that miss its margin,
+  and may not lower the worst setup slack.
+- Each slice pin has a minimum input or output delay read off the routed
+  top (dpi Classifier Specification, section 11.5), where it had 0 ps.
+- The scan chains are reordered after the clock tree so that the flops of
+  one clock leaf follow each other.
+- The top's SRAM clock pins are hung on the branch level chosen on global
+  routes, so that the action and context macros are clocked with the
+  top's registers.
+- The equivalence proof runs at a fixed 2 threads with a 900 s limit.
+
+The committed small views of the hand-off were rebuilt: both scan chain
+files, the top's Liberty views and the 12 constraint files changed.
+
+5.2 Figures
+-----------
+
+The figures of both releases are listed below. Setup is at SS and hold at
+FF against the constraints' 8 ps; area and power are at TT on the
+workload.
+
+==========================================  =================  =================
+Item                                        Release 1.0        Release 1.1 (r15)
+==========================================  =================  =================
+hold buffers, block                         18,774             8,980
+placed instances, taps and SRAMs            118,618            109,053
+standard-cell area, block                   11,583.5 um2       10,774.6 um2
+leakage power, block                        10.024 mW          10.019 mW
+total power, block                          473.9 mW           473.6 mW
+setup / hold, slice                         +86.4 / +7.9 ps    +117.6 / +7.8 ps
+setup / hold, top                           +66.7 / +10.0 ps   +92.5 / +7.5 ps
+setup / hold, flat hierarchy                +59.8 / +7.4 ps    +58.7 / +8.3 ps
+clk insertion, flat, SS mean / skew         529.1 / 189.2 ps   511.1 / 60.2 ps
+static IR drop, slice / top                 0.22% / 0.95%      0.23% / 0.96%
+SLVT share, slice / top                     0.7% / 3.0%        0.2% / 2.8%
+die area, slice / top                       56,913 / 265,174   56,913 / 265,174
+                                            um2                um2
+MBIST, routed netlists                      17,856 cycles      17,856 cycles
+scan capture against the RTL                0 mismatches       0 mismatches
+==========================================  =================  =================
+
+5.3 Open items and known limits
+-------------------------------
+
+No sign-off item is open. The limits of release 1.0 in section 4 still
+hold, but for the hold buffers and the early SRAM clocks, which this
+release recovers. The following are new.
+
+- The slice pin budgets were read off the top of release 1.0. Read again
+  off the top of release 1.1, 30 of the 222 pins get less than their
+  budget, by up to 83.5 ps at ``scan_out[3]``. Flat timing, which times the
+  real paths, passes in every mode at SS and FF, with at least 43.1 ps of
+  hold slack on every path into a slice and 68.4 ps on every path out of
+  one (run r15).
+- 8,980 hold buffers remain. Most serve the derived margins, and the SRAM
+  inputs take 1,435 a slice and 627 at the top for the 21 ps that their
+  typical-only view asks for (run r15).
+- The equivalence self-test decided in every loaded trial at 2 threads.
+  How one CI run at 4 threads ended without an answer was not reproduced.

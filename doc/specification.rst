@@ -309,7 +309,11 @@ layout flow. The cell has only an inverting output, so a chain with an odd
 number of flip-flops inverts its data. Each slice has 8 chains and the top
 has 8, each within 2% of its level's mean length. Chains are ordered by
 placement after the first global placement and start and end at the level's
-pin edge. A DLLx1 lockup latch sits at every change between ``clk`` and
+pin edge. Once the clock tree is built, each chain is ordered again within
+its own members so that the flip-flops of one clock leaf follow each
+other, because a shift path between two leaves carries their skew as a
+hold requirement. The ends, the lockup latches and the synchronizer pairs
+stay in place. A DLLx1 lockup latch sits at every change between ``clk`` and
 ``hclk`` on a top chain. The slices have ``clk`` only.
 
 The chains map to the scan ports as follows.
@@ -408,7 +412,10 @@ The top routes on M1 to M7, and M8 and M9 carry power.
 Each slice builds its own ``clk`` tree from its pin. The top builds its
 ``clk`` tree from the south port up the spine to the four slice clock pins
 and its own registers, balanced against the insertion delay in the slice's
-timing view. ``hclk`` and ``tck`` reach only the top's south end. The
+timing view. The top's SRAM clock pins are taken off the clock while the
+tree is built, and each is then fed from the branch level of the nearest
+register leaf whose arrival on global routes lies nearest the registers'
+mean. ``hclk`` and ``tck`` reach only the top's south end. The
 boundary paths are registered at both ends, so the skew between the top and
 a slice enters only the 40% and 60% budgets of section 11.
 
@@ -493,6 +500,112 @@ once taps are counted.
 LVT is the base flavour. SLVT goes only to critical paths and to at most 32%
 of the cells of each level. RVT may serve hold buffers.
 
+11.4 Hold margins
+-----------------
+
+Sign-off times hold at FF with the constraints' 8 ps of uncertainty on
+its own extraction. The layout flow repairs hold twice, first on global
+routes and then in the ECO stage on its own extraction of the routed
+layout, and neither repair runs on placement estimates. Each repair aims
+above the constraints by a margin that covers how far its parasitics read
+hold slack above sign-off's extraction. These differences were measured
+endpoint by endpoint on the layouts of release 1.0 (run r15, ``make
+report-hold-margins``), and are listed below in ps where the flow's own
+figure is under 30 ps, which is where a repair works.
+
+==================  ============  =====  =====  =====  =====  ======
+Parasitics          Level         Ends   Mean   p99    Max    Margin
+==================  ============  =====  =====  =====  =====  ======
+placement estimate  slice         4,339  -2.3   5.2    12.3   not used
+placement estimate  top           2,492  -3.5   2.9    13.9   not used
+global routes       slice         3,921  0.2    6.8    18.9   7
+global routes       top           2,294  0.3    3.7    9.3    7
+flow extraction     slice         3,906  0.4    2.1    3.2    8
+flow extraction     top           2,316  0.4    1.4    3.4    8
+==================  ============  =====  =====  =====  =====  ======
+
+Over the endpoints where sign-off reads under 50 ps, the flow's extraction
+reads at most 5.0 ps (slice) and 7.4 ps (top) above sign-off, and the
+placement estimate up to 66 ps, mostly on long nets to scan and SRAM
+inputs. The repair on global routes therefore aims 7 ps above the
+constraints, which covers 99% of the endpoints, and leaves the few whose
+estimate is off by more (up to 18.9 ps) to the ECO stage. The ECO stage
+aims 8 ps above the constraints, which covers the largest difference seen
+on the flow's extraction at either level.
+
+The SRAMs have a typical view only, with a hold constraint of 50 ps at
+every input at every corner. The kit's cells run at 0.744 to 0.780 times
+their TT delay at FF, so that figure may be off by 50 x (1 - 0.744) = 12.8
+ps at FF. The 10% derate that every corner applies to the SRAMs acts on
+their delays and not on their checks, so it covers none of this. The flow
+therefore times hold at the SRAM clock pins with 21 ps of uncertainty in
+place of 8 ps, in both repairs and on top of their margins. The SRAM
+outputs need no margin, because no hold path launched at an SRAM clock pin
+has less than 132 ps of slack at sign-off.
+
+The flow's repair is set to pad only the endpoints that miss its margin,
+and to aim at the margin and not past it. By default the router's repair
+also padded endpoints that met the margin narrowly and aimed beyond it,
+which took about half of the slice's hold buffers (run r15). The hold
+repair may not lower the worst setup slack that it finds.
+
+11.5 Slice hold budgets
+-----------------------
+
+Each slice closes alone, so its pins carry minimum input and output
+delays that stand for the top's paths. They count from the early arrival
+at the slice's reference register, as the maximum delays do. For an input
+the budget is the top's early arrival at the pin, less the late clock
+arrival at that slice's clock pin, less the early arrival at the reference
+register in the slice alone. For an output it is the top's worst hold
+slack through the pin plus the hold uncertainty, less the slice's own
+clock-to-pin delay in the top, plus the late arrival at the reference
+register. Each pin takes the least figure over the four slice instances
+and the four modes at FF, read on the signed-off top of release 1.0 with
+sign-off's extraction and with the top's hold buffers at zero delay, so
+that a new top without them still meets the figure. The clock
+reconvergence credit between the top's clock and the slice's clock pin is
+not taken (18.7 ps on the first slice's ``tbl_data`` pins), and 5 ps more
+are taken off for the changes of a new top layout.
+
+``make slice-budgets`` writes the budgets into the slice's constraints,
+and each pin's figure before the 5 ps into the slice's sign-off
+configuration as its port budget, which the constraints must not exceed.
+They are listed below in ps as the least and greatest over the bits of
+each port. Pins without a figure keep 0 ps. Flat timing of the whole
+block at SS and FF in every mode is the check that the budgets hold.
+
+The budgets are listed below.
+
+============  =========  ====  =====  ========
+Port          Direction  Bits  Least  Greatest
+============  =========  ====  =====  ========
+bist_start    input      1     30.5   30.5
+req_data      input      32    21.7   79.1
+req_dir       input      1     57.4   57.4
+req_last      input      1     66.8   66.8
+req_slot      input      8     46.2   70.8
+req_valid     input      1     41.6   41.6
+req_word      input      3     42.7   44.2
+rst_n         input      1     46.8   46.8
+scan_en       input      1     21.7   21.7
+scan_in       input      8     18.1   61.4
+tbl_addr      input      8     39.7   57.6
+tbl_all       input      1     39.6   39.6
+tbl_data      input      128   -1.4   44.8
+tbl_sel       input      4     29.8   55.2
+tbl_valid     input      1     8.9    8.9
+win_complete  input      1     70.2   70.2
+win_drop      input      1     52.8   52.8
+win_new       input      1     50.6   50.6
+win_valid     input      1     45.5   45.5
+bist_done     output     1     52.7   52.7
+res_hit       output     1     42.8   42.8
+res_rule      output     8     38.5   45.1
+res_valid     output     1     64.0   64.0
+scan_out      output     8     163.4  246.5
+============  =========  ====  =====  ========
+
 12. Sizes and margins
 =====================
 
@@ -544,9 +657,9 @@ latency                        14 cycles        11 cycles      11 (r04)
 throughput                     8 cycles/window  8              8 (r04)
 MBIST, start to result         40,000 cycles    17,830         18,045 (r04)
 channel between slices         12 um            10 um          10.1 um (r06)
-slice utilization              50%              50%            49.7% (r06)
-static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   1.17% at 1.0x (r06)
-SLVT share                     32%              critical only  0.7%, 3.0% (r06)
+slice utilization              50%              50%            49.4% (r15)
+static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   1.19% at 1.0x (r15)
+SLVT share                     32%              critical only  0.2%, 2.8% (r15)
 =============================  ===============  =============  ====================
 
 12.4 RTL freeze

@@ -437,6 +437,12 @@ instructions on one opcode, a top netlist with one ``MBIST_CTRL`` shift
 bit renamed, a vector file with one expected ``tdo`` bit flipped and a
 vector file cut after 500 lines.
 
+Run r15 ran the same scripts and self-tests on the layouts of release
+1.1, and each gave the result above, with two counts changed: the top's
+scan capture allows 9,661 X flops, and scan leaves 2,780 of 10,771 slice
+cells and 857 of 8,603 top cells unobserved, fewer hold buffers standing
+in front of the macros. Every bad input was refused again (34 cases).
+
 6.3 What scan leaves unobserved
 -------------------------------
 

@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         478.8     543.2  u_result_fifo.m_res_data[29]$_DFF_P_/CLK
-# hclk   SS         512.2     580.2  u_ahb.command_data[3]$_DFF_P_/CLK
-# tck    SS         433.1     491.2  u_tap.result_shift[455]$_DFF_P_/CLK
+# clk    SS         464.4     528.1  u_spine.tbl_data[87]$_DFF_P_/CLK
+# hclk   SS         485.6     549.6  u_ahb.g_table_word[3].stored[19]$_DFF_P_/CLK
+# tck    SS         454.6     516.3  u_tap.result_shift[73]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -80,10 +80,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4543.2 $core_inputs
-set_input_delay  -clock clk -min 478.8  $core_inputs
-set_output_delay -clock clk -max 3456.8 $core_outputs
-set_output_delay -clock clk -min -478.8 $core_outputs
+set_input_delay  -clock clk -max 4528.1 $core_inputs
+set_input_delay  -clock clk -min 464.4  $core_inputs
+set_output_delay -clock clk -max 3471.9 $core_outputs
+set_output_delay -clock clk -min -464.4 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -92,10 +92,10 @@ set_output_delay -clock clk -min -478.8 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4580.2 $bus_inputs
-set_input_delay  -clock hclk -min 512.2  $bus_inputs
-set_output_delay -clock hclk -max 3419.8 $bus_outputs
-set_output_delay -clock hclk -min -512.2 $bus_outputs
+set_input_delay  -clock hclk -max 4549.6 $bus_inputs
+set_input_delay  -clock hclk -min 485.6  $bus_inputs
+set_output_delay -clock hclk -max 3450.4 $bus_outputs
+set_output_delay -clock hclk -min -485.6 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -104,10 +104,10 @@ set_output_delay -clock hclk -min -512.2 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8491.2 $tap_inputs
-set_input_delay  -clock tck -min 433.1  $tap_inputs
-set_output_delay -clock tck -max 7508.8 $tap_outputs
-set_output_delay -clock tck -min -433.1 $tap_outputs
+set_input_delay  -clock tck -max 8516.3 $tap_inputs
+set_input_delay  -clock tck -min 454.6  $tap_inputs
+set_output_delay -clock tck -max 7483.7 $tap_outputs
+set_output_delay -clock tck -min -454.6 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         358.4     406.9  u_counters.count_low[45]$_SDFFE_PP0P_/CLK
-# hclk   TT         381.9     432.0  u_ahb.g_table_word[0].stored[12]$_DFF_P_/CLK
-# tck    TT         325.8     370.4  u_tap.result_shift[363]$_DFF_P_/CLK
+# clk    TT         347.1     395.3  u_result_fifo.g_entry[0].stored[23]$_DFF_P_/CLK
+# hclk   TT         360.1     406.9  u_ahb.g_table_word[3].stored[12]$_DFF_P_/CLK
+# tck    TT         343.1     388.7  u_tap.result_shift[147]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -94,18 +94,18 @@ set_load 5.0 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set stream_outputs [get_ports s_axis_tready]
 
-set_input_delay  -clock clk -max 782.9 $stream_inputs
-set_input_delay  -clock clk -min 358.4 $stream_inputs
-set_output_delay -clock clk -max -30.9 $stream_outputs
-set_output_delay -clock clk -min -358.4 $stream_outputs
+set_input_delay  -clock clk -max 771.3 $stream_inputs
+set_input_delay  -clock clk -min 347.1 $stream_inputs
+set_output_delay -clock clk -max -19.3 $stream_outputs
+set_output_delay -clock clk -min -347.1 $stream_outputs
 
 set result_inputs  [get_ports m_res_ready]
 set result_outputs [get_ports {m_res_valid m_res_data[*]}]
 
-set_input_delay  -clock clk -max 830.9 $result_inputs
-set_input_delay  -clock clk -min 358.4 $result_inputs
-set_output_delay -clock clk -max 17.1  $result_outputs
-set_output_delay -clock clk -min -358.4 $result_outputs
+set_input_delay  -clock clk -max 819.3 $result_inputs
+set_input_delay  -clock clk -min 347.1 $result_inputs
+set_output_delay -clock clk -max 28.7  $result_outputs
+set_output_delay -clock clk -min -347.1 $result_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -114,10 +114,10 @@ set_output_delay -clock clk -min -358.4 $result_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 1370.0 $bus_inputs
-set_input_delay  -clock hclk -min 381.9 $bus_inputs
-set_output_delay -clock hclk -max 506.0 $bus_outputs
-set_output_delay -clock hclk -min -381.9 $bus_outputs
+set_input_delay  -clock hclk -max 1344.9 $bus_inputs
+set_input_delay  -clock hclk -min 360.1 $bus_inputs
+set_output_delay -clock hclk -max 531.1 $bus_outputs
+set_output_delay -clock hclk -min -360.1 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -126,10 +126,10 @@ set_output_delay -clock hclk -min -381.9 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8370.4 $tap_inputs
-set_input_delay  -clock tck -min 325.8  $tap_inputs
-set_output_delay -clock tck -max 7629.6 $tap_outputs
-set_output_delay -clock tck -min -325.8 $tap_outputs
+set_input_delay  -clock tck -max 8388.7 $tap_inputs
+set_input_delay  -clock tck -min 343.1  $tap_inputs
+set_output_delay -clock tck -max 7611.3 $tap_outputs
+set_output_delay -clock tck -min -343.1 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

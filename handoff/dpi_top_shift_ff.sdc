@@ -20,9 +20,9 @@
 # at FF only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    FF         290.2     328.9  u_counters.count_low[66]$_SDFFE_PP0P_/CLK
-# hclk   FF         304.3     343.0  u_ahb.action_address[3]$_DFFE_PP_/CLK
-# tck    FF         268.1     302.2  u_tap.idcode_shift[25]$_DFFE_PP_/CLK
+# clk    FF         280.2     318.4  u_spine.tbl_valid[1]$_SDFF_PP0_/CLK
+# hclk   FF         285.1     321.0  u_ahb.table_address[12]$_DFFE_PP_/CLK
+# tck    FF         284.2     320.1  u_tap.control_shift[1]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -79,10 +79,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4328.9 $core_inputs
-set_input_delay  -clock clk -min 290.2  $core_inputs
-set_output_delay -clock clk -max 3671.1 $core_outputs
-set_output_delay -clock clk -min -290.2 $core_outputs
+set_input_delay  -clock clk -max 4318.4 $core_inputs
+set_input_delay  -clock clk -min 280.2  $core_inputs
+set_output_delay -clock clk -max 3681.6 $core_outputs
+set_output_delay -clock clk -min -280.2 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -91,10 +91,10 @@ set_output_delay -clock clk -min -290.2 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4343.0 $bus_inputs
-set_input_delay  -clock hclk -min 304.3  $bus_inputs
-set_output_delay -clock hclk -max 3657.0 $bus_outputs
-set_output_delay -clock hclk -min -304.3 $bus_outputs
+set_input_delay  -clock hclk -max 4321.0 $bus_inputs
+set_input_delay  -clock hclk -min 285.1  $bus_inputs
+set_output_delay -clock hclk -max 3679.0 $bus_outputs
+set_output_delay -clock hclk -min -285.1 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -103,10 +103,10 @@ set_output_delay -clock hclk -min -304.3 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8302.2 $tap_inputs
-set_input_delay  -clock tck -min 268.1  $tap_inputs
-set_output_delay -clock tck -max 7697.8 $tap_outputs
-set_output_delay -clock tck -min -268.1 $tap_outputs
+set_input_delay  -clock tck -max 8320.1 $tap_inputs
+set_input_delay  -clock tck -min 284.2  $tap_inputs
+set_output_delay -clock tck -max 7679.9 $tap_outputs
+set_output_delay -clock tck -min -284.2 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

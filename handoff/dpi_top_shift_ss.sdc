@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         478.2     543.8  u_core.read_data[31]$_DFFE_PP_/CLK
-# hclk   SS         512.4     580.1  u_ahb.table_address[15]$_DFFE_PP_/CLK
-# tck    SS         448.4     506.6  u_tap.control[0]$_DFFE_PN0P_/CLK
+# clk    SS         466.1     526.0  u_spine.req_data[23]$_DFF_P_/CLK
+# hclk   SS         485.6     548.8  u_ahb.u_status_sync.data_out[0]$_DFF_P_/CLK
+# tck    SS         467.0     527.1  u_tap.idcode_shift[7]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -79,10 +79,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4543.8 $core_inputs
-set_input_delay  -clock clk -min 478.2  $core_inputs
-set_output_delay -clock clk -max 3456.2 $core_outputs
-set_output_delay -clock clk -min -478.2 $core_outputs
+set_input_delay  -clock clk -max 4525.9 $core_inputs
+set_input_delay  -clock clk -min 466.1  $core_inputs
+set_output_delay -clock clk -max 3474.1 $core_outputs
+set_output_delay -clock clk -min -466.1 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -91,10 +91,10 @@ set_output_delay -clock clk -min -478.2 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4580.1 $bus_inputs
-set_input_delay  -clock hclk -min 512.4  $bus_inputs
-set_output_delay -clock hclk -max 3419.8 $bus_outputs
-set_output_delay -clock hclk -min -512.4 $bus_outputs
+set_input_delay  -clock hclk -max 4548.8 $bus_inputs
+set_input_delay  -clock hclk -min 485.6  $bus_inputs
+set_output_delay -clock hclk -max 3451.2 $bus_outputs
+set_output_delay -clock hclk -min -485.6 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -103,10 +103,10 @@ set_output_delay -clock hclk -min -512.4 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8506.6 $tap_inputs
-set_input_delay  -clock tck -min 448.4  $tap_inputs
-set_output_delay -clock tck -max 7493.4 $tap_outputs
-set_output_delay -clock tck -min -448.4 $tap_outputs
+set_input_delay  -clock tck -max 8527.1 $tap_inputs
+set_input_delay  -clock tck -min 467.0  $tap_inputs
+set_output_delay -clock tck -max 7472.9 $tap_outputs
+set_output_delay -clock tck -min -467.0 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         358.5     407.0  u_act1.u_collar.bist_fail_address[4]$_SDFFE_PP0P_/CLK
-# hclk   TT         381.5     431.0  u_ahb.table_address[0]$_DFFE_PP_/CLK
-# tck    TT         334.0     376.6  u_tap.idcode_shift[11]$_DFFE_PP_/CLK
+# clk    TT         346.1     394.1  u_stream.word_flow[4]$_DFFE_PP_/CLK
+# hclk   TT         359.4     405.4  u_bus_reset_sync.first_stage$_DFF_P_/CLK
+# tck    TT         350.9     395.8  u_tap.idcode_shift[10]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -79,10 +79,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4407.0 $core_inputs
-set_input_delay  -clock clk -min 358.5  $core_inputs
-set_output_delay -clock clk -max 3593.0 $core_outputs
-set_output_delay -clock clk -min -358.5 $core_outputs
+set_input_delay  -clock clk -max 4394.1 $core_inputs
+set_input_delay  -clock clk -min 346.1  $core_inputs
+set_output_delay -clock clk -max 3605.9 $core_outputs
+set_output_delay -clock clk -min -346.1 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -91,10 +91,10 @@ set_output_delay -clock clk -min -358.5 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4431.0 $bus_inputs
-set_input_delay  -clock hclk -min 381.5  $bus_inputs
-set_output_delay -clock hclk -max 3569.0 $bus_outputs
-set_output_delay -clock hclk -min -381.5 $bus_outputs
+set_input_delay  -clock hclk -max 4405.4 $bus_inputs
+set_input_delay  -clock hclk -min 359.4  $bus_inputs
+set_output_delay -clock hclk -max 3594.6 $bus_outputs
+set_output_delay -clock hclk -min -359.4 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -103,10 +103,10 @@ set_output_delay -clock hclk -min -381.5 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8376.6 $tap_inputs
-set_input_delay  -clock tck -min 334.0  $tap_inputs
-set_output_delay -clock tck -max 7623.4 $tap_outputs
-set_output_delay -clock tck -min -334.0 $tap_outputs
+set_input_delay  -clock tck -max 8395.8 $tap_inputs
+set_input_delay  -clock tck -min 350.9  $tap_inputs
+set_output_delay -clock tck -max 7604.2 $tap_outputs
+set_output_delay -clock tck -min -350.9 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

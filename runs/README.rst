@@ -226,3 +226,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r06
      - `r14 <r14_release.rst>`_
+   * - r15
+     - both
+     - hold-buffer recovery, routed and signed off
+     - 8,980 hold buffers in the block
+     - +92.5 (top), +117.6 (slice)
+     - 0
+     - +7.5 (top), +7.8 (slice)
+     - 0
+     - 0
+     - 2,306 (slice), 1,550 (top)
+     - `r15 <r15_hold_recovery.rst>`_

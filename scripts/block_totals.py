@@ -100,10 +100,10 @@ def main():
     # The top's total takes in its slice copies as macros through their
     # views, whereas its leakage is that of its own cells.
     leakage = copies * slice_figures["leakage_power_mw"] + top_figures["leakage_power_mw"]
-    print(f"{'leakage power at TT, mW':<34} {slice_figures['leakage_power_mw']:>10.2f} "
-          f"{top_figures['leakage_power_mw']:>10.2f} {leakage:>10.2f}")
-    print(f"{'total power at TT, mW':<34} {slice_figures['power_mw']:>10.1f} "
-          f"{top_figures['power_mw']:>10.1f} {top_figures['power_mw']:>10.1f}")
+    print(f"{'leakage power at TT, mW':<34} {slice_figures['leakage_power_mw']:>10.3f} "
+          f"{top_figures['leakage_power_mw']:>10.3f} {leakage:>10.3f}")
+    print(f"{'total power at TT, mW':<34} {slice_figures['power_mw']:>10.2f} "
+          f"{top_figures['power_mw']:>10.2f} {top_figures['power_mw']:>10.2f}")
     print(f"slice copies in the top: {copies}")
 
 

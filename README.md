@@ -24,14 +24,35 @@ levels are in `doc/images/`.*
 
 ## Status
 
-**Release 1.0** is commit b59605f. From a clean checkout of that
-commit, `make signoff` rebuilt both levels to GDS and gave SIGNOFF PASS for
-the partition `dpi_slice` and the top `dpi_top`, with every mode judged at
-every corner, the project's own checks passing on the same layouts, and
-the committed hand-off views equal to the rebuilt ones; the release bars
-(`signoff run --release`) then passed at both levels (run r14).
-`signoff/pending` is empty and `runs/signoff.csv` holds the figures of
-those runs.
+**Release 1.1** recovers the hold-buffer
+margin of release 1.0 at its causes, with the RTL, the testbench and the
+limits unchanged: hold is repaired on global routes and in the ECO stage
+with margins derived from measured parasitics, the slice pins carry
+minimum delays read off the routed top, the scan chains follow the clock
+tree's leaves, and the top's SRAMs are clocked with its registers. The
+block holds 8,980 hold buffers, against 18,774 in release 1.0 (run r15).
+Both levels gave SIGNOFF PASS on the new layouts, with every test of the
+routed netlists passing and the rebuilt hand-off views committed (run r15).
+
+**Release 1.0** is commit b59605f. From a clean checkout of that commit,
+`make signoff` gave SIGNOFF PASS at both levels and the release bars
+passed (run r14). It stays buildable from its own commit.
+
+The figures before and after are listed below (`make report-block-totals`
+and the sign-off runs; area and power at TT on the workload).
+
+| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) |
+|---|---|---|
+| Placed instances, taps and SRAMs included | 118,618 | 109,053 |
+| Hold buffers | 18,774 | 8,980 |
+| Placed instances without hold buffers | 99,844 | 100,073 |
+| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 |
+| Leakage power, block | 10.024 mW | 10.019 mW |
+| Total power, block | 473.9 mW | 473.6 mW |
+| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps |
+| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps |
+| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps |
+| Flat clk skew at SS | 189.2 ps | 60.2 ps |
 
 **RTL freeze** is declared at commit 80a9f57, the last change to `rtl/`.
 The macro simulation models gained test-only cell faults at commit bbaf22f
@@ -44,7 +65,8 @@ specification's limits hold both outlines as goals.
 Open items: none in `signoff/pending`. The known limits are listed in the
 integration notes: SRAM timing on typical-only views, logic that scan does
 not observe behind the disabled SRAMs, DRC on sampled windows (below), and
-hold-buffer margin that a later release may recover.
+slice pin budgets that the release 1.1 top gives at only 192 of the 222
+pins, although flat timing passes (run r15).
 
 Each target is listed below with its measured figure, the commit and the
 run that produced it; the records are in `runs/`.
@@ -59,68 +81,68 @@ run that produced it; the records are in `runs/`.
 | Top cells at synthesis, own logic | planned 15,000 | 6,944 | 80a9f57 | r06 |
 | Slice placed instances, taps included | | 20,781 | 80a9f57 | r03 |
 | Top placed instances, own, taps included | | 15,165 | 80a9f57 | r03 |
-| Routed instances, taps and SRAMs included | about 95,000 planned | 118,618, of them 18,774 hold buffers (table below) | 866ff5f | r12 |
-| Slice setup / hold, signed off | 0 ps | +86.4 ps at SS / +7.9 ps at FF | 866ff5f, b59605f | r06, r14 |
-| Top setup / hold, signed off | 0 ps | +66.7 ps at SS / +10.0 ps at FF | 0f534ec, b59605f | r06, r14 |
-| Flat timing, both levels, 4 modes | 0 ps | +59.8 ps at SS / +7.4 ps at FF | 009a044, b59605f | r06, r13, r14 |
-| Slice utilization, routed without fill | 50% | 49.7% | 1a4dde5 | r06 |
+| Routed instances, taps and SRAMs included | about 95,000 planned | 109,053, of them 8,980 hold buffers (table below); 118,618 in release 1.0 | ee25eca | r15 |
+| Slice setup / hold, signed off | 0 ps | +117.6 ps at SS / +7.8 ps at FF | ee25eca | r15 |
+| Top setup / hold, signed off | 0 ps | +92.5 ps at SS / +7.5 ps at FF | ee25eca | r15 |
+| Flat timing, both levels, 4 modes | 0 ps | +58.7 ps at SS / +8.3 ps at FF | ee25eca | r15 |
+| Slice utilization, routed without fill | 50% | 49.4% | ee25eca | r15 |
 | Slice placed, scan-inserted cell area | | 2,331 um2 | 80a9f57 | r03 |
 | Slice core outline | 3:2 | 193.4 x 291.6 um | 866ff5f | r06 |
 | Slice die area, goal | 57,000 um2 | 56,913 um2 | 866ff5f | r10, r14 |
 | Top die | | 430.0 x 616.7 um (0.265 mm2) | 866ff5f | r06 |
 | Top die area, goal | 265,500 um2 | 265,174 um2 | 866ff5f | r10, r14 |
 | Channel between slices | 12 um | 10.1 um | 1a4dde5 | r06 |
-| Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189 | 866ff5f | r06 |
-| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone | 009a044 | r06, r13 |
-| Scan capture against the RTL, routed netlists | no mismatch | 0 mismatches in 589,952 values, both levels | 691e313 | r13 |
-| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass | e20f9d2 | r13 |
-| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | 694bcdf | r13 |
-| Clock insertion and skew, flat, clk at SS | | mean 529.1 ps, skew 189.2 ps (flops 38.0 ps) | 866ff5f | r12 |
-| Static IR drop, slice | 0.4% | 0.22% | 866ff5f | r06 |
-| Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.95% VSS | 969e70c | r06 |
-| SLVT share of standard cells | 32% | 0.7% slice, 3.0% top | 1a4dde5 | r06 |
-| DRC and LVS | clean | clean at both levels | 0f534ec | r06, r14 |
-| DRC windows seen over five draws | | slice 292 of 600 (48.7%), top 1,702 of 2,728 (62.4%), no judged marker | 866ff5f | r11 |
-| Slice sign-off | SIGNOFF PASS | PASS | 866ff5f, e45178a, b59605f | r06, r09, r14 |
-| Top sign-off | SIGNOFF PASS | PASS | 0f534ec, e45178a, b59605f | r06, r09, r14 |
+| Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189, ordered by clock leaf | ee25eca | r15 |
+| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone | ee25eca | r13, r15 |
+| Scan capture against the RTL, routed netlists | no mismatch | 0 mismatches at both levels | ee25eca | r13, r15 |
+| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass | ee25eca | r13, r15 |
+| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | ee25eca | r13, r15 |
+| Clock insertion and skew, flat, clk at SS | | mean 511.1 ps, skew 60.2 ps; 189.2 ps in release 1.0 | ee25eca | r15 |
+| Static IR drop, slice | 0.4% | 0.23% | ee25eca | r15 |
+| Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.96% VSS | ee25eca | r15 |
+| SLVT share of standard cells | 32% | 0.2% slice, 2.8% top | ee25eca | r15 |
+| DRC and LVS | clean | clean at both levels | ee25eca | r15 |
+| DRC windows seen over five draws, release 1.0 | | slice 292 of 600 (48.7%), top 1,702 of 2,728 (62.4%), no judged marker; release 1.1 was checked in the default draw only | 866ff5f | r11 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), ee25eca | r14, r15 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), ee25eca | r14, r15 |
 | Release bars, both levels | SIGNOFF PASS under --release | PASS | 39e0491, b59605f | r10, r14 |
-| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | b59605f | r14 |
+| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | ee25eca | r15 |
 
-Power at TT on the workload is 112.2 mW for a slice and 473.9 mW for the
-whole block (r06). Figures through the SRAMs rest on their typical-only
-timing view and are estimates.
+Power at TT on the workload is 112.2 mW for a slice and 473.6 mW for
+the whole block (r15). Figures through the SRAMs rest on their
+typical-only timing view and are estimates.
 
 The hold buffers of the routed levels are sorted below by the endpoints
-that they protect (run r12). "Not needed" is an estimate of the buffers
-whose endpoints meet hold at 0 ps without any hold buffer; none of the
-classes comes from a flow error, and recovering the margin is left for a
-later release.
+that they protect, in release 1.0 (run r12) and release 1.1 (run r15).
+"Not needed" is an estimate of the release 1.1 buffers whose endpoints
+meet hold at 0 ps without any hold buffer; most of them serve the
+derived margins, and run r15 explains each class.
 
-| Class | Slice buffers | Not needed | Top buffers | Not needed |
-|---|---|---|---|---|
-| SRAM inputs | 2,119 | 1,765 | 663 | 643 |
-| scan inputs and lockup latches | 1,124 | 779 | 401 | 398 |
-| ports | 641 | 15 | 189 | 0 |
-| slice pins | | | 9 | 9 |
-| register to register | 125 | 122 | 1,476 | 1,276 |
-| all | 4,009 | 2,681 | 2,738 | 2,326 |
+| Class | Slice 1.0 | Slice 1.1 | Not needed | Top 1.0 | Top 1.1 | Not needed |
+|---|---|---|---|---|---|---|
+| SRAM inputs | 2,119 | 1,435 | 1,250 | 663 | 627 | 523 |
+| scan inputs and lockup latches | 1,124 | 108 | 67 | 401 | 35 | 32 |
+| ports | 641 | 305 | 43 | 189 | 144 | 0 |
+| slice pins | | | | 9 | 0 | 0 |
+| register to register | 125 | 5 | 5 | 1,476 | 762 | 146 |
+| all | 4,009 | 1,853 | 1,365 | 2,738 | 1,568 | 701 |
 
-The clock trees of the flat block (run r12) are listed below, as the mean
+The clock trees of the flat block (run r15) are listed below, as the mean
 of early and late arrival at every flip-flop, latch and SRAM clock pin.
 
 | Clock | Corner | Least (ps) | Greatest (ps) | Mean (ps) | Skew (ps) |
 |---|---|---|---|---|---|
-| clk | SS | 355.5 | 544.7 | 529.1 | 189.2 |
-| clk | TT | 277.3 | 411.1 | 396.6 | 133.8 |
-| clk | FF | 233.7 | 335.4 | 320.9 | 101.7 |
-| hclk | SS / TT / FF | 544.8 / 405.7 / 323.1 | 547.3 / 408.2 / 326.1 | 546.2 / 407.0 / 324.7 | 2.5 / 2.5 / 3.0 |
-| tck | SS / TT / FF | 457.7 / 344.7 / 275.4 | 485.6 / 356.0 / 286.1 | 462.1 / 348.0 / 282.6 | 27.9 / 11.3 / 10.7 |
+| clk | SS | 474.6 | 534.8 | 511.1 | 60.2 |
+| clk | TT | 360.8 | 405.5 | 382.9 | 44.7 |
+| clk | FF | 290.8 | 331.0 | 309.6 | 40.2 |
+| hclk | SS / TT / FF | 516.4 / 382.0 / 302.6 | 519.0 / 385.0 / 306.1 | 517.6 / 383.5 / 304.6 | 2.6 / 3.0 / 3.5 |
+| tck | SS / TT / FF | 479.0 / 362.2 / 295.0 | 515.0 / 374.4 / 302.9 | 485.3 / 365.9 / 297.4 | 36.0 / 12.2 / 7.9 |
 
-The least arrival of clk belongs to the action and context macros
-`u_act1`, `u_act3` and `u_ctx`, clocked 125 to 155 ps ahead of the top's
-registers; the flops of clk lie within 38.0 ps. The top's clk tree is deep
-because it is balanced to the slices: seven levels and 294 ps to the slice
-pins, then the slice's own tree of about 237 ps.
+The least arrival of clk belongs to the action macro `u_act1`, 21.3 ps
+ahead of the top's own mean; in release 1.0 the action and context macros
+were clocked 125 to 155 ps early. The top's clk tree is deep because it is
+balanced to the slices: seven levels and 275 ps to the slice pins, then
+the slice's own tree of about 237 ps.
 
 The sign-off DRC deck checks a sample of each die's 10 um windows in a run:
 120 of the slice's 600 and 546 of the top's 2,728. Over the default draw
@@ -133,10 +155,10 @@ the DEF does. That is taken as a fault of the command (a 'tool:' finding,
 described in run r11), and the project's own `make check-gds-blocks`
 stands in for it; the default draw, which the release runs use, passes.
 
-<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r06">
-<img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r06">
+<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r15">
+<img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r15">
 
-*The routed top and slice (run r06).*
+*The routed top and slice of release 1.1 (run r15).*
 
 ## Using the repository
 
@@ -157,6 +179,8 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make check-final-layout` | Floorplan, scan and SLVT targets on both routed levels. |
 | `make check-gds-blocks` | The slice instances of the merged GDS against the top's DEF. |
 | `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
+| `make report-hold-margins report-block-totals` | The flow's hold estimates against sign-off's extraction by class, and the block's instances, area and power. |
+| `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
 | `make report-drc-windows DRC_RUNS=...` | The share of the die that sign-off DRC runs have seen together. |
 | `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
