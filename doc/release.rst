@@ -135,10 +135,14 @@ No sign-off item is open. The known limits at release are listed below.
 5. Release 1.1
 ==============
 
-Release 1.1 keeps the RTL, the testbench, the
+Release 1.1 is commit 35ff576. It keeps the RTL, the testbench, the
 limits and the die outlines of release 1.0 and lays out both levels again
 to recover hold-buffer margin. Both levels gave SIGNOFF PASS on the new
-layouts, with every test of the routed netlists passing (run r15).
+layouts, with every test of the routed netlists passing (run r15). Run
+r16 checked out the release commit into an empty folder and ran ``make
+signoff``, which rebuilt both levels to routed DEFs identical to those of
+r15, judged each with the sign-off command and ran the project's own
+checks, and judged both levels under the release bars. Every step passed.
 
 5.1 Changes
 -----------

@@ -237,3 +237,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 2,306 (slice), 1,550 (top)
      - `r15 <r15_hold_recovery.rst>`_
+   * - r16
+     - both
+     - release 1.1 from a clean checkout, release bars
+     - as r15
+     - +92.5 (top), +117.6 (slice)
+     - 0
+     - +7.5 (top), +7.8 (slice)
+     - 0
+     - 0
+     - as r15
+     - `r16 <r16_release.rst>`_

@@ -24,7 +24,7 @@ levels are in `doc/images/`.*
 
 ## Status
 
-**Release 1.1** recovers the hold-buffer
+**Release 1.1** is commit 35ff576. It recovers the hold-buffer
 margin of release 1.0 at its causes, with the RTL, the testbench and the
 limits unchanged: hold is repaired on global routes and in the ECO stage
 with margins derived from measured parasitics, the slice pins carry
@@ -33,6 +33,10 @@ tree's leaves, and the top's SRAMs are clocked with its registers. The
 block holds 8,980 hold buffers, against 18,774 in release 1.0 (run r15).
 Both levels gave SIGNOFF PASS on the new layouts, with every test of the
 routed netlists passing and the rebuilt hand-off views committed (run r15).
+From a clean checkout of the release commit, `make signoff` rebuilt both
+levels to routed DEFs identical to those of r15 and gave SIGNOFF PASS at
+both levels with the project's own checks passing, and the release bars
+(`signoff run --release`) passed at both levels (run r16).
 
 **Release 1.0** is commit b59605f. From a clean checkout of that commit,
 `make signoff` gave SIGNOFF PASS at both levels and the release bars
@@ -103,10 +107,10 @@ run that produced it; the records are in `runs/`.
 | SLVT share of standard cells | 32% | 0.2% slice, 2.8% top | ee25eca | r15 |
 | DRC and LVS | clean | clean at both levels | ee25eca | r15 |
 | DRC windows seen over five draws, release 1.0 | | slice 292 of 600 (48.7%), top 1,702 of 2,728 (62.4%), no judged marker; release 1.1 was checked in the default draw only | 866ff5f | r11 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), ee25eca | r14, r15 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), ee25eca | r14, r15 |
-| Release bars, both levels | SIGNOFF PASS under --release | PASS | 39e0491, b59605f | r10, r14 |
-| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | ee25eca | r15 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 | r14, r15, r16 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 | r14, r15, r16 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 | r14, r16 |
+| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 35ff576 | r15, r16 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.6 mW for
 the whole block (r15). Figures through the SRAMs rest on their
