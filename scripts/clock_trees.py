@@ -7,6 +7,8 @@
 import argparse
 import sys
 
+from records import RecordError, record_lines
+
 SCOPES = ("slice", "top", "flat")
 GROUP_NAMES = {
     ("slice", "slice"): "slice",
@@ -22,10 +24,6 @@ BREAKDOWN = (
     ("flat", "slices", "clk port to slice sinks (flat)"),
     ("top", "top", "clk port to the top's own sinks"),
 )
-
-
-class RecordError(Exception):
-    pass
 
 
 def parse_arguments():
@@ -47,19 +45,10 @@ def number(text, where):
 
 
 def read_records(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise RecordError(f"{path}: {error.strerror}")
     session = None
     sinks, depths, pairs, macros = {}, {}, {}, []
     closed = False
-    for index, line in enumerate(lines, 1):
-        where = f"{path}:{index}"
-        if not line or line.startswith("#"):
-            continue
-        fields = line.split("\t")
+    for where, line, fields in record_lines(path):
         kind = fields[0]
         if kind == "session" and len(fields) == 4:
             session = tuple(fields[1:])

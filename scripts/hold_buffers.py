@@ -7,6 +7,8 @@
 import argparse
 import sys
 
+from records import RecordError, record_lines
+
 # A buffer that feeds several classes is counted in the first of them.
 CLASSES = ("sram", "scan", "port", "slice", "functional")
 CLASS_NAMES = {
@@ -21,10 +23,6 @@ CORNERS = ("FF", "SS")
 
 # Where modes tie, the one named first here is given.
 MODE_ORDER = ("func", "mbist", "shift", "capture")
-
-
-class RecordError(Exception):
-    pass
 
 
 def parse_arguments():
@@ -47,20 +45,11 @@ def slack_value(text, where):
 
 
 def read_records(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise RecordError(f"{path}: {error.strerror}")
     session = None
     buffers = {}
     endpoints = {}
     closed = False
-    for number, line in enumerate(lines, 1):
-        where = f"{path}:{number}"
-        if not line or line.startswith("#"):
-            continue
-        fields = line.split("\t")
+    for where, line, fields in record_lines(path):
         kind = fields[0]
         if kind == "session" and len(fields) == 4:
             session = tuple(fields[1:])

@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+from records import RecordError, record_lines
+
 LEVELS = {"slice": "dpi_slice", "top": "dpi_top"}
 CLASSES = ("sram", "scan", "port", "slice", "functional")
 CLASS_NAMES = {
@@ -51,10 +53,6 @@ SRAM_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
-class RecordError(Exception):
-    pass
-
-
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Tabulate how far hold estimates read above sign-off.")
     parser.add_argument("--output", required=True, help="report file")
@@ -82,20 +80,11 @@ def number(text, where):
 
 
 def read_records(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise RecordError(f"{path}: {error.strerror}")
     session = None
     endpoints = {}
     launched = {}
     closed = False
-    for line_number, line in enumerate(lines, 1):
-        where = f"{path}:{line_number}"
-        if not line or line.startswith("#"):
-            continue
-        fields = line.split("\t")
+    for where, line, fields in record_lines(path):
         kind = fields[0]
         if kind == "session" and len(fields) == 7:
             session = tuple(fields[1:])

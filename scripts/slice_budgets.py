@@ -23,6 +23,8 @@ import math
 import re
 import sys
 
+from records import RecordError, record_lines
+
 
 def fail(message):
     print(f"FAIL  slice budgets: {message}")
@@ -33,12 +35,8 @@ def read_record(path):
     rows = []
     session = None
     ended = False
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            line = line.rstrip("\n")
-            if not line or line.startswith("#"):
-                continue
-            fields = line.split("\t")
+    try:
+        for where, line, fields in record_lines(path):
             kind = fields[0]
             if kind == "session" and len(fields) == 4:
                 session = fields[1:]
@@ -47,7 +45,9 @@ def read_record(path):
             elif kind in ("reference", "clock", "pin"):
                 rows.append(fields)
             else:
-                fail(f"{path}:{number}: unparsed line '{line}'")
+                fail(f"{where}: unparsed line '{line}'")
+    except RecordError as error:
+        fail(str(error))
     if session is None or not ended:
         fail(f"{path}: record without its session or end line")
     return session, rows
