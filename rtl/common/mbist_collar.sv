@@ -34,9 +34,13 @@ module mbist_collar #(
   output logic             ram_write,
   output logic [7:0]       ram_address,
   output logic [WIDTH-1:0] ram_data,
-  input  logic [WIDTH-1:0] ram_read_data
+  input  logic [WIDTH-1:0] ram_read_data,
+
+  // Test-mode read data
+  output logic [WIDTH-1:0] ram_fold
 );
 
+  logic ram_select;
   logic mismatch;
 
   // ---------------------------------------------------------------------------
@@ -45,15 +49,28 @@ module mbist_collar #(
 
   // Chip enable is held off in test_mode so that scan shift and capture never
   // touch the array.
-  assign ram_enable  = ~test_mode & (bist_active ? bist_enable : chip_enable);
+  assign ram_select  = bist_active ? bist_enable : chip_enable;
+  assign ram_enable  = ~test_mode & ram_select;
   assign ram_write   = bist_active ? bist_write : write_enable;
   assign ram_address = bist_active ? bist_address : address;
   assign ram_data    = bist_active ? {WIDTH{bist_pattern}} : write_data;
 
   // ---------------------------------------------------------------------------
+  // Test-mode read data
+  // ---------------------------------------------------------------------------
+
+  // The macro's own input pins folded onto its read data width: bit i is the
+  // write data bit i, and bits 0 to 9 also take the eight address bits, the
+  // write enable and the chip enable before the test_mode gate. The wrapper
+  // selects it in place of the macro's read data while test_mode is 1, so that
+  // scan observes the pins that the disabled macro ignores.
+  assign ram_fold = ram_data ^ WIDTH'({ram_select, ram_write, ram_address});
+
+  // ---------------------------------------------------------------------------
   // Read compare
   // ---------------------------------------------------------------------------
 
+  // The compare takes the wrapper's read data, the fold in test_mode.
   assign mismatch = |(ram_read_data ^ {WIDTH{bist_expect}});
 
   always_ff @(posedge clk) begin

@@ -33,6 +33,8 @@ module sram_256x128 (
   logic         ram_write;
   logic [7:0]   ram_address;
   logic [127:0] ram_data;
+  logic [127:0] ram_fold;
+  logic [127:0] macro_data;
 
   mbist_collar #(
     .WIDTH (128)
@@ -59,7 +61,8 @@ module sram_256x128 (
     .ram_write            (ram_write),
     .ram_address          (ram_address),
     .ram_data             (ram_data),
-    .ram_read_data        (read_data)
+    .ram_read_data        (read_data),
+    .ram_fold             (ram_fold)
   );
 
   fakeram_256x128 u_ram (
@@ -68,7 +71,11 @@ module sram_256x128 (
     .we_in   (ram_write),
     .addr_in (ram_address),
     .wd_in   (ram_data),
-    .rd_out  (read_data)
+    .rd_out  (macro_data)
   );
+
+  // In test_mode the disabled macro's read data is replaced by the fold of
+  // its input pins, which the read registers and the collar's compare load.
+  assign read_data = test_mode ? ram_fold : macro_data;
 
 endmodule
