@@ -5,7 +5,8 @@
 # ======================================================================
 
 """Derive the slice's minimum input and output delays from the records
-of scripts/slice_budgets.tcl and write them as constraints.
+of scripts/slice_budgets.tcl and write them as constraints, or check
+the committed constraints against the records of a routed top.
 
 For a slice input, the budget is the top's early arrival at the pin, less
 the late clock arrival at that slice's clock pin, less the early arrival
@@ -14,7 +15,8 @@ is the top's worst hold slack through the pin plus the hold uncertainty,
 less the slice's own clock-to-pin delay in the top, plus the late arrival
 of the reference register. Each pin takes the least figure over every
 slice instance and mode, with the top's hold buffers at zero delay, and
-then loses the margin.
+then loses the margin. The check takes the same figure as routed, with
+the hold buffers, and no margin, at every instance and mode apart.
 """
 
 import argparse
@@ -26,9 +28,15 @@ import sys
 from records import RecordError, record_lines
 
 
+class BudgetError(Exception):
+    pass
+
+
 def fail(message):
-    print(f"FAIL  slice budgets: {message}")
-    sys.exit(2)
+    raise BudgetError(message)
+
+
+RECORD_FIELDS = {"reference": 4, "clock": 4, "pin": 8}
 
 
 def read_record(path):
@@ -42,7 +50,7 @@ def read_record(path):
                 session = fields[1:]
             elif kind == "end":
                 ended = True
-            elif kind in ("reference", "clock", "pin"):
+            elif RECORD_FIELDS.get(kind) == len(fields):
                 rows.append(fields)
             else:
                 fail(f"{where}: unparsed line '{line}'")
@@ -62,51 +70,73 @@ def number(text, path):
         fail(f"{path}: '{text}' is no number")
 
 
-def derive(records, uncertainty, margin):
+def pin_figures(records, uncertainty, routed):
+    """Figure of each slice pin at every instance and mode: None where
+    nothing launched reaches the pin or no hold check follows it."""
     reference = None
-    budgets = collections.defaultdict(list)
-    modes = set()
+    entries = collections.defaultdict(list)
+    modes = collections.Counter()
+    arrival_field, slack_field = (4, 5) if routed else (6, 7)
     for path in records:
         (scope, mode, corner), rows = read_record(path)
         if corner != "FF":
             fail(f"{path}: corner {corner}, the budgets are read at FF")
         if scope == "slice":
+            if reference is not None:
+                fail(f"{path}: a second record of the slice alone")
             for fields in rows:
                 if fields[0] == "reference":
                     reference = (fields[1], number(fields[2], path), number(fields[3], path))
+            if reference is None:
+                fail(f"{path}: the record of the slice alone gives no reference register")
             continue
-        modes.add(mode)
+        if scope != "top":
+            fail(f"{path}: scope {scope}")
+        modes[mode] += 1
         clocks = {}
         for fields in rows:
             if fields[0] == "clock":
                 clocks[fields[1]] = (number(fields[2], path), number(fields[3], path))
             elif fields[0] == "pin":
                 instance, pin, direction = fields[1:4]
-                arrival = number(fields[6], path)
-                slack = number(fields[7], path)
+                arrival = number(fields[arrival_field], path)
+                slack = number(fields[slack_field], path)
                 if instance not in clocks:
                     fail(f"{path}: {instance} has no clock line ahead of its pins")
-                budgets[(direction, pin)].append((mode, instance, arrival, slack, clocks[instance]))
+                if direction not in ("input", "output"):
+                    fail(f"{path}: {pin} of {instance} has direction {direction}")
+                entries[(direction, pin)].append((mode, instance, arrival, slack, clocks[instance]))
     if reference is None:
         fail("no record of the slice alone gives the reference register")
     if not modes:
         fail("no record of the top")
+    repeated = sorted(mode for mode, count in modes.items() if count > 1)
+    if repeated:
+        fail(f"more than one record of the top in mode {', '.join(repeated)}")
 
     _, reference_early, reference_late = reference
+    figures = {}
+    for (direction, pin), pin_entries in entries.items():
+        figures[(direction, pin)] = []
+        for mode, instance, arrival, slack, (clock_early, clock_late) in pin_entries:
+            figure = None
+            if arrival is not None and direction == "input":
+                figure = arrival - clock_late - reference_early
+            elif arrival is not None and slack is not None:
+                figure = slack + uncertainty - (arrival - clock_early) + reference_late
+            figures[(direction, pin)].append((figure, mode, instance))
+    return reference, sorted(modes), figures
+
+
+def derive(records, uncertainty, margin):
+    reference, modes, figures = pin_figures(records, uncertainty, routed=False)
     derived = {}
-    for (direction, pin), entries in budgets.items():
-        figures = []
-        for mode, instance, arrival, slack, (clock_early, clock_late) in entries:
-            if arrival is None:
-                continue
-            if direction == "input":
-                figures.append((arrival - clock_late - reference_early, mode, instance))
-            elif slack is not None:
-                figures.append((slack + uncertainty - (arrival - clock_early) + reference_late, mode, instance))
-        if figures:
-            least = min(figures)
-            derived[(direction, pin)] = (least[0] - margin, least[0], least[1], least[2])
-    return reference, sorted(modes), derived, sorted(budgets)
+    for key, entries in figures.items():
+        known = [entry for entry in entries if entry[0] is not None]
+        if known:
+            least = min(known)
+            derived[key] = (least[0] - margin, least[0], least[1], least[2])
+    return reference, modes, derived, sorted(figures)
 
 
 def bus_name(pin):
@@ -176,12 +206,94 @@ def print_table(derived):
               f"{least[3]} {least[2]}")
 
 
+BUDGET_LINE = re.compile(r"^set_(input|output)_delay \{\*\}\$core_edge -min (-?[\d.]+) \[get_ports \{([^{}]+)\}\]$")
+
+
+def read_budgets(path):
+    budgets = {}
+    try:
+        for where, line, fields in record_lines(path):
+            match = BUDGET_LINE.match(line)
+            if not match:
+                fail(f"{where}: unparsed line '{line}'")
+            direction, value, pin = match.groups()
+            if (direction, pin) in budgets:
+                fail(f"{where}: a second budget for {pin}")
+            budgets[(direction, pin)] = float(value)
+    except RecordError as error:
+        fail(str(error))
+    if not budgets:
+        fail(f"{path}: no budget")
+    return budgets
+
+
+def check(records, uncertainty, constraints, required_modes):
+    budgets = read_budgets(constraints)
+    reference, modes, figures = pin_figures(records, uncertainty, routed=True)
+    missing = [mode for mode in required_modes if mode not in modes]
+    if missing:
+        fail(f"no record of the top in mode {', '.join(missing)}")
+
+    # A pin that the constraints leave out keeps the 0 ps of the slice's
+    # boundary constraints. An instance without a figure in a mode where
+    # the others have one counts as a pin without a figure.
+    checked = 0
+    short = []
+    unknown = []
+    least = None
+    for key in sorted(set(budgets) | set(figures), key=lambda key: (key[0], pin_key(key[1]))):
+        direction, pin = key
+        entries = figures.get(key, [])
+        known = [entry for entry in entries if entry[0] is not None]
+        if key not in budgets and not known:
+            continue
+        checked += 1
+        budget = budgets.get(key, 0.0)
+        timed = {mode for figure, mode, instance in known}
+        gaps = [f"{mode} {instance}" for figure, mode, instance in entries if figure is None and mode in timed]
+        if not known or gaps:
+            unknown.append((pin, direction, ", ".join(gaps) or "any instance or mode"))
+            continue
+        for figure, mode, instance in known:
+            if figure < budget:
+                short.append((figure - budget, pin, direction, mode, instance, figure, budget))
+        worst = min(known)
+        if least is None or worst[0] - budget < least[0]:
+            least = (worst[0] - budget, pin, worst[1], worst[2])
+
+    for pin, direction, where in unknown:
+        print(f"no figure  {pin:<16} {direction:<7} at {where}")
+
+    # The modes in which an instance gives a pin the same figure share a line.
+    lines = collections.defaultdict(list)
+    for difference, pin, direction, mode, instance, figure, budget in short:
+        lines[(round(difference, 1), pin, direction, instance, round(figure, 1), budget)].append(mode)
+    for (difference, pin, direction, instance, figure, budget), line_modes in sorted(lines.items()):
+        print(f"short  {pin:<16} {direction:<7} {instance:<9} {figure:7.1f} ps  budget {budget:6.1f} ps"
+              f"  {difference:+6.1f} ps  {','.join(sorted(line_modes))}")
+
+    if short or unknown:
+        summary = f"{len({entry[1:3] for entry in short})} of {checked} pins below their budgets"
+        if short:
+            worst = min(short)
+            summary += f", worst {worst[0]:+.1f} ps at {worst[1]} ({worst[3]}, {worst[4]})"
+        if unknown:
+            summary += f", {len(unknown)} without a figure"
+        print(f"SLICE BUDGETS FAIL: {summary}")
+        return False
+    print(f"SLICE BUDGETS PASS: {checked} pins at or above their budgets in {len(modes)} modes,"
+          f" least headroom {least[0]:+.1f} ps at {least[1]} ({least[2]}, {least[3]})")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--margin", type=float, required=True, help="ps taken off every figure")
+    parser.add_argument("--check", metavar="SDC", help="committed budgets to check instead of deriving them")
+    parser.add_argument("--mode", action="append", default=[], help="mode that the check must find a record of")
+    parser.add_argument("--margin", type=float, help="ps taken off every figure")
     parser.add_argument("--uncertainty", type=float, required=True, help="hold uncertainty in ps")
-    parser.add_argument("--run", required=True, help="run that made the records")
-    parser.add_argument("--output", required=True, help="constraints to write")
+    parser.add_argument("--run", help="run that made the records")
+    parser.add_argument("--output", help="constraints to write")
     parser.add_argument("--budgets", help="sign-off port budgets to write")
     parser.add_argument("--period", action="append", default=[], metavar="MODE=NS",
                         help="clock period of a mode, for the maximum delays of the budgets")
@@ -189,16 +301,30 @@ def main():
     parser.add_argument("records", nargs="+")
     arguments = parser.parse_args()
 
-    reference, modes, derived, pins = derive(arguments.records, arguments.uncertainty, arguments.margin)
-    if not derived:
-        fail("no slice pin has a figure")
-    write_constraints(arguments.output, reference, modes, derived, arguments.margin, arguments.run)
-    if arguments.budgets:
-        periods = {}
-        for entry in arguments.period:
-            mode, _, value = entry.partition("=")
-            periods[mode] = float(value)
-        write_port_budgets(arguments.budgets, pins, derived, periods, arguments.share, arguments.run)
+    if arguments.check:
+        try:
+            passed = check(arguments.records, arguments.uncertainty, arguments.check, arguments.mode)
+        except BudgetError as error:
+            print(f"SLICE BUDGETS FAIL: {error}")
+            sys.exit(2)
+        sys.exit(0 if passed else 1)
+
+    try:
+        if arguments.margin is None or not arguments.run or not arguments.output:
+            fail("--margin, --run and --output are needed to derive the budgets")
+        reference, modes, derived, pins = derive(arguments.records, arguments.uncertainty, arguments.margin)
+        if not derived:
+            fail("no slice pin has a figure")
+        write_constraints(arguments.output, reference, modes, derived, arguments.margin, arguments.run)
+        if arguments.budgets:
+            periods = {}
+            for entry in arguments.period:
+                mode, _, value = entry.partition("=")
+                periods[mode] = float(value)
+            write_port_budgets(arguments.budgets, pins, derived, periods, arguments.share, arguments.run)
+    except BudgetError as error:
+        print(f"FAIL  slice budgets: {error}")
+        sys.exit(2)
     print_table(derived)
     print(f"pins with a budget: {len(derived)}, written to {arguments.output}")
 
