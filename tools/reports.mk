@@ -180,6 +180,14 @@ BUDGET_SIGNOFF   ?= signoff/dpi_slice_budgets.toml
 BUDGET_PERIODS   := func=0.941 mbist=0.941 shift=10 capture=10
 BUDGET_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/FF.spef
 
+# Every session runs, and the count of those that failed is left in
+# "failed". Argument: records folder.
+budget_sessions = failed=0; \
+  for mode in $(BUDGET_MODES); do \
+    ( $(call report_run,scripts/slice_budgets.tcl,top,$${mode},FF,$(1)) ) || failed=$$((failed + 1)); \
+  done; \
+  ( $(call report_run,scripts/slice_budgets.tcl,slice,func,FF,$(1)) ) || failed=$$((failed + 1))
+
 .PHONY: slice-budgets
 help::
 	@echo "slice-budgets    slice pin hold budgets from the signed-off top of BUILD"
@@ -189,14 +197,42 @@ slice-budgets: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
 slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
 	@mkdir -p $(BUDGET_RECORDS)
 	@rm -f $(BUDGET_RECORDS)/*.txt $(BUDGET_RECORDS)/*.log
-	@set -e; \
-	for mode in $(BUDGET_MODES); do \
-	  $(call report_run,scripts/slice_budgets.tcl,top,$${mode},FF,$(BUDGET_RECORDS)); \
-	done; \
-	$(call report_run,scripts/slice_budgets.tcl,slice,func,FF,$(BUDGET_RECORDS))
+	@$(call budget_sessions,$(BUDGET_RECORDS)); \
+	test $$failed -eq 0
 	@$(PYTHON) scripts/slice_budgets.py --margin $(BUDGET_MARGIN) --uncertainty $(BUDGET_HOLD_UNC) \
 	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) --budgets $(BUDGET_SIGNOFF) \
 	  $(addprefix --period ,$(BUDGET_PERIODS)) $(BUDGET_RECORDS)/*.txt
+
+# ----------------------------------------------------------------------
+# Slice budget check
+# ----------------------------------------------------------------------
+
+# Every slice pin's committed minimum delay against what the routed top
+# gives it at FF in every mode, hold buffers included and without margin,
+# on sign-off's extraction of both levels. make signoff runs it after the
+# command, which writes that extraction.
+BUDGET_CHECK_DIR ?= $(BUILD)/checks/slice_budgets
+BUDGET_CHECK_SDC ?= constraints/dpi_slice/hold_budgets.sdc
+
+# Arguments: committed budgets, records.
+budget_check = $(PYTHON) scripts/slice_budgets.py --check $(1) --uncertainty $(BUDGET_HOLD_UNC) \
+  $(addprefix --mode ,$(BUDGET_MODES)) $(2)
+
+.PHONY: check-slice-budgets
+help::
+	@echo "check-slice-budgets  slice pin budgets against the routed top, every mode at FF"
+
+check-slice-budgets: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
+check-slice-budgets: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
+check-slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
+	@mkdir -p $(BUDGET_CHECK_DIR)
+	@rm -f $(BUDGET_CHECK_DIR)/*.txt $(BUDGET_CHECK_DIR)/*.log
+	@$(call budget_sessions,$(BUDGET_CHECK_DIR)); \
+	if [ $$failed -gt 0 ]; then \
+	  echo "SLICE BUDGETS FAIL: $$failed of $(words $(BUDGET_MODES) slice) sessions"; \
+	  exit 1; \
+	fi
+	@$(call budget_check,$(BUDGET_CHECK_SDC),$(BUDGET_CHECK_DIR)/*.txt)
 
 # ----------------------------------------------------------------------
 # Self-test
@@ -208,7 +244,13 @@ REPORTS_SELFTEST := $(REPORTS_DIR)/selftest
 # slice netlist.
 report_case = $(call report_session,$(1),$(2),$(3),$(4),$(5),$(REPORTS_SELFTEST)/$(6).txt,$(7),$(8),$(SLICE_CLOCKS))
 
-selftest-reports: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/clock_trees.tcl scripts/clock_trees.py
+# The budget check's sessions run once on the flow's own extraction, and
+# each case then changes the budgets or the records.
+BUDGET_SELFTEST := $(REPORTS_SELFTEST)/slice_budgets
+BUDGET_RECORDS_SELFTEST := $(BUDGET_SELFTEST)/records
+
+selftest-reports: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/clock_trees.tcl scripts/clock_trees.py \
+                  scripts/slice_budgets.tcl scripts/slice_budgets.py
 	@mkdir -p $(REPORTS_SELFTEST)
 	@sed -f $(REPORTS_CASES)/hold_buffers_renamed.sed $(REPORT_SLICE_NETLIST) > $(REPORTS_SELFTEST)/no_hold_buffers.v
 	@sed -f $(REPORTS_CASES)/hold_buffers_renamed.sed $(REPORT_SLICE_SPEF) > $(REPORTS_SELFTEST)/no_hold_buffers.spef
@@ -223,3 +265,23 @@ selftest-reports: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/clock
 	$(call check_refuses,selftest-reports clock record without sinks,$(REPORTS_SELFTEST)/clock_record_without_sinks.log,FAIL  report clock trees: .*no clock sinks,\
 	  $(PYTHON) scripts/clock_trees.py --build $(BUILD) --output $(REPORTS_SELFTEST)/clock_record_without_sinks.rpt $(REPORTS_CASES)/clock_record_without_sinks.txt)
 	@rm -f $(REPORTS_SELFTEST)/no_hold_buffers.v $(REPORTS_SELFTEST)/no_hold_buffers.spef
+	@rm -rf $(BUDGET_SELFTEST)
+	@mkdir -p $(BUDGET_RECORDS_SELFTEST) $(BUDGET_SELFTEST)/no_figure $(BUDGET_SELFTEST)/cut
+	@$(call budget_sessions,$(BUDGET_RECORDS_SELFTEST)); \
+	test $$failed -eq 0 || { echo "FAIL  selftest-reports: the budget sessions failed"; exit 1; }
+	@sed -f $(REPORTS_CASES)/budget_raised.sed $(BUDGET_CHECK_SDC) > $(BUDGET_SELFTEST)/budget_raised.sdc
+	@sed -f $(REPORTS_CASES)/budget_unparsed.sed $(BUDGET_CHECK_SDC) > $(BUDGET_SELFTEST)/budget_unparsed.sdc
+	@for record in $(BUDGET_RECORDS_SELFTEST)/*.txt; do \
+	  sed -f $(REPORTS_CASES)/budget_no_figure.sed $$record > $(BUDGET_SELFTEST)/no_figure/$$(basename $$record); \
+	  sed -f $(REPORTS_CASES)/budget_cut.sed $$record > $(BUDGET_SELFTEST)/cut/$$(basename $$record); \
+	done
+	$(call check_refuses,selftest-reports budget above the top,$(BUDGET_SELFTEST)/budget_raised.log,^short  scan_out\[3\] .* budget  999.0 ps,\
+	  $(call budget_check,$(BUDGET_SELFTEST)/budget_raised.sdc,$(BUDGET_RECORDS_SELFTEST)/*.txt))
+	$(call check_refuses,selftest-reports budget pin without a figure,$(BUDGET_SELFTEST)/no_figure.log,^no figure  scan_out\[3\] ,\
+	  $(call budget_check,$(BUDGET_CHECK_SDC),$(BUDGET_SELFTEST)/no_figure/*.txt))
+	$(call check_refuses,selftest-reports budget record missing,$(BUDGET_SELFTEST)/missing_record.log,SLICE BUDGETS FAIL: no record of the top in mode capture,\
+	  $(call budget_check,$(BUDGET_CHECK_SDC),$$(ls $(BUDGET_RECORDS_SELFTEST)/*.txt | grep -v top_capture_FF)))
+	$(call check_refuses,selftest-reports budget record cut,$(BUDGET_SELFTEST)/cut.log,SLICE BUDGETS FAIL: .*record without its session or end line,\
+	  $(call budget_check,$(BUDGET_CHECK_SDC),$(BUDGET_SELFTEST)/cut/*.txt))
+	$(call check_refuses,selftest-reports budget line unparsed,$(BUDGET_SELFTEST)/budget_unparsed.log,SLICE BUDGETS FAIL: .*unparsed line,\
+	  $(call budget_check,$(BUDGET_SELFTEST)/budget_unparsed.sdc,$(BUDGET_RECORDS_SELFTEST)/*.txt))
