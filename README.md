@@ -182,6 +182,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make check-flat-timing` | Flat timing of the routed top with its four slices, every mode at SS and FF. |
 | `make check-final-layout` | Floorplan, scan and SLVT targets on both routed levels. |
 | `make check-gds-blocks` | The slice instances of the merged GDS against the top's DEF. |
+| `make check-slice-budgets` | Every slice pin's committed minimum delay against what the routed top gives it, every mode at FF. |
 | `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
 | `make report-hold-margins report-block-totals` | The flow's hold estimates against sign-off's extraction by class, and the block's instances, area and power. |
 | `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
