@@ -344,7 +344,8 @@ which word 7 of a window is on ``req_*`` with ``req_valid`` = 1.
 * ``bist_start`` is raised only while no request or table write reaches the
   slice.
 * With ``test_mode`` = 1 every macro chip enable is held off and the MBIST
-  controller is held idle.
+  controller is held idle. The read data of each macro is then the fold of
+  its input pins (section 11.2).
 
 The macro index m of ``bist_result`` is 2n for lane n lo, 2n + 1 for lane n
 hi, 16 for ``u_vec_lo`` and 17 for ``u_vec_hi``.
@@ -1098,10 +1099,14 @@ until the next start of that controller or the core reset.
 
 A run begins only after the core has stopped the stream and drained the
 pipeline, so no request or table write meets a run. In ``test_mode`` every
-controller is idle and every macro chip enable is held off.
+controller is idle and every macro chip enable is held off, and the collars
+compare the fold of section 11.2 in place of the read data.
 
 11. Scan and test modes
 =======================
+
+11.1 Chains and modes
+---------------------
 
 The scan ports carry 40 chains, numbered as below.
 
@@ -1150,6 +1155,396 @@ The tester applies the modes below.
 In shift and capture ``trst_n`` is held low and ``rst_n`` and ``hresetn`` are
 held high. In capture ``scan_en`` switches between shift and capture cycles
 and its timing is checked with the 0 to 4 ns input budget.
+
+11.2 Read data in test mode
+---------------------------
+
+With ``test_mode`` = 1 every macro's chip enable pin is held at 0, so the
+macros are neither written nor read. Each SRAM wrapper then gives, in place
+of the macro's read data, a fold of the macro's own input pins, and every
+register that loads read data loads that fold. The fold of a macro W bits
+wide is defined below, where the pins are those of the macro instance
+``u_ram`` as the collar drives them.
+
+============  ================================================================
+Read bit      Value with ``test_mode`` = 1
+============  ================================================================
+i = 0 to 7    write data pin i XOR address pin i
+8             write data pin 8 XOR write enable pin
+9             write data pin 9 XOR chip enable, as selected before the
+              ``test_mode`` gate
+10 to W - 1   write data pin i
+============  ================================================================
+
+The fold is combinational. A register that loads read data at a ``clk``
+edge therefore loads the fold of the pins as they stand just before that
+edge, driven by registers loaded at the edge before. In function the same
+register loads what the macro read at the previous edge, so in test mode it
+sees the request that follows, not the one that it would read. With
+``test_mode`` = 0 the wrapper passes the macro's read data unchanged.
+
+The collar of each macro selects its pins with ``bist_active``, a register
+of the level's MBIST controller ``u_mbist``. While it is 0 the pins carry
+the functional request of section 11.4. While it is 1 they carry the
+controller's bus registers: chip enable ``bist_enable``, write enable
+``bist_write``, address ``bist_address``, and ``bist_pattern`` on every write
+data bit. The chip enable in the fold is this selected value, which the
+``test_mode`` gate then holds off at the pin.
+
+11.3 Registers that load read data
+----------------------------------
+
+The registers that load macro read data, and the ``clk`` edges at which
+they load, are listed below. Register names are those of the RTL at each
+level, and a netlist flip-flop carries the name of its register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 8 34
+
+   * - Macros
+     - Read register
+     - Bits
+     - Loads at an edge where
+   * - slice ``u_lane0_lo`` to ``u_lane5_lo``
+     - ``u_west.lane_bits[n]`` for lane n
+     - 768
+     - ``read_valid`` = 1
+   * - slice ``u_lane0_hi`` to ``u_lane5_hi``
+     - ``u_east.lane_bits[n]`` for lane n
+     - 768
+     - ``read_valid`` = 1
+   * - slice ``u_lane6_lo``, ``u_lane7_lo``
+     - ``u_centre.u_lo.lane_bits[n - 6]``
+     - 256
+     - ``read_valid`` = 1
+   * - slice ``u_lane6_hi``, ``u_lane7_hi``
+     - ``u_centre.u_hi.lane_bits[n - 6]``
+     - 256
+     - ``read_valid`` = 1
+   * - slice ``u_vec_lo``, ``u_vec_hi``
+     - ``u_centre.stored[127:0]`` and ``u_centre.stored[255:128]``
+     - 256
+     - ``read_valid`` = 1 and ``read_final`` = 1
+   * - top ``u_ctx``, bits 23:0
+     - ``u_context.decide_new``, ``decide_evict``, ``decide_repeat``,
+       ``decide_complete``
+     - 4
+     - every edge
+   * - top ``u_ctx``, bits 23:4
+     - ``u_context.evicted_flow``
+     - 20
+     - every edge
+   * - top ``u_act0`` to ``u_act3``
+     - ``u_merge.record_data[31:0]``, from ``u_act``\ k of the lowest k
+       with ``result_hit[k]`` = 1
+     - 32
+     - ``record_load`` = 1, ``evict_tag`` = 0 and some ``result_hit`` = 1
+
+``read_valid`` is ``req_valid_q`` one edge later, so it is 1 in the cycle
+after a request word was at the lane macros. ``read_final`` is likewise
+``req_word_q`` = 7 with ``req_last_q`` one edge later. Both are slice
+registers. ``record_load`` is ``evict_tag`` OR ``result_valid`` in
+``u_merge``. A record register that loads with ``evict_tag`` = 1 or without
+a hit takes ``DEFAULT_ACTION`` in bits 31:0 and no read data. Bits 63:24 of
+the context read data reach no register.
+
+The four context flags are computed from the read data and from the flow
+and direction of the window (``u_context.read_flow`` and
+``read_direction``), with the fields of section 4.1, as follows.
+
+=====================  ======================================================
+Register               Loads
+=====================  ======================================================
+``decide_new``         NOT valid OR (done AND NOT match)
+``decide_evict``       valid AND NOT done AND NOT match
+``decide_repeat``      valid AND match AND (done OR seen[read_direction])
+``decide_complete``    valid AND match AND NOT done AND NOT
+                       seen[read_direction]
+``evicted_flow``       the flow field, bits 23:4
+=====================  ======================================================
+
+Here match is 1 when the flow field equals ``read_flow``. In function an
+open entry always has one direction seen, and these flags are the four cases
+of section 4.2. The fold can give an entry with neither direction seen,
+which ``decide_complete`` takes as a completion.
+
+Every collar also holds two flip-flops, ``u_collar.bist_fail`` and
+``u_collar.bist_fail_address``, whose compare takes the wrapper's read data
+and so the fold in test mode. They load at every ``clk`` edge as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Condition at the edge, first that holds
+     - ``bist_fail``
+     - ``bist_fail_address``
+   * - the wrapper's reset is 0 (``rst_n_q`` in the slice, the output of
+       ``u_core_reset_sync`` at the top), or ``bist_clear`` = 1
+     - 0
+     - 0
+   * - ``bist_compare`` = 1, ``bist_fail`` = 0, and the read data differ
+       from ``bist_expect`` in any of the W bits
+     - 1
+     - ``bist_compare_address``
+   * - otherwise
+     - held
+     - held
+
+``bist_clear``, ``bist_compare``, ``bist_expect`` (one copy per macro in the
+slice) and ``bist_compare_address`` are registers of the level's
+``u_mbist``.
+
+11.4 Macro pins
+---------------
+
+The functional pins of each macro (``bist_active`` = 0) and the registers
+that drive them are listed below, with the value that they carry when
+nothing writes the macro. In the slice, macro m is lane m/2, lo for even m
+and hi for odd m, and lane n reads nibble n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 14 39 30
+
+   * - Macros
+     - Pin
+     - Driven by
+     - When nothing writes
+   * - slice ``u_lane``\ n\ ``_lo`` and ``_hi``
+     - address
+     - ``tbl_addr_q`` when ``tbl_valid_q`` = 1, else {``req_dir_q``,
+       ``req_word_q``, ``req_data_q[4n+3:4n]``}
+     - {``req_dir_q``, ``req_word_q``, ``req_data_q[4n+3:4n]``}
+   * -
+     - write enable
+     - ``tbl_valid_q`` AND (``tbl_all_q`` OR ``tbl_sel_q`` = m)
+     - 0
+   * -
+     - chip enable
+     - ``req_valid_q`` OR the write enable
+     - ``req_valid_q``
+   * -
+     - write data
+     - ``tbl_data_q``, shared by the 16 lane macros
+     - the entry of the last table commit or fill that selected the slice
+   * - slice ``u_vec_lo``, ``u_vec_hi``
+     - address
+     - ``vector_slot`` when ``writeback`` = 1, else ``req_slot_q``
+     - ``req_slot_q``
+   * -
+     - write enable
+     - ``writeback``
+     - 0
+   * -
+     - chip enable
+     - ``writeback`` OR (``req_valid_q`` AND ``req_word_q`` = 7 AND
+       ``req_last_q``)
+     - the read term
+   * -
+     - write data
+     - ``u_centre.vector[127:0]`` (lo), ``u_centre.vector[255:128]`` (hi)
+     - the window accumulator, which loads at each ``partial_valid`` edge
+   * - top ``u_ctx``
+     - address
+     - ``u_core.init_address`` while initializing, else
+       ``u_context.decide_slot`` when write_now = 1, else the slot of
+       ``u_stream.word_flow``
+     - the slot of ``u_stream.word_flow``
+   * -
+     - write enable
+     - initializing OR write_now
+     - 0
+   * -
+     - chip enable
+     - initializing OR write_now OR ``u_stream.word_last``
+     - ``u_stream.word_last``
+   * -
+     - write data
+     - 0 while initializing, else {40'b0, ``decide_flow``,
+       ``decide_complete`` OR ``decide_direction``, ``decide_complete`` OR
+       NOT ``decide_direction``, ``decide_complete``, 1}
+     - the same, from the ``u_context`` registers of the previous edge
+   * - top ``u_act``\ k
+     - address
+     - ``ACT_ADDR[7:0]`` when write_now[k] = 1, else ``res_rule`` of slice k
+     - ``res_rule`` of slice k, held since its last result
+   * -
+     - write enable
+     - write_now[k] = ``u_merge.action_pending`` AND ``ACT_ADDR[9:8]`` = k
+       AND NOT ``res_valid`` of slice k
+     - 0
+   * -
+     - chip enable
+     - ``res_valid`` of slice k OR write_now[k]
+     - ``res_valid`` of slice k
+   * -
+     - write data
+     - ``ACT_DATA`` (``u_ahb.action_data``, an ``hclk`` register)
+     - the last value written to ``ACT_DATA``
+
+At the top, write_now is ``u_context.decide_valid`` AND NOT
+``decide_repeat``, and initializing is the core's context initialization of
+section 4.3. ``ACT_ADDR`` is ``u_ahb.action_address``.
+
+The slice's pin registers (``req_valid_q``, ``req_data_q``, ``req_dir_q``,
+``req_word_q``, ``req_last_q``, ``req_slot_q``, ``tbl_valid_q``,
+``tbl_sel_q``, ``tbl_addr_q``, ``tbl_all_q``) load the slice pin of the same
+name at every edge, and reset clears ``req_valid_q`` and ``tbl_valid_q``.
+``tbl_data_q`` loads ``tbl_data`` only at an edge where the slice's
+``tbl_valid`` pin is 1 and has no reset. The top drives the ``req_*`` pins
+from its spine registers, which load the stream register at every edge.
+The stream register loads ``s_axis_tdata`` and the framing count at every
+edge, whether or not a word is accepted, and loads the flow ID and
+direction only at an edge that accepts a word 0.
+
+11.5 Capture
+------------
+
+A capture cycle with a ``clk`` pulse (``scan_en`` = 0) loads every register
+of section 11.3, and every collar flip-flop, with the fold of the pins as
+shift left them. The pins and the enables (``read_valid``, ``read_final``,
+``record_load``, the collars' reset and ``bist_compare``) all come from
+loaded registers, and a read register's clock gate passes the pulse only
+where its enable was loaded 1. With ``bist_active`` loaded 1 the pins and
+the fold come from the MBIST bus registers instead. ``ACT_DATA`` and
+``ACT_ADDR`` are ``hclk`` registers and hold through a ``clk`` capture. A
+pulse of ``hclk`` alone loads none of these registers, because all of them
+are on ``clk``.
+
+11.6 Test mode at the functional clocks
+---------------------------------------
+
+The fold can also be observed at the ports with ``test_mode`` = 1,
+``scan_en`` = 0 and the clocks at their functional periods. The block then
+works as in func, under the following conditions.
+
+* ``test_mode`` is 1 from before ``rst_n`` is released.
+* Start in ``MBIST_CTRL`` stays 0. The controllers ignore a start in test
+  mode, and the core would wait for their done bits with the stream
+  stopped until the next core reset.
+* Before the first window, a ``TBL_COMMIT`` or ``TBL_FILL`` selects every
+  slice (``tbl_data_q`` has no reset), ``ACT_DATA`` is written and
+  ``CTRL.enable`` is set.
+* No table or action commit is made while a window is in flight, from its
+  word 0 to its record. The figures below assume it.
+
+Framing, ready, resets, AHB responses, the record order and the latency are
+as in func. Writes reach no macro, so tables, actions, contexts and vectors
+keep what they held before ``test_mode`` rose, and no window's outcome
+depends on an earlier window.
+
+For a well-framed window of flow F and direction d, whose word w is
+accepted at edge a(w) with e0 = a(7), the following terms are used.
+
+======  ==================================================================
+Term    Meaning
+======  ==================================================================
+S       the slot held by the stream register after e0 + 1: the slot of F,
+        or that of the next window when its word 0 is accepted at e0 + 1
+T(w)    ``s_axis_tdata`` at edge a(w) + 1, accepted or not
+v(w)    1 when a word is accepted at edge a(w) + 1
+d(w)    the direction held after a(w) + 1: d, or for w = 7 the next
+        window's direction when its word 0 is accepted at e0 + 1
+D       the entry of the last table commit or fill that selected the
+        slice, 128 bits
+======  ==================================================================
+
+The context flags load at e0 + 2 from the ``u_ctx`` pins after e0 + 1. In
+that cycle nothing writes the context and ``word_last`` is 0, so both
+enables are 0 and the address is S. The write data carry F, the direction d
+and a ``decide_complete`` of 0, since at e0 + 1 the chip enable of the read
+flipped flow bit 5 in the fold and no flow matched. The window therefore
+reads an entry with the fields below.
+
+==============  ===================================
+Field           Value
+==============  ===================================
+valid           NOT S[0]
+done            S[1]
+seen[d]         NOT S[2 + d]
+flow            F XOR {16'b0, S[7:4]}
+==============  ===================================
+
+The flow matches when S[7:4] = 0, and the flags of section 11.3 give the
+outcome below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 54 46
+
+   * - Slot S
+     - Outcome
+   * - S[0] = 1
+     - new flow (case 1)
+   * - S[0] = 0, S[7:4] not 0, S[1] = 0
+     - eviction (case 2), evicted record for flow F XOR {16'b0, S[7:4]}
+   * - S[0] = 0, S[7:4] not 0, S[1] = 1
+     - new flow (case 1)
+   * - S[0] = 0, S[7:4] = 0, and S[1] = 1 or S[2 + d] = 0
+     - repeated direction (case 3)
+   * - S[0] = 0, S[7:4] = 0, S[1] = 0, S[2 + d] = 1
+     - completion (case 4), record for flow F
+
+The lane registers of word w load at a(w) + 4 from the pins that the stream
+register of edge a(w) + 1 drives. Nothing writes, so lane n of both halves
+gives bit i = D[i] XOR p(w, n)[i] for i < 10 and D[i] above, with::
+
+    p(w, n) = {v(w), 1'b0, d(w), (w + 1) mod 8, T(w)[4n+3:4n]}
+
+from bit 9 down to bit 0. The stored vector loads at e0 + 4 from the vector
+pins: address S, both enables 0, and write data the window accumulator
+after e0 + 3. The accumulator then holds the AND of the results of this
+window's words accepted up to e0 - 3 (words 0 to 4 when the words come
+without gaps), which covers every bit that the whole window keeps.
+
+On a completion each slice then ends with a vector whose two halves are
+equal, with bit i of each half as follows.
+
+============  ==================================================================
+Bits i        Value
+============  ==================================================================
+0 to 3        AND over w and n of (D[i] XOR T(w)[4n + i]), AND NOT S[i]
+4 to 6        0, because the count (w + 1) mod 8 takes both values of each bit
+7             AND over w of (D[7] XOR d(w)), AND NOT S[7]
+8             D[8]
+9             AND over w of (D[9] XOR v(w))
+10 to 127     D[i]
+============  ==================================================================
+
+``res_hit`` is 1 when any bit is 1, and ``res_rule`` is the lowest such bit,
+which is always below 128. The record takes the lowest slice k with a hit.
+A matched record carries rule 256k + ``res_rule`` and the action
+``ACT_DATA`` XOR {24'b0, ``res_rule``}, because in the cycle before
+e0 + 10 the pins of ``u_act``\ k carry that rule as address, both enables 0
+and ``ACT_DATA``.
+Without a hit the record is a no-match with ``DEFAULT_ACTION``, and an
+evicted record carries ``DEFAULT_ACTION`` as in func.
+
+The folds reach the ports as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - What it shows
+   * - ``m_res_valid``, ``m_res_data``
+     - the records above, in word 7 order, each 11 edges after its e0 with
+       the FIFO empty (section 12.1)
+   * - ``ahb_hrdata``
+     - ``CNT_REPEATED``, ``CNT_RECORDS`` and ``CNT_EVICTIONS`` count the
+       outcomes above. Every other register reads as in func.
+   * - ``tdo``
+     - ``MBIST_RESULT`` reads 0 in every bit. No controller runs and no
+       compare is made, so every collar keeps the zeros of the core reset.
+       The other instructions act as in func.
+   * - ``scan_out``
+     - 0 in the RTL. The routed netlists give each chain's last flip-flop
+       there, since ``test_mode`` = 1 opens the gates, so its value is not
+       defined in this mode.
 
 12. Performance
 ===============

@@ -112,7 +112,8 @@ the four results in one cycle.
 
 All 77 SRAMs are the kit's single-port fakeram macros. Each sits behind a
 wrapper (macro instance ``u_ram`` inside) that holds its MBIST multiplexers
-for address, data, write and chip enable, and its compare logic.
+for address, data, write and chip enable, its compare logic, and the
+multiplexer that replaces its read data in test mode (section 8.4).
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,11 @@ tck      ``tck``   20 ns       20 ns          TAP
 In shift the tester drives ``clk`` and ``hclk`` with one common waveform, so
 hold across every lockup latch is timed. In capture each capture cycle pulses
 either ``clk`` or ``hclk``, never both, so no capture relies on two tester
-edges being aligned. ``tck`` stays asynchronous in every mode.
+edges being aligned. The constraints of capture still give both clocks the
+one waveform of shift and time them together, because with ``test_mode`` = 1
+the ``hclk`` staging registers of the action table reach ``clk`` registers
+through the action macros' wrappers (section 8.4), and no synchronizer
+qualifies those paths. ``tck`` stays asynchronous in every mode.
 
 Clock gates are ICGx1 cells behind the clock gate wrapper, with SE driven by
 ``scan_en``.
@@ -333,7 +338,7 @@ their own chains are tied to 0, and the layout flow stitches the chains and
 inserts the gates at the chain ends.
 
 With ``test_mode`` = 1 every macro chip enable is held off and every MBIST
-controller is idle, so shift and capture never write a memory.
+controller is idle, so shift and capture never write or read a memory.
 
 8.3 MBIST and TAP
 -----------------
@@ -350,6 +355,47 @@ The time from the start to the end of the result scan is planned at about
 ``tck`` period is 21.25 core cycles. The run takes at most 2,640 core cycles
 (130 ``tck``), the instruction scan about 8 ``tck`` and the result scan about
 701 ``tck``, which gives 839 ``tck`` or 17,830 core cycles.
+
+8.4 Scan through the SRAM wrappers
+----------------------------------
+
+Because the macros are disabled in test mode, the logic in front of them
+would reach no scan flip-flop, and the registers that load their read data
+would capture an unknown value. Each SRAM wrapper therefore has one 2:1
+multiplexer on every read data bit, selected by ``test_mode``. With
+``test_mode`` = 1 the read data is a fold of the macro's own input pins,
+taken after the collar's multiplexers. Bit i is write data bit i, and bits
+0 to 7 are also XORed with address bits 0 to 7, bit 8 with the write enable
+and bit 9 with the chip enable as the collar selects it before the
+``test_mode`` gate. The registers that load read data and the collar
+flip-flops, with what each loads in test mode, are given in the dpi
+Classifier Interface, section 11.
+
+A capture cycle therefore observes, at the registers that load read data,
+the address, write enable, write data and chip enable logic of every macro.
+Through the collar's multiplexers it observes their functional side when
+the loaded ``bist_active`` is 0 and their MBIST side when it is 1. The
+collar's read compare takes the wrapper's read data, so the compare and its
+fail flip-flops are tested by scan as well, and no flip-flop captures an
+unknown value from a macro.
+
+The bypass is combinational and adds no flip-flop, so the chains keep their
+lengths. It takes 2,304 multiplexers and 180 XOR2 cells in each slice and
+192 multiplexers and 50 XOR2 cells at the top, about 330 um2 in a slice.
+With ``test_mode`` = 0 the multiplexer passes the macro's read data, so
+function, latency, throughput and MBIST are unchanged. The macros stay
+disabled in shift and capture, so test writes no memory.
+
+In func and mbist ``test_mode`` = 0 by case analysis, and the multiplexer
+adds one cell to each 941 ps read path, from a macro to its read register
+and from a macro through the compare to its fail flip-flop. In capture the
+fold adds paths at 10 ns from the address, enable and write data registers
+through the collars into the read registers, whose hold is closed at FF
+like any other path.
+
+The cells whose logic reaches only the macros' clock pins remain
+unobserved by scan. The unobserved-logic report lists each of them with its
+reason (dpi Verification Plan, section 6).
 
 9. Floorplan and clocking
 =========================
@@ -630,10 +676,16 @@ the height is 291 um. The columns need 193.7 um of width (6 x 16.79 + 3 x 24.7
 + 18) and 272 um of height, so the macros set the width. The growth of 25%
 from the scan-inserted cells to the routed slice is the measured 19% of run
 r04's first routing (the tree, port buffers and about 3,500 hold buffers)
-with a margin for ECOs; with 15% that slice routed at 50.2%. The floorplan
-script repeats this derivation from the netlist at every run (193.4 x 291.6
-um, routed at 49.7%, in run r04). Utilization is judged on the routed
-slice.
+with a margin for ECOs; with 15% that slice routed at 50.2%. The
+derivation from the netlist gave a core of 193.4 x 291.6 um (routed at
+49.7%, run r04), which was frozen with the RTL.
+
+From release 1.2 the floorplan takes this frozen core as fixed figures and
+no longer derives it from the netlist. The bypass of section 8.4 adds about
+330 um2 of cells, and a derived core would grow with them and carry the
+slice die and the top die past their area goals. The slice core stays at
+193.4 x 291.6 um, and the floorplan check holds the routed slice within 2
+points of 50% utilization.
 
 12.2 Top die
 ------------
@@ -643,7 +695,8 @@ and the height is the south port strip, two slices and their gap,
 20 + 290.5 + 10 + 290.5 = 611 um. With the core margins the die is
 427.6 um by 612.4 um (0.26 mm2, run r02). The outline is fixed at RTL freeze from
 the measured slice size: on the signed-off slice the die is 430.0 um by
-616.7 um (0.265 mm2, run r06).
+616.7 um (0.265 mm2, run r06). Release 1.2 keeps this die, built from the
+fixed slice core of section 12.1.
 
 12.3 Margins
 ------------
@@ -665,11 +718,18 @@ SLVT share                     32%              critical only  0.2%, 2.8% (r15)
 12.4 RTL freeze
 ---------------
 
-The RTL is frozen at commit 80a9f57, the last change to ``rtl/``. The
-runs of the first full pass (r04 to r07) called for no further RTL change.
-The macro simulation models gained test-only cell faults at commit bbaf22f,
-because run r06 left mutants of the MBIST fail logic alive; without their
-plusarg they behave as plain overwrite memories. The slice core (193.4 um by 291.6 um, die 194.5 um by
-292.7 um) and the top die (430.0 um by 616.7 um) are fixed from that RTL's
-placed netlist. A later RTL change needs a reason from a report, a review
-or a failing test, and is named with it in the run records.
+The RTL was frozen at commit 80a9f57, and the runs of the first full pass
+(r04 to r07) called for no further RTL change. The slice core (193.4 um by
+291.6 um, die 194.5 um by 292.7 um) and the top die (430.0 um by 616.7 um)
+were fixed from that RTL's placed netlist. The macro simulation models
+gained test-only cell faults at commit bbaf22f, because run r06 left
+mutants of the MBIST fail logic alive. Without their plusarg they behave as
+plain overwrite memories.
+
+Release 1.2 changes the RTL once, at commit 1653976, for the scan bypass of
+section 8.4. The unobserved-logic report of run r15 found 11,977 logic
+cells in the block that scan does not observe and 9,661 flip-flops that
+capture an unknown value. The RTL is frozen again at that commit, and the
+outlines stay as fixed before. A later RTL change needs a reason from a
+report, a review or a failing test, and is named with it in the run
+records.
