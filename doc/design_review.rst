@@ -14,8 +14,11 @@ dpi Design Review
 The design plan was worked through with concrete failing cases before
 design work began, and it was fixed where a case failed. Rows R1 to R15 are
 the findings of that review. Rows S1 to S5 come from a second reading of the
-fixed plan. The fixes are part of the dpi Specification and the dpi
-Classifier Interface. Bench runs are named by their ``+test=`` plusarg, and
+fixed plan. The scan bypass of release 1.2 changed the architecture, so its
+plan was worked through in the same way, against the requirements, the
+plan and the design of release 1.1, and fixed where a case failed. Rows R16
+to R20 are the findings of that review. The fixes are part of the dpi
+Specification and the dpi Classifier Interface. Bench runs are named by their ``+test=`` plusarg, and
 flow runs by their check.
 
 Every finding is listed below with its failing case, severity, fix and
@@ -195,6 +198,76 @@ covering test or run.
      - ``scan_en`` is left free in capture with its 0 to 4 ns input delay.
      - timing sign-off in capture
      - passed: capture setup and hold with scan_en free at both levels (r06). Final run: r14, release 1.0 from a clean checkout.
+   * - R16
+     - The slice floorplan derives its core from the synthesized netlist.
+       The bypass adds about 326 um2 of cells there, so the core grows by
+       2 x 1.25 x 326 = 815 um2, its height rounds up to 293.76 um and the
+       slice die becomes about 57,750 um2 against its goal of 57,000 um2.
+       The top die, built from the slice outline, becomes about 268,700 um2
+       against 265,500 um2.
+     - high
+     - The slice floorplan takes the frozen core of 193.4 x 291.6 um as
+       fixed figures, and the utilization check judges the added cells.
+     - floorplan log, die area goals of both levels, routed slice within 2
+       points of 50% (``make check-final-layout``)
+     - open: run r17
+   * - R17
+     - A first draft declared ``clk`` and ``hclk`` exclusive in capture.
+       With ``test_mode`` = 1 the ``hclk`` staging registers of the action
+       table (``u_ahb.action_data``, ``action_address``) reach
+       ``u_merge.record_data`` and the action collars' fail flip-flops on
+       ``clk`` through the collars and the fold. No synchronizer qualifies
+       those paths, so the crossings check fails in capture once the two
+       clocks are unrelated.
+     - high
+     - Dropped from the plan. Shift and capture keep both clocks in one
+       waveform and time them together (R2).
+     - crossings check of the top in capture on the release 1.2 netlist
+     - open: run r17
+   * - R18
+     - Exclusive capture clocks would free no hold buffer, because the scan
+       flip-flop's D pin keeps its hold arc with ``scan_en`` = 1 and shift
+       times the same ``hclk`` to ``clk`` D pins in the same waveform. They
+       would also leave ``scan_en``, whose input delay is on ``clk``,
+       untimed to the 279 ``hclk`` flops and the five staging clock gates
+       around an ``hclk`` capture pulse, which the capture simulation
+       without cell delays does not cover either.
+     - medium
+     - As R17.
+     - hold buffer report of the top by class, capture timing from
+       ``scan_en`` to the ``hclk`` clock gates
+     - open: run r17
+   * - R19
+     - The top's hold repair closes a slice pin only to the requirement of
+       the slice's timing view, which lies below the budget where the
+       slice keeps slack. A re-laid top gave 30 pins less than their
+       budgets (83.5 ps at ``scan_out[3]`` in capture) while flat timing
+       kept 43.1 ps into every slice. Lowering every budget by a margin
+       that large costs at least one buffer on each of the 101 slice port
+       endpoints that already fail at 0 ps.
+     - medium
+     - The budgets are derived again per pin from the routed top, less a
+       margin for the measured change between top layouts. Where a pin
+       still falls short, the top's repair aims at the budget there, or the
+       budget is lowered and the slice closed again. A project check
+       compares every pin with the top at FF in every mode.
+     - ``make check-slice-budgets`` in ``make signoff``, hold buffer report
+       by class
+     - check fails on the layouts of release 1.1 (30 pins short, r15
+       records); open: run r17
+   * - R20
+     - A mutant that inverts bit 0 of a lane address at every access is set
+       aside, because writes and reads share the inverted address. With the
+       fold, ``test_mode`` = 1 carries that bit into read bit 0 and on to the
+       result pins, and the bench, which holds ``test_mode`` at 0, catches
+       neither it nor a mutant in the 2,304 multiplexers and 180 XOR2 cells
+       of a slice. The slice has two survivors to spare.
+     - medium
+     - A bench run with ``test_mode`` = 1 and ``scan_en`` = 0 whose checker
+       computes each macro's fold from the dpi Classifier Interface.
+     - mutants check of both levels, all-module and control draws, at the
+       release bars
+     - open: run r17
 
 2. Runs
 =======
@@ -208,3 +281,6 @@ Runs r03, r04, r05 and r06 are the placement after the RTL timing fixes,
 the slice's whole sign-off, which ran every bench run, the top's first
 whole sign-off, and the whole sign-off of both levels on the final layouts
 with the project's own checks.
+
+Rows R16 to R20 stay open until run r17, the layouts and sign-off of
+release 1.2, passes the test or check that covers each of them.

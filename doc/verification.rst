@@ -185,6 +185,16 @@ The bench runs and what each checks are listed below.
        back-pressure, against the model.
      - R1, R8
 
+The runs above hold ``test_mode`` at 0, so they cannot see the read data
+bypass of the SRAM wrappers, and a mutant in its multiplexers or XOR cells
+survives. So does a mutant that inverts a lane address bit at every access,
+because writes and reads then share the inverted address. Release 1.2 adds
+a run with ``test_mode`` = 1 and ``scan_en`` = 0 at the functional clocks
+(R20). Its checker computes each macro's fold from the dpi Classifier
+Interface, section 11.6, and compares the records, counters and
+``MBIST_RESULT`` that follow from it with those seen at the ports. No
+existing run, check or assertion is removed or loosened.
+
 4. Figures
 ==========
 
@@ -268,7 +278,11 @@ The scripts and what each checks are listed below.
        flop of the other clock must hold its loaded value, every flop of
        the pulsed clock must unload a known value, and shifting after the
        capture must still work. The chain trace gives each member's clock,
-       traced through the tree to its port. Covers R2 and S4.
+       traced through the tree to its port. From release 1.2 the chip
+       enable pin of every macro must also stay 0 at every clock edge and
+       never leave 0 through shift and capture, because the constraints of
+       these two modes rely on it at the macros' other input pins. Covers
+       R2 and S4.
    * - scan capture against the RTL
      - The capture run above writes each flop's loaded and unloaded value.
        The RTL of the same level, with the project's macro models, gets the
@@ -336,6 +350,15 @@ The scripts and what each checks are listed below.
        the hold buffers sorted by the endpoints that they protect, and the
        insertion delay and skew of every clock at each level and flat
        (dpi Integration Notes, sections 3 and 8).
+   * - slice pin budget check
+     - The minimum delay of every slice pin in the slice's constraints, the
+       budget against which the slice was closed, is compared with the
+       early arrival that the routed top gives the pin at FF, as routed
+       with its hold buffers, at each of the four slice instances in every
+       mode. A pin below its budget, a budgeted pin without a figure, and
+       a record of the top that is missing, cut or not parsed all fail. It
+       runs in ``make signoff`` as ``make check-slice-budgets``. Covers
+       R19.
 
 The planted cells are listed below. Every bit of the address is 1 in at
 least one expected first failing address and 0 in another. March C- reads
@@ -443,47 +466,65 @@ scan capture allows 9,661 X flops, and scan leaves 2,780 of 10,771 slice
 cells and 857 of 8,603 top cells unobserved, fewer hold buffers standing
 in front of the macros. Every bad input was refused again (34 cases).
 
+The slice pin budget check was run on the timing records of run r15 and
+fails there, with 30 of 222 pins below their budgets, the worst at
+``scan_out[3]`` in capture by 83.5 ps. On the records of run r06 it passes
+with at least 5.0 ps to spare. Its bad inputs are a cut record, a pin
+without a figure, a raised budget and a budget line that does not parse.
+
+Run r17 will run every script above on the layouts of release 1.2, and the
+figures of section 6.5 come from that run.
+
 6.3 What scan leaves unobserved
 -------------------------------
 
-With ``test_mode`` = 1 the macros are neither written nor read, so the
-logic that drives only macro inputs (address, write data, write enable,
-chip enable and the MBIST multiplexers of the collars) has no path to a
-scan flop. MBIST drives the macros through the collars' own side, so the
-functional side of each collar multiplexer and the logic in front of it
-are tested by neither. The flops that load macro outputs capture an
-unknown value and test nothing on their read side. The counts of run r13
-are given in the following table.
+Up to release 1.1 the macros were neither written nor read with
+``test_mode`` = 1, so the logic that drives only macro inputs (address,
+write data, write enable, chip enable and the MBIST multiplexers of the
+collars) had no path to a scan flop. MBIST drives the macros through the
+collars' own side, so the functional side of each collar multiplexer and
+the logic in front of it were tested by neither, and the flops that load
+macro outputs captured an unknown value. The counts are given in the
+following table.
 
-=======================  ======  ==============  ==================  ========
-Level                    Macros  Macro input     Cells ending only   X flops
-                                 pins            at macro inputs
-=======================  ======  ==============  ==================  ========
-dpi_slice                18      2,502           3,341 of 12,879     2,304
-dpi_top, own logic       5       247             794 of 9,737        90
-Whole block              77      10,255          14,158              9,660
-=======================  ======  ==============  ==================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
 
-In the slice, 2,903 of those cells reach only write data pins, 274 only
-address pins, 131 only enables, 21 only macro clock pins and 12 several
-kinds. Every macro input pin of both levels has at least one such cell in
-front of it, a cone of 1 to 33 cells in the slice and 1 to 40 at the top.
+   * - Count
+     - Release 1.0 (r13)
+     - Release 1.1 (r15)
+   * - slice cells ending only at macro inputs
+     - 3,341 of 12,879
+     - 2,780 of 10,771
+   * - top cells ending only at macro inputs
+     - 794 of 9,737
+     - 857 of 8,603
+   * - block cells ending only at macro inputs
+     - 14,158
+     - 11,977
+   * - flops capturing an unknown value, slice
+     - 2,304
+     - 2,304
+   * - flops capturing an unknown value, block
+     - 9,660
+     - 9,661
 
-A test-mode bypass of each macro would cover both. In the SRAM wrapper,
-``test_mode`` would select a fold of the macro inputs in place of the read
-data: each write data bit, with the eight address bits, write enable and
-chip enable folded by exclusive OR into ten of the data bits. The flops
-that load the read data then observe every cone above and capture known
-values. It takes 2,304 2:1 multiplexers and 180 XOR2 cells in each slice
-and 192 multiplexers and 50 XOR2 cells at the top. The multiplexer sits on
-the read path from each macro to its flops at 941 ps, so that path must be
-timed again, and the cells that reach only the macro clock pins stay
-unobserved unless the bypass is registered on the macro clock. An RTL
-change of this kind reopens the design review. Observation flops alone,
-an exclusive OR tree of each macro's inputs into a few new scan flops,
-would cover the input cones without touching the read path, but would
-leave the 9,660 flops that capture an unknown value. Neither change is
-made.
+In the slice of run r13, 2,903 of those cells reach only write data pins,
+274 only address pins, 131 only enables, 21 only macro clock pins and 12
+several kinds, and every macro input pin of both levels has at least one
+such cell in front of it, a cone of 1 to 33 cells in the slice and 1 to 40
+at the top. Release 1.1 counts fewer cells because fewer hold buffers stand
+in front of the macros.
+
+Release 1.2 adds the read data bypass of the dpi Specification, section
+8.4. In test mode each wrapper gives the fold of its macro's input pins in
+place of the read data, so the flops that load read data observe every cone
+above and capture known values. Only the cells that reach the macro clock
+pins alone stay unobserved. Observation flops alone, an exclusive OR tree
+of each macro's inputs into a few new scan flops, would have covered the
+input cones without touching the read path, but would have left every flop
+that loads read data capturing an unknown value.
 
 6.4 Known limits
 ----------------
@@ -491,13 +532,13 @@ made.
 The known limits of these scripts are listed below.
 
 - In capture, a flop whose input logic is fed only by macro outputs may
-  unload an unknown value and is listed, not failed, because
-  ``test_mode`` holds every macro's chip enable off and the macros are
-  never read in test. The RTL holds ``bist_fail`` and
-  ``bist_fail_address`` of a collar where the netlist gives an unknown
-  value, and these 388 flops of the top are counted apart. Which collar
-  flops capture an unknown value depends on the loaded MBIST state, so
-  their count changes with the patterns.
+  unload an unknown value and is listed, not failed. Up to release 1.1 the
+  RTL held ``bist_fail`` and ``bist_fail_address`` of a collar where the
+  netlist gave an unknown value, and these 388 flops of the top were
+  counted apart. Which collar flops captured an unknown value depended on
+  the loaded MBIST state, so their count changed with the patterns. With
+  the bypass of release 1.2 no flop is fed by macro outputs in test mode,
+  and the list is expected to be empty (section 6.5).
 - The capture simulation has no cell delays, so the 0 to 4 ns window of
   ``scan_en`` is covered by timing sign-off in capture only. The MBIST
   vector replay has no cell delays either.
@@ -521,6 +562,40 @@ The known limits of these scripts are listed below.
 - No constraint file sets a transition limit on clock pins, so the
   clock-pin slew target has nothing to check; clock slew is held by the
   library limits that timing sign-off judges.
+
+6.5 Release 1.2
+---------------
+
+The checks of release 1.2 and their targets are listed below. Run r17
+gives the figures of release 1.2, and those of release 1.1 are from run
+r15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Release 1.1 (r15)
+     - Release 1.2 target (r17)
+   * - scan capture against the RTL, both levels
+     - no mismatch, 2,304 X flops in a slice and 9,661 in the block, and
+       388 collar flops of the top counted apart
+     - no mismatch and no X flop, the collar flops of the top included
+   * - unobserved logic report
+     - 11,977 cells in the block
+     - only cells that reach macro clock pins alone, each listed with its
+       reason
+   * - macro chip enable in the scan shift and capture simulations
+     - not checked
+     - 0 at every macro throughout shift and capture
+   * - slice pin budget check in ``make signoff``
+     - 30 of 222 pins below their budget at FF
+     - no pin of the 222 below its budget on the final top, in every mode
+   * - bench run with ``test_mode`` = 1 (section 3)
+     - none
+     - passes on the RTL and the routed netlists, and the mutants check of
+       both levels, all-module and control draws, passes at the release
+       bars
 
 7. Continuous integration
 =========================
@@ -554,7 +629,9 @@ Table contents cannot be read back, so they are checked only through
 traffic. Failing macros are simulated in the ``mbist`` run, with the cell
 faults of the macro models, and in the MBIST self-test with its stuck-bit
 model. The slice's ``bist_fail`` output is left open by the top, so it is
-not checked. A collar that writes in every MBIST step is not detected
+not checked. In the bench run with ``test_mode`` = 1 the controllers never
+raise ``bist_compare``, so the collars' compare of the fold is tested by
+scan capture alone. A collar that writes in every MBIST step is not detected
 either, because on a read step it stores the value that the read expects,
 which changes neither the memory nor a result. Sign-off timing, IR drop,
 DRC and LVS are the sign-off command's and are not repeated here.
