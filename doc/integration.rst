@@ -100,7 +100,9 @@ hclk     533 MHz     100 MHz         common waveform with ``clk`` in shift
 tck      50 MHz      50 MHz          asynchronous in every mode
 =======  ==========  ==============  =====================================
 
-A capture cycle must pulse either ``clk`` or ``hclk``, never both.
+A capture cycle must pulse either ``clk`` or ``hclk``, never both. The
+constraints of capture still time both clocks together in the one
+waveform of shift.
 
 The insertion delay of each clock from its port to the clock pins of the
 flip-flops, latches and SRAMs, and the skew between them, are listed below
@@ -299,6 +301,18 @@ alone: the 279 ``hclk`` flops hold while ``clk`` captures, and the other way
 round. The top's chains 4 to 7 each change from ``clk`` to ``hclk`` once,
 through a lockup latch that is transparent while ``clk`` is low.
 
+``test_mode`` holds the chip enable of every SRAM macro at 0, so no shift
+or capture cycle writes or reads a memory. From release 1.2 each SRAM
+wrapper gives, while ``test_mode`` is 1, a fold of its macro's own input
+pins in place of the read data. A capture pulse of ``clk`` therefore loads
+every register that reads a macro, and the fail flip-flops of every MBIST
+collar, with a known value computed from the address, write enable, write
+data and chip enable that the loaded registers drive. The dpi Classifier
+Interface, section 11, lists these registers and their pins. No flip-flop
+depends on a macro output in test mode, so pattern generation may treat
+the macros as black boxes. A pulse of ``hclk`` alone loads none of these
+registers. MBIST runs with ``test_mode`` = 0 as before (section 6.2).
+
 The scan chains of each level are listed in ``dpi_slice_scan_chains.txt``
 and ``dpi_top_scan_chains.txt``, which ``make test-handoff`` writes from the
 routed netlists with the same trace as the scan shift simulation. A file is
@@ -456,16 +470,14 @@ The limits below are known at hand-off.
 
 - Paths through the SRAM macros rest on their typical-only timing views
   with a 10% derate, so their slack and the macros' power are estimates.
-- Scan does not observe the logic that ends only at SRAM inputs (11,977
-  cells in the block, 14,158 in release 1.0, the difference being hold
-  buffers), and 9,661 flops that load SRAM outputs capture an unknown
-  value, because ``test_mode`` keeps the macros disabled. MBIST
-  covers the macros through the collars' own inputs. In a slice 2,780 of
-  10,771 logic cells are unobserved, at the top 857 of 8,603 (run r15). A
-  test-mode bypass in each SRAM wrapper, which folds the macro inputs into
-  the read data, would cover both at the cost of a multiplexer on each
-  941 ps read path; the dpi Verification Plan, section 6.3, gives its
-  size.
+- Up to release 1.1 scan did not observe the logic that ends only at SRAM
+  inputs (11,977 cells in the block, 2,780 of 10,771 in a slice and 857
+  of 8,603 at the top, run r15), and 9,661 flops that load SRAM outputs
+  captured an unknown value, because ``test_mode`` keeps the macros
+  disabled. Release 1.2 folds the macro inputs into the read data in test
+  mode (section 6.1), at the cost of a multiplexer on each 941 ps read
+  path. Only the cells that reach the macro clock pins alone stay
+  unobserved, and the figures of release 1.2 come from run r17.
 - The sign-off DRC deck runs on sampled windows of the die. The README
   gives the share of each die that the deck has seen.
 - Hold repair leaves 1,853 hold buffers in each slice and 1,568 at the
@@ -474,5 +486,7 @@ The limits below are known at hand-off.
 - The slice pin budgets of section 5 were read off the top of release
   1.0, and the top of release 1.1 gives 30 of the 222 pins less than
   their budget. Flat timing passes with at least 43.1 ps of hold slack
-  into and 68.4 ps out of every slice at FF.
+  into and 68.4 ps out of every slice at FF. From release 1.2 ``make
+  signoff`` also compares every pin's budget with the routed top at FF in
+  every mode (``make check-slice-budgets``) and fails on a pin below it.
 - The IDCODE manufacturer code is 0 (section 6.2).
