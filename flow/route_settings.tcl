@@ -42,9 +42,12 @@ set clock_tree_limits    {}
 # Repair after the tree
 # ----------------------------------------------------------------------
 
+# The SRAM wrappers' test-mode multiplexer adds a cell to every read
+# path, and the setup repair aims past it so that the read paths keep
+# the slack they had without it.
 set slew_margin          10
 set cap_margin           10
-set setup_margin         10.0
+set setup_margin         60.0
 
 # Hold is repaired on global routes and finished in the ECO stage on
 # extracted parasitics, each with the margin that covers its parasitics'
@@ -69,13 +72,15 @@ set hold_repair_options  {}
 # The vertical layers keep a smaller cut, because gcells that straddle
 # the edges of the macro columns went over a cut of 0.25. M5 carries the
 # read data up the channels beside the slice's hi-lane columns, where one
-# gcell edge went one track over a cut of 0.15.
+# gcell edge went one track over a cut of 0.15. M6 crosses the pin edges
+# of the slice's columns with the wires of the SRAM wrappers' test-mode
+# fold, where single gcells went one track over a cut of 0.25.
 #                        layer  capacity cut
 set route_adjustments   {M2     0.25
                          M3     0.15
                          M4     0.25
                          M5     0.10
-                         M6     0.25}
+                         M6     0.15}
 set route_least_wns     -20.0
 set route_least_hold    -5.0
 

@@ -12,57 +12,34 @@ set_parasitics
 read_constraints $::env(LAYOUT_SDC)
 
 # ----------------------------------------------------------------------
-# Outline from the macro and cell areas
+# Outline
 # ----------------------------------------------------------------------
 
+# The core is the one frozen with the RTL, because the die area goals
+# hold both outlines. It is not derived again from the netlist, since
+# every added cell would then grow the slice and with it the top.
 set db           [ord::get_db]
-set scan_master  [$db findMaster $scan_flop_master]
 set tap          [$db findMaster $tap_master]
-set scan_area    [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
-set tap_area     [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
 set row_height   [microns [$tap getHeight]]
 
 set macro_area   0.0
 set cell_area    0.0
-set scan_delta   0.0
-set flop_count   0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[string match DFFHQN* [$master getName]]} {
-    set scan_delta [expr {$scan_delta + $scan_area - $area}]
-    incr flop_count
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 
-# The columns cut every row into four pieces (three channels and the port
-# strip), and each piece ends in a tap at both sides, which outweighs the
-# taps inside the pieces. The tree, repair and hold buffers then add
-# repair_growth to the scan-inserted cells with their taps.
-set core_area [expr {($macro_area + $cell_area) / $target_utilization}]
-for {set step 0} {$step < 8} {incr step} {
-  set rows      [expr {sqrt($core_area * $core_aspect_ratio) / $row_height}]
-  set taps      [expr {8 * $rows * $tap_area}]
-  set grown     [expr {$repair_growth * ($cell_area + $scan_delta + $taps)}]
-  set core_area [expr {($macro_area + $grown) / $target_utilization}]
-}
-
-set core_width  [expr {sqrt($core_area / $core_aspect_ratio)}]
-set core_height [expr {$core_aspect_ratio * $core_width}]
-
-puts "Outline derivation"
+puts "Outline"
 puts [format "  %-34s %10.1f um2" "macros" $macro_area]
 puts [format "  %-34s %10.1f um2" "cells at synthesis" $cell_area]
-puts [format "  %-34s %10.1f um2  (%d flops)" "scan flop swap" $scan_delta $flop_count]
-puts [format "  %-34s %10.1f um2" "taps" $taps]
-puts [format "  %-34s %10.1f um2  (x %.2f)" "cells after tree and repair" $grown $repair_growth]
-puts [format "  %-34s %10.1f um2  (%.0f%%)" "core" $core_area [expr {100 * $target_utilization}]]
-puts [format "  %-34s %10.1f x %.1f um" "core at the aspect ratio" $core_width $core_height]
+puts [format "  %-34s %10.3f x %.3f um" "core, fixed" $core_width $core_height]
+puts [format "  %-34s %10.1f %%" "utilization at synthesis" \
+  [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------
 # Macro columns
@@ -87,11 +64,16 @@ set column_pitch [expr {$site_width * (ceil($macro_width / $site_width) + 1)}]
 set least_width  [expr {6 * $column_pitch + 3 * $channel_min_width + $port_strip_width}]
 set least_height [expr {$column_height + 2 * $macro_halo}]
 set row_step     [expr {8 * $row_height}]
-set core_width   [expr {$site_width * ceil(max($core_width, $least_width) / $site_width)}]
-set core_height  [expr {$row_step * ceil(max($core_height, $least_height) / $row_step)}]
+if {$core_width < $least_width || $core_height < $least_height} {
+  stop_flow [format "the core (%.3f x %.3f um) does not hold the macro columns (%.3f x %.3f um)" \
+    $core_width $core_height $least_width $least_height]
+}
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_step - round($core_height / $row_step)) > 1e-6} {
+  stop_flow "the core is off the site and row grid"
+}
 set channel_width [expr {$site_width * floor(($core_width - 6 * $column_pitch - $port_strip_width) / 3.0 / $site_width)}]
 
-puts [format "  %-34s %10.3f x %.3f um" "core on the site and row grid" $core_width $core_height]
 puts [format "  %-34s %10.3f um" "logic channel" $channel_width]
 puts [format "  %-34s %10.3f um" "port strip" [expr {$core_width - 6 * $column_pitch - 3 * $channel_width}]]
 

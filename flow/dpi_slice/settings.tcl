@@ -13,8 +13,8 @@ set extra_layer_rc {}
 
 set target_utilization   0.50
 set utilization_tolerance 0.02
-set core_aspect_ratio    1.5
-set repair_growth        1.25
+set core_width           193.374
+set core_height          291.600
 set site_name            asap7sc7p5t
 set core_margin          0.54
 
