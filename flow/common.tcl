@@ -155,6 +155,56 @@ proc macro_instances {} {
   return $macros
 }
 
+# Input pins that a net reaches through buffers and inverters, each with
+# the value it takes when the net is at value.
+proc leaf_loads {net value} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set next [expr {[string match INV* $master] ? 1 - $value : $value}]
+      set loads [concat $loads [leaf_loads [[output_iterm_of $inst] getNet] $next]]
+    } else {
+      lappend loads [$inst getName]/[[$iterm getMTerm] getName] $value
+    }
+  }
+  return $loads
+}
+
+proc output_iterm_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  stop_flow "[$inst getName] has no output"
+}
+
+# A view has one minimum period for every mode, but the SRAM wrappers'
+# test-mode read data is selected only while test_mode is 1, at the test
+# modes' 10 ns period. The view is therefore timed with test_mode at 0
+# on every load outside the cone of the scan outputs, which test_mode
+# gates and whose arcs the top times in shift and capture.
+proc deselect_test_bypass {} {
+  set scan_cone {}
+  foreach pin [get_fanin -to [get_ports scan_out*] -flat] {
+    dict set scan_cone [get_full_name $pin] 1
+  }
+  set count 0
+  foreach {name value} [leaf_loads [[block] findNet test_mode] 0] {
+    if {[dict exists $scan_cone $name]} {
+      continue
+    }
+    set_case_analysis $value [get_pins [string map {[ \\[ ] \\]} $name]]
+    incr count
+  }
+  puts "test_mode held at 0 on $count loads outside the scan outputs' cone"
+}
+
 proc output_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -12,6 +12,7 @@ file mkdir $views_dir
 load_stage 3_4_place $corner
 set_parasitics
 read_constraints $::env(SLICE_VIEWS_SDC)
+deselect_test_bypass
 
 # ----------------------------------------------------------------------
 # Timing view

@@ -21,6 +21,7 @@ set_parasitics
 # insertion delay for the top's tree to balance against.
 set ::clock_tree_built 1
 read_constraints $::env(SLICE_VIEWS_SDC)
+deselect_test_bypass
 set_propagated_clock [all_clocks]
 read_spef $layout_dir/6_final.spef
 
