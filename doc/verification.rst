@@ -445,7 +445,10 @@ matching self-tests). The results are listed below.
        3 MBIST with planted cells, 6 test files and vectors, 3 flat
        timing, 3 floorplan, 5 reports
 
-The bad inputs of the newer scripts are these. The scan capture against
+The bad inputs of the newer scripts are these. The scan shift and capture
+simulation is given a slice netlist with the chip enable of
+``u_lane3_lo.u_ram`` tied high, which it must report at that macro alone
+while shift and capture still pass. The scan capture against
 the RTL is given a slice netlist with the NOR2 before
 ``u_centre.u_hi.partial[100]`` replaced by a NAND2 (6 mismatches, at that
 flop alone) and one with a renamed flop (reported unmapped). The

@@ -27,6 +27,16 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
 set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+
+# test_mode holds the chip enable (ce_in) of every macro low, so the
+# macros ignore their address, write enable and write data pins and the
+# hold checks there are dropped. Setup at these pins stays timed, and the
+# scan shift and capture simulations fail if any ce_in leaves 0.
+set_false_path -hold -to [get_pins {u_*.u_ram/addr_in[*] u_*.u_ram/we_in u_*.u_ram/wd_in[*]}]
+
+# ----------------------------------------------------------------------
 # Environment, ports and crossings
 # ----------------------------------------------------------------------
 

@@ -10,9 +10,11 @@ module scan_shift_tb;
 `ifdef SCAN_LEVEL_TOP
   localparam int CHAINS = 40;
   localparam int CLOCKS = 2;
+  localparam int MACROS = 77;
 `else
   localparam int CHAINS = 8;
   localparam int CLOCKS = 1;
+  localparam int MACROS = 18;
 `endif
   localparam real PERIOD = 10.0;
   localparam int  MARGIN = 32;
@@ -58,6 +60,11 @@ module scan_shift_tb;
   // Per-flop capture record for the expected-value check
   int                dump_file;
   int                dump_count;
+
+  // Chip enables, counted by the monitors
+  int                enable_macros;
+  int                enable_edges;
+  int                enable_faults;
 
   // ---------------------------------------------------------------------------
   // Design
@@ -134,6 +141,11 @@ module scan_shift_tb;
   );
 `endif
 
+  // Every macro gets a monitor of its chip enable.
+  bind fakeram_256x128 chip_enable_monitor u_enable_monitor (.clk(clk), .ce_in(ce_in));
+  bind fakeram_256x64  chip_enable_monitor u_enable_monitor (.clk(clk), .ce_in(ce_in));
+  bind fakeram7_256x32 chip_enable_monitor u_enable_monitor (.clk(clk), .ce_in(ce_in));
+
   // One test cycle, entered and left with both clocks low. The inputs
   // change and the outputs are read in the low phase.
   task automatic test_cycle(input bit pulse_clk, input bit pulse_hclk);
@@ -199,6 +211,7 @@ module scan_shift_tb;
 `endif
     end
     capture_report();
+    enable_report();
     if (dump_file != 0) begin
       $fclose(dump_file);
     end
@@ -479,6 +492,20 @@ module scan_shift_tb;
                patterns, (patterns == 1) ? "" : "s per clock", figures, lockups.sum(), CHAINS);
     end else begin
       $error("SCAN CAPTURE FAIL: %s%s", faults, map_read ? "see the lines above" : "no chain map");
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Chip enables
+  // ---------------------------------------------------------------------------
+
+  function automatic void enable_report();
+    if (enable_macros == MACROS && enable_faults == 0 && enable_edges > 0) begin
+      $display("SCAN CHIP ENABLE PASS: ce_in of %0d macros low at %0d macro clock edges of shift and capture",
+               enable_macros, enable_edges);
+    end else begin
+      $error("SCAN CHIP ENABLE FAIL: %0d of %0d macros monitored, %0d with ce_in off 0, %0d macro clock edges",
+             enable_macros, MACROS, enable_faults, enable_edges);
     end
   endfunction
 
