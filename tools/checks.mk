@@ -121,7 +121,7 @@ selftest-reset-x:
 # ----------------------------------------------------------------------
 
 SCAN_SHIFT_DIR   := $(CHECKS_DIR)/scan_shift
-SCAN_SHIFT_BENCH := tests/scan_shift/scan_shift_tb.sv
+SCAN_SHIFT_BENCH := tests/scan_shift/chip_enable_monitor.sv tests/scan_shift/scan_shift_tb.sv
 SCAN_SHIFT_CASES := swapped_si open_si
 
 SCAN_SHIFT_NETLISTS_dpi_slice = $(CHECK_NETLIST_dpi_slice)
@@ -136,7 +136,8 @@ SCAN_CAPTURE_PATTERNS ?= 16
 # Arguments: folder, top module, netlists, defines, plusargs ahead of the
 # trace's own. The chains are traced first, and the simulation runs even
 # when the trace finds a fault, so that each judges the netlist on its
-# own. The bench shifts, then captures with each clock alone.
+# own. The bench shifts, then captures with each clock alone, and every
+# macro's chip enable must stay low throughout.
 scan_shift = mkdir -p $(1); \
   trace=0; \
   $(TCLSH) scripts/scan_shift_chains.tcl $(2) $(1) $(3) > $(1)/trace.log 2>&1 || trace=1; \
@@ -144,9 +145,9 @@ scan_shift = mkdir -p $(1); \
   simulation=0; \
   $(CHECK_SIM_NETLIST) --top scan_shift_tb $(4) $(CHECK_CELLS) macros/*.v $(3) $(SCAN_SHIFT_BENCH) \
     +capture_patterns=$(SCAN_CAPTURE_PATTERNS) $(5) $$(cat $(1)/chains.args 2>/dev/null) > $(1)/sim.log 2>&1 || simulation=1; \
-  grep -h "SCAN SHIFT\|SCAN CAPTURE PASS\|SCAN CAPTURE FAIL" $(1)/sim.log || tail -5 $(1)/sim.log; \
+  grep -h "SCAN SHIFT\|SCAN CAPTURE PASS\|SCAN CAPTURE FAIL\|SCAN CHIP ENABLE" $(1)/sim.log || tail -5 $(1)/sim.log; \
   test $$trace -eq 0 -a $$simulation -eq 0 && grep -q "SCAN SHIFT PASS" $(1)/sim.log && \
-    grep -q "SCAN CAPTURE PASS" $(1)/sim.log
+    grep -q "SCAN CAPTURE PASS" $(1)/sim.log && grep -q "SCAN CHIP ENABLE PASS" $(1)/sim.log
 
 .PHONY: check-scan-shift check-scan-shift-slice check-scan-shift-top selftest-scan-shift selftest-scan-capture
 check-scan-shift: check-scan-shift-slice check-scan-shift-top
@@ -218,6 +219,33 @@ selftest-scan-capture: $(SCAN_SHIFT_NETLISTS_dpi_top) $(CHECK_CELLS)
 	@echo "pass  selftest-scan-capture $(SCAN_CAPTURE_CASE): $$(grep -h -m1 'CHAIN ERROR' $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE).log)," \
 	  "$$(grep -h -m1 -o 'SCAN CAPTURE CHANGED.*' $(SCAN_CAPTURE_SELFTEST)/$(SCAN_CAPTURE_CASE)/sim.log)"
 
+# A copy of the slice netlist with the chip enable of one macro tied
+# high. The bench must name that macro alone, while shift and capture
+# still pass, so that the failure is the chip enable check's own.
+SCAN_ENABLE_SELFTEST := $(SCAN_SHIFT_DIR)/selftest_chip_enable
+SCAN_ENABLE_CASE     := tests/cases/scan_shift/chip_enable_high.sed
+SCAN_ENABLE_MACRO     = $$(sed -n 's/^\# Chip enable of \([^ ]*\) tied high$$/\1/p' $(SCAN_ENABLE_CASE))
+SCAN_ENABLE_LOG      := $(SCAN_ENABLE_SELFTEST)/chip_enable_high.log
+
+.PHONY: selftest-scan-chip-enable
+selftest-scan-chip-enable: $(CHECK_NETLIST_dpi_slice) $(CHECK_CELLS)
+	@rm -rf $(SCAN_ENABLE_SELFTEST)
+	@mkdir -p $(SCAN_ENABLE_SELFTEST)
+	@sed -f $(SCAN_ENABLE_CASE) $(CHECK_NETLIST_dpi_slice) > $(SCAN_ENABLE_SELFTEST)/chip_enable_high.v
+	@! cmp -s $(CHECK_NETLIST_dpi_slice) $(SCAN_ENABLE_SELFTEST)/chip_enable_high.v || \
+	  { echo "FAIL  selftest-scan-chip-enable: the case changed nothing in $(CHECK_NETLIST_dpi_slice)"; exit 1; }
+	@if ( $(call scan_shift,$(SCAN_ENABLE_SELFTEST)/chip_enable_high,dpi_slice,$(SCAN_ENABLE_SELFTEST)/chip_enable_high.v,) ) \
+	  > $(SCAN_ENABLE_LOG) 2>&1; then \
+	  echo "FAIL  selftest-scan-chip-enable: the check took the bad input"; exit 1; \
+	fi
+	@test $$(grep -c "SCAN CHIP ENABLE HIGH" $(SCAN_ENABLE_LOG)) -eq 1 && \
+	  grep -q "SCAN CHIP ENABLE HIGH: .*$(SCAN_ENABLE_MACRO)" $(SCAN_ENABLE_LOG) && \
+	  grep -q "SCAN CHIP ENABLE FAIL" $(SCAN_ENABLE_LOG) && \
+	  grep -q "SCAN SHIFT PASS" $(SCAN_ENABLE_LOG) && grep -q "SCAN CAPTURE PASS" $(SCAN_ENABLE_LOG) || \
+	  { echo "FAIL  selftest-scan-chip-enable: not refused for that macro alone ($(SCAN_ENABLE_LOG))"; exit 1; }
+	@echo "pass  selftest-scan-chip-enable: $$(grep -h -m1 'SCAN CHIP ENABLE HIGH' $(SCAN_ENABLE_LOG))," \
+	  "$$(grep -h -m1 -o 'SCAN CHIP ENABLE FAIL.*' $(SCAN_ENABLE_LOG))"
+
 # ----------------------------------------------------------------------
 # MBIST through the TAP
 # ----------------------------------------------------------------------
@@ -258,7 +286,7 @@ selftest-mbist:
 
 .PHONY: checks selftest-checks
 checks: check-reset-x check-scan-shift check-scan-expect check-mbist check-mbist-faults check-mbist-vectors
-selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-scan-expect \
+selftest-checks: selftest-reset-x selftest-scan-shift selftest-scan-capture selftest-scan-chip-enable selftest-scan-expect \
                  selftest-scan-unobserved selftest-mbist selftest-mbist-faults selftest-test-handoff \
                  selftest-handoff-sdc selftest-gds-blocks
 
