@@ -72,12 +72,15 @@ $(SCAN_EXPECT_X_dpi_top): $(SCAN_SHIFT_NETLISTS_dpi_top) $(CHECK_CELLS) $(SCAN_E
 # Each case changes a copy of the slice netlist. flipped_gate changes one
 # gate in the D cone of one flop, and the check must name that flop, and
 # no other, as mismatched. renamed_flop gives one flop a name that no RTL
-# register has, and the check must report it unmapped. Scan shift must
+# register has, and the check must report it unmapped. read_register_x
+# feeds one read register from its macro output past the test-mode
+# multiplexer, so that it captures X, which no flop may. Scan shift must
 # still pass, so that the failure is the capture comparison's own.
 SCAN_EXPECT_SELFTEST := $(SCAN_EXPECT_DIR)/selftest
 SCAN_EXPECT_CASES    := tests/cases/scan_expect
 SCAN_EXPECT_VICTIM    = $$(sed -n 's/^gate \([^ ]*\) .*/\1/p' $(SCAN_EXPECT_CASES)/flipped_gate.txt)
 SCAN_EXPECT_RENAMED   = $$(sed -n 's/^rename [^ ]* \([^ ]*\)$$/\1/p' $(SCAN_EXPECT_CASES)/renamed_flop.txt)
+SCAN_EXPECT_X_FLOP    = $$(sed -n 's/^macro \([^ ]*\)$$/\1/p' $(SCAN_EXPECT_CASES)/read_register_x.txt)
 
 # Arguments: case, finding that the failure must print.
 define scan_expect_refuses
@@ -100,6 +103,7 @@ selftest-scan-expect: $(CHECK_NETLIST_dpi_slice) $(CHECK_CELLS)
 	@mkdir -p $(SCAN_EXPECT_SELFTEST)
 	$(call scan_expect_refuses,flipped_gate,mismatches at $(SCAN_EXPECT_VICTIM)$(comma) 0 unmapped)
 	$(call scan_expect_refuses,renamed_flop,SCAN EXPECT UNMAPPED $(SCAN_EXPECT_RENAMED))
+	$(call scan_expect_refuses,read_register_x,mismatches at $(SCAN_EXPECT_X_FLOP)$(comma) 0 unmapped flops$(comma) flops with X: 1 in the netlist)
 
 # ----------------------------------------------------------------------
 # What scan leaves unobserved
@@ -140,6 +144,7 @@ selftest-scan-unobserved: $(CHECK_NETLIST_dpi_slice) $(CHECK_NETLIST_dpi_top) \
 
 help::
 	@echo "check-scan-expect  scan capture of both routed levels against the RTL, flop by flop"
-	@echo "selftest-scan-expect  that check on a slice netlist with one gate changed or one flop renamed, must fail"
+	@echo "selftest-scan-expect  that check on a slice netlist with one gate changed, one flop renamed or one"
+	@echo "                      read register capturing X, must fail"
 	@echo "report-scan-unobserved  logic ending only at macro inputs, and the X flops (reports/scan_unobserved.txt)"
 	@echo "selftest-scan-unobserved  that report on a missing netlist and on a slice without macros, must fail"
