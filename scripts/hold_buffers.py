@@ -10,10 +10,11 @@ import sys
 from records import RecordError, record_lines
 
 # A buffer that feeds several classes is counted in the first of them.
-CLASSES = ("sram", "scan", "port", "slice", "functional")
+CLASSES = ("sram", "scan", "bypass", "port", "slice", "functional")
 CLASS_NAMES = {
     "sram": "SRAM inputs",
     "scan": "scan inputs, lockup latches",
+    "bypass": "test-mode bypass",
     "port": "ports",
     "slice": "slice pins",
     "functional": "register to register",
@@ -23,6 +24,9 @@ CORNERS = ("FF", "SS")
 
 # Where modes tie, the one named first here is given.
 MODE_ORDER = ("func", "mbist", "shift", "capture")
+
+# test_mode is 1 in these modes and 0 in the others.
+TEST_MODES = ("shift", "capture")
 
 
 def parse_arguments():
@@ -53,18 +57,22 @@ def read_records(path):
         kind = fields[0]
         if kind == "session" and len(fields) == 4:
             session = tuple(fields[1:])
-        elif kind == "buffer" and len(fields) == 5:
+        elif kind == "buffer" and len(fields) == 6:
             tags = []
             for tag in fields[4].split(" "):
                 cls, _, name = tag.partition(":")
-                if cls not in CLASSES or not name:
+                if cls not in CLASSES or cls == "bypass" or not name:
                     raise RecordError(f"{where}: sink '{tag}' has no known class")
                 tags.append((cls, name))
+            cut = set() if fields[5] == "-" else set(fields[5].split(" "))
+            stray = sorted(cut - {name for _, name in tags})
+            if stray:
+                raise RecordError(f"{where}: cut endpoint {stray[0]} is no sink of {fields[1]}")
             try:
                 area = float(fields[3])
             except ValueError:
                 raise RecordError(f"{where}: area '{fields[3]}' is no number")
-            buffers[fields[1]] = (fields[2], area, tags)
+            buffers[fields[1]] = (fields[2], area, tags, cut)
         elif kind == "endpoint" and len(fields) == 4:
             endpoints[fields[1]] = (slack_value(fields[2], where), slack_value(fields[3], where))
         elif kind == "end" and len(fields) == 3:
@@ -110,13 +118,31 @@ def level_report(scope, sessions, margin, sram_margin):
     first = next(iter(sessions.values()))[0]
     tags = {name: set() for name in names}
     for buffers, _ in sessions.values():
-        for name, (_, _, buffer_tags) in buffers.items():
+        for name, (_, _, buffer_tags, _) in buffers.items():
             tags[name].update(buffer_tags)
 
-    def slack(endpoint, corner, index):
+    # A register endpoint that every session with test_mode at 0 cuts off
+    # from the buffer, while a session with test_mode at 1 does not, is
+    # reached through the test-mode bypass alone.
+    normal = [key for key in sessions if key[0] not in TEST_MODES]
+    test = [key for key in sessions if key[0] in TEST_MODES]
+    for name in names:
+        retagged = set()
+        for tag_class, endpoint in tags[name]:
+            if (tag_class in ("functional", "port") and normal and test and
+                    all(endpoint in sessions[key][0][name][3] for key in normal) and
+                    any(endpoint not in sessions[key][0][name][3] for key in test)):
+                tag_class = "bypass"
+            retagged.add((tag_class, endpoint))
+        tags[name] = retagged
+
+    # Slack of the bypass endpoints is taken in the test modes alone.
+    def slack(endpoint, corner, index, tag_class=None):
         entries = []
         for (mode, session_corner), (_, endpoints) in sessions.items():
             if session_corner != corner:
+                continue
+            if tag_class == "bypass" and mode not in TEST_MODES:
                 continue
             if endpoint not in endpoints:
                 raise RecordError(f"{scope}: endpoint {endpoint} missing in {mode} {corner}")
@@ -133,8 +159,9 @@ def level_report(scope, sessions, margin, sram_margin):
             for cls in CLASSES}
     total_area = 0.0
     total_mixed = 0
+    also_bypass = 0
     for name in sorted(names):
-        _, area, _ = first[name]
+        _, area, _, _ = first[name]
         classes = {cls for cls, _ in tags[name]}
         cls = next(c for c in CLASSES if c in classes)
         row = rows[cls]
@@ -144,6 +171,8 @@ def level_report(scope, sessions, margin, sram_margin):
         if len(classes) > 1:
             row["mixed"] += 1
             total_mixed += 1
+        if cls != "bypass" and "bypass" in classes:
+            also_bypass += 1
         for tag_class, endpoint in tags[name]:
             rows[tag_class]["endpoints"].add(endpoint)
 
@@ -155,7 +184,7 @@ def level_report(scope, sessions, margin, sram_margin):
         for tag_class, endpoint in tags[name]:
             target = sram_margin if tag_class == "sram" else margin
             for corner in CORNERS:
-                entry = slack(endpoint, corner, 1)
+                entry = slack(endpoint, corner, 1, tag_class)
                 if entry is not None and entry[0] < 0.0:
                     needed = True
                 if entry is not None and entry[0] < target:
@@ -182,6 +211,7 @@ def level_report(scope, sessions, margin, sram_margin):
     beyond = sum(row["beyond"] for row in rows.values())
     lines.append(f"{'all':<30} {total:>8} {100.0:>6.1f}% {total_area:>9.1f} {100.0:>6.1f}% {total_mixed:>6} {unneeded:>10} "
                  f"{beyond:>13}")
+    lines.append(f"{'earlier classes, also bypass':<30} {also_bypass:>8}")
     lines.append("")
     lines.append(f"{'class':<30} {'ends':>6} {'FF_with':>14} {'SS_with':>14} {'FF_without':>14} {'SS_without':>14} "
                  f"{'FF_median':>9} {'fail_without':>12}")
@@ -192,13 +222,13 @@ def level_report(scope, sessions, margin, sram_margin):
         figures = []
         for index in (0, 1):
             for corner in CORNERS:
-                entries = [slack(endpoint, corner, index) for endpoint in ends]
+                entries = [slack(endpoint, corner, index, cls) for endpoint in ends]
                 figures.append(worst(entries))
-        medians = sorted(entry[0] for entry in (slack(endpoint, "FF", 0) for endpoint in ends) if entry is not None)
+        medians = sorted(entry[0] for entry in (slack(endpoint, "FF", 0, cls) for endpoint in ends) if entry is not None)
         median = f"{medians[len(medians) // 2]:.1f}" if medians else "-"
         failing = 0
         for endpoint in ends:
-            if any((entry := slack(endpoint, corner, 1)) is not None and entry[0] < 0.0 for corner in CORNERS):
+            if any((entry := slack(endpoint, corner, 1, cls)) is not None and entry[0] < 0.0 for corner in CORNERS):
                 failing += 1
         lines.append(f"{CLASS_NAMES[cls]:<30} {len(ends):>6} " + " ".join(f"{slack_text(f):>14}" for f in figures)
                      + f" {median:>9} {failing:>12}")
@@ -222,8 +252,16 @@ def main():
             f"from the routed levels in {arguments.build}",
             "",
             "Classes in priority order: SRAM inputs, scan inputs (SI, SE, lockup",
-            "latches, slice scan pins), ports (output ports, or behind an input port",
-            "through buffers alone), slice pins (top only), register to register.",
+            "latches, slice scan pins), test-mode bypass, ports (output ports, or",
+            "behind an input port through buffers alone), slice pins (top only),",
+            "register to register.",
+            "test-mode bypass: register endpoints (read registers, collar fail and",
+            "address flops) that the buffer reaches through a wrapper's fold alone,",
+            "that is by paths which case analysis cuts in every mode with test_mode",
+            "at 0 (func, mbist) and keeps in shift or capture. Their hold need arises",
+            "in shift and capture only, so their slack is taken in those modes.",
+            "earlier classes, also bypass: buffers counted under SRAM or scan inputs",
+            "that also serve bypass endpoints.",
             "mixed: buffers that also feed a later class. not_needed: buffers whose",
             "endpoints all meet hold at 0 ps in every mode and corner with every",
             "hold buffer at zero delay (an estimate: the buffers' wires stay).",
