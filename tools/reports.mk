@@ -262,6 +262,8 @@ selftest-reports: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/clock
 	  $(call report_case,scripts/clock_trees.tcl,slice,func,SS,constraints/dpi_slice/func.sdc,missing_parasitics,$(REPORTS_SELFTEST)/absent.spef,$(REPORT_SLICE_NETLIST)))
 	$(call check_refuses,selftest-reports cut hold record,$(REPORTS_SELFTEST)/cut_hold_record.log,FAIL  report hold buffers: .*the record is incomplete,\
 	  $(PYTHON) scripts/hold_buffers.py --build $(BUILD) --output $(REPORTS_SELFTEST)/cut_hold_record.rpt --margin 10 --sram-margin 22 $(REPORTS_CASES)/cut_hold_record.txt)
+	$(call check_refuses,selftest-reports stray cut endpoint,$(REPORTS_SELFTEST)/stray_cut_endpoint.log,FAIL  report hold buffers: .*cut endpoint .* is no sink of hold1,\
+	  $(PYTHON) scripts/hold_buffers.py --build $(BUILD) --output $(REPORTS_SELFTEST)/stray_cut_endpoint.rpt --margin 10 --sram-margin 22 $(REPORTS_CASES)/stray_cut_endpoint.txt)
 	$(call check_refuses,selftest-reports clock record without sinks,$(REPORTS_SELFTEST)/clock_record_without_sinks.log,FAIL  report clock trees: .*no clock sinks,\
 	  $(PYTHON) scripts/clock_trees.py --build $(BUILD) --output $(REPORTS_SELFTEST)/clock_record_without_sinks.rpt $(REPORTS_CASES)/clock_record_without_sinks.txt)
 	@rm -f $(REPORTS_SELFTEST)/no_hold_buffers.v $(REPORTS_SELFTEST)/no_hold_buffers.spef
