@@ -291,16 +291,21 @@ The scripts and what each checks are listed below.
        ``scan_en`` = 0, and one edge of the same clock. Its registers are
        then compared with the unloaded values bit by bit. The inversions
        along each chain, flop outputs included, are traced from the
-       netlist. Every chain flop must map to an RTL register bit. An unknown
-       value is accepted only at a flop whose input logic is fed by macro
-       outputs alone, and each such flop is listed by name.
+       netlist. Every chain flop must map to an RTL register bit. No flop
+       may unload an unknown value, in the netlist or in the RTL, those fed
+       by macro outputs included, and each flop that does is listed by
+       name.
    * - unobserved logic report
      - Every logic cell of the routed netlists is followed forward to the
        flops, latches, clock gates, macros and output ports that it
        reaches. Cells that reach macro input pins and nothing else are
        counted for the slice and for the top's own logic, with the macro
        pins that they reach, together with the flops that capture an
-       unknown value in the check above.
+       unknown value in the check above. Each such cell is listed with its
+       reason (macro clock pins alone, a ``test_mode`` gate of a chip
+       enable or a cell behind one, a buffer or inverter between the fold's
+       tap and a macro pin, or none found), and the cells are counted by
+       reason for the slice, the top and the block.
    * - four-state reset simulation
      - All state starts unknown. ``tck`` is held at 0 across the ``trst_n``
        pulse and the release of ``rst_n``. After the resets no control
@@ -451,7 +456,9 @@ simulation is given a slice netlist with the chip enable of
 while shift and capture still pass. The scan capture against
 the RTL is given a slice netlist with the NOR2 before
 ``u_centre.u_hi.partial[100]`` replaced by a NAND2 (6 mismatches, at that
-flop alone) and one with a renamed flop (reported unmapped). The
+flop alone), one with a renamed flop (reported unmapped) and one in which
+the read register ``u_west.lane_bits[19]`` takes its macro output past the
+test-mode multiplexer (an unknown value at that flop alone). The
 unobserved logic report is given a missing netlist and a slice netlist
 without macros. The MBIST run with planted cells is given two copies of
 the routed top netlist, one with the fail bit of ``u_slice1/u_lane5_lo``
@@ -534,14 +541,12 @@ that loads read data capturing an unknown value.
 
 The known limits of these scripts are listed below.
 
-- In capture, a flop whose input logic is fed only by macro outputs may
-  unload an unknown value and is listed, not failed. Up to release 1.1 the
-  RTL held ``bist_fail`` and ``bist_fail_address`` of a collar where the
-  netlist gave an unknown value, and these 388 flops of the top were
-  counted apart. Which collar flops captured an unknown value depended on
-  the loaded MBIST state, so their count changed with the patterns. With
-  the bypass of release 1.2 no flop is fed by macro outputs in test mode,
-  and the list is expected to be empty (section 6.5).
+- Up to release 1.1 a flop whose input logic is fed only by macro outputs
+  could unload an unknown value in capture and was listed, not failed, and
+  the RTL held ``bist_fail`` and ``bist_fail_address`` of a collar where
+  the netlist gave an unknown value (388 flops of the top, counted apart).
+  With the bypass of release 1.2 every such flop loads a known value in
+  test mode, and the check fails on any flop that unloads an unknown value.
 - The capture simulation has no cell delays, so the 0 to 4 ns window of
   ``scan_en`` is covered by timing sign-off in capture only. The MBIST
   vector replay has no cell delays either.
