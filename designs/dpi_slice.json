@@ -49,7 +49,7 @@
       "+test=fabric_reset",
       "+test=resets",
       "+test=mbist +mbist_faults",
-      "+test=tap",
+      "+test=tap +sram_fold",
       "+test=ahb",
       "+test=rules"
     ]

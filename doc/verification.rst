@@ -173,6 +173,28 @@ The bench runs and what each checks are listed below.
        which must reach Shift-DR of IDCODE at once. Pause and Exit2 states,
        and ``MBIST_CTRL`` cleared by Test-Logic-Reset through ``tms``.
      - S2
+   * - ``tap`` with ``+sram_fold``
+     - After the TAP checks the run raises ``test_mode`` before a core reset
+       ends and works at the functional clocks with ``scan_en`` = 0. Between
+       windows it commits the entry that stands on the lane macros' write
+       data pins and writes ``ACT_DATA`` and ``DEFAULT_ACTION``. It sends 24
+       random batches (slots of every outcome, words back to back or with
+       gaps, idle data, ``m_res_ready`` high, random or in bursts), then one
+       window for each entry bit that can survive, as the lowest rule of
+       slice 0 and again of slice 1, 2 or 3, and bits 0 to 3, 7 and 9 in
+       every slice. Each record is predicted from the folds of the lane,
+       vector, context and action macros and compared in order, with a
+       latency of 11 edges where ``m_res_ready`` is high. The counters and
+       all 698 bits of ``MBIST_RESULT`` (0) are checked as well. The run
+       then returns to func without a reset, with every lo half dead and
+       every hi half open, and raises ``test_mode`` for the one edge at
+       which a single word's lane registers load, in 293 flows that reach
+       every hi entry bit in the same way. A fill of every lane macro and
+       an action commit to each action macro made in test mode must show
+       in neither part, and nor must the context writes of test mode. A
+       fold with address bit 0 inverted, and a hi lane macro whose address
+       bit 0 is inverted at every access, must each fail the run.
+     - R20
    * - ``ahb``
      - Every ERROR case (size, alignment, unmapped, read-only write,
        write-only read), IDLE and BUSY with zero-wait OKAY, ``ahb_hsel`` = 0,
@@ -185,15 +207,27 @@ The bench runs and what each checks are listed below.
        back-pressure, against the model.
      - R1, R8
 
-The runs above hold ``test_mode`` at 0, so they cannot see the read data
+The other runs hold ``test_mode`` at 0, so they cannot see the read data
 bypass of the SRAM wrappers, and a mutant in its multiplexers or XOR cells
 survives. So does a mutant that inverts a lane address bit at every access,
-because writes and reads then share the inverted address. Release 1.2 adds
-a run with ``test_mode`` = 1 and ``scan_en`` = 0 at the functional clocks
-(R20). Its checker computes each macro's fold from the dpi Classifier
-Interface, section 11.6, and compares the records, counters and
-``MBIST_RESULT`` that follow from it with those seen at the ports. No
-existing run, check or assertion is removed or loosened.
+because writes and reads then share the inverted address. Release 1.2
+therefore adds a phase with ``test_mode`` = 1 and ``scan_en`` = 0 at the
+functional clocks (R20). The sign-off command takes at most twelve runs and
+the bench already had twelve, so the phase is added to the ``tap`` run
+behind its own plusarg, ``+sram_fold``, and the run is named
+``test=tap,sram_fold``. The ``tap`` run was chosen because it is short,
+loads no tables, and ends with ``MBIST_CTRL`` cleared, which test mode
+requires. Its checker computes each macro's fold from the dpi Classifier
+Interface, sections 11.2 to 11.6, and compares the records, counters and
+``MBIST_RESULT`` that follow from it with those seen at the ports.
+
+With ``test_mode`` held at 1 the hi lanes give the same vector as the lo
+lanes, which the priority encoder prefers, so a fault in a hi lane macro
+never reaches a port. The single edge in test mode reaches them. It goes
+beyond the conditions of section 11.6 and rests on sections 11.2 to 11.4
+alone, because no macro access falls on that edge and the lane registers
+are the only read registers whose load there is used. No existing run, check or
+assertion is removed or loosened.
 
 4. Figures
 ==========

@@ -1020,4 +1020,139 @@ package dpi_model_pkg;
     return result;
   endfunction
 
+  // ====================================================================
+  // Read data in test mode
+  // ====================================================================
+
+  // With test_mode = 1 each wrapper reads a fold of its macro's input pins
+  function automatic entry_t sram_fold(entry_t write_data, logic [7:0] address, bit write_enable, bit chip_enable);
+    entry_t folded;
+    folded       = write_data;
+    folded[7:0]  = write_data[7:0] ^ address;
+    folded[8]    = write_data[8] ^ write_enable;
+    folded[9]    = write_data[9] ^ chip_enable;
+    return folded;
+  endfunction
+
+  // AND of the eight lanes of one half for a request as it stands at the lane macro pins
+  function automatic entry_t lane_fold(entry_t table_data, bit dir, logic [2:0] word, logic [31:0] data, bit valid);
+    entry_t result;
+    result = '1;
+    for (int lane = 0; lane < 8; lane++) begin
+      result &= sram_fold(table_data, {dir, word, data[4 * lane +: 4]}, 1'b0, valid);
+    end
+    return result;
+  endfunction
+
+  function automatic int lowest_set(entry_t value);
+    for (int i = 0; i < 128; i++) if (value[i]) return i;
+    return -1;
+  endfunction
+
+  // A well-framed window as the stream ports showed it. Word w is accepted
+  // at edge accept_edge[w]; next_* hold what the stream register loads one
+  // edge later, accepted or not.
+  class fold_window;
+    logic [19:0] flow;
+    bit          dir;
+    longint      accept_edge [8];
+    logic [31:0] next_data [8];
+    bit          next_valid [8];
+    bit          next_dir [8];
+    logic [7:0]  slot;
+  endclass
+
+  // Outcome of windows run with test_mode = 1 from before the core reset,
+  // with D of each slice, ACT_DATA and DEFAULT_ACTION held while they run
+  class fold_model;
+    entry_t      table_data [SLICES];
+    logic [31:0] action_data;
+    logic [31:0] default_action;
+    int unsigned windows;
+    int unsigned repeated;
+    int unsigned records;
+    int unsigned evictions;
+
+    function new();
+      windows   = 0;
+      repeated  = 0;
+      records   = 0;
+      evictions = 0;
+    endfunction
+
+    // The context write data still carry the window's own flow and direction,
+    // and no completion, from the edge after word 7
+    function logic [63:0] context_entry(fold_window window);
+      entry_t write_data;
+      write_data        = '0;
+      write_data[23:4]  = window.flow;
+      write_data[3]     = window.dir;
+      write_data[2]     = !window.dir;
+      write_data[1]     = 1'b0;
+      write_data[0]     = 1'b1;
+      return 64'(sram_fold(write_data, window.slot, 1'b0, 1'b0));
+    endfunction
+
+    // Vector of one slice half: every word's lanes, and the stored vector
+    // folded from the accumulator as it stands three edges after word 7
+    function entry_t slice_vector(int slice, fold_window window);
+      entry_t words;
+      entry_t partial;
+      entry_t lanes;
+      words   = '1;
+      partial = '1;
+      for (int w = 0; w < 8; w++) begin
+        lanes = lane_fold(table_data[slice], window.next_dir[w], 3'(w + 1), window.next_data[w], window.next_valid[w]);
+        words &= lanes;
+        if (window.accept_edge[w] <= window.accept_edge[7] - 3) partial &= lanes;
+      end
+      return words & sram_fold(partial, window.slot, 1'b0, 1'b0);
+    endfunction
+
+    // Returns 1 with the record that the window gives, 0 for none
+    function bit predict(fold_window window, output logic [63:0] record, output string outcome);
+      logic [63:0] entry;
+      bit          valid;
+      bit          done;
+      bit          seen;
+      bit          match;
+      windows++;
+      record  = '0;
+      entry   = context_entry(window);
+      valid   = entry[0];
+      done    = entry[1];
+      seen    = entry[2 + window.dir];
+      match   = entry[23:4] == window.flow;
+      if (!valid || (done && !match)) begin
+        outcome = "new";
+        return 0;
+      end
+      if (!match) begin
+        outcome = "evict";
+        records++;
+        evictions++;
+        record = {STATUS_EVICTED, 10'd0, entry[23:4], default_action};
+        return 1;
+      end
+      if (done || seen) begin
+        outcome = "repeat";
+        repeated++;
+        return 0;
+      end
+      outcome = "complete";
+      records++;
+      record  = {STATUS_NO_MATCH, 10'd0, window.flow, default_action};
+      for (int k = 0; k < SLICES; k++) begin
+        int rule;
+        rule = lowest_set(slice_vector(k, window));
+        if (rule >= 0) begin
+          record = {STATUS_MATCHED, 10'(k * SLICE_RULES + rule), window.flow,
+                    32'(sram_fold(entry_t'(action_data), 8'(rule), 1'b0, 1'b0))};
+          break;
+        end
+      end
+      return 1;
+    endfunction
+  endclass
+
 endpackage
