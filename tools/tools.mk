@@ -67,8 +67,10 @@ sim:
 
 # Each bad input must end its run with BENCH FAIL and the named finding:
 # a March C- cut after its fifth element, a reference model that drops
-# flow ID bits from the slot, and an MBIST run whose macros inject no
-# faults although the bench expects them.
+# flow ID bits from the slot, an MBIST run whose macros inject no faults
+# although the bench expects them, a test-mode fold with address bit 0
+# inverted, and one hi lane macro whose address bit 0 is inverted at
+# every access.
 SELFTEST_BENCH_DIR := $(BUILD)/sim/selftest
 
 # Arguments: case, file lists, plusargs, finding.
@@ -89,12 +91,20 @@ selftest-bench:
 	@! cmp -s rtl/common/mbist_ctrl.sv $(SELFTEST_BENCH_DIR)/mbist_ctrl.sv
 	@sed -f tests/cases/bench_model_slot_fold.sed model/dpi_model_pkg.sv > $(SELFTEST_BENCH_DIR)/dpi_model_pkg.sv
 	@! cmp -s model/dpi_model_pkg.sv $(SELFTEST_BENCH_DIR)/dpi_model_pkg.sv
+	@sed -f tests/cases/bench_sram_fold_address.sed rtl/common/mbist_collar.sv > $(SELFTEST_BENCH_DIR)/mbist_collar.sv
+	@! cmp -s rtl/common/mbist_collar.sv $(SELFTEST_BENCH_DIR)/mbist_collar.sv
+	@sed -f tests/cases/bench_lane_address_hi.sed rtl/slice/dpi_slice.sv > $(SELFTEST_BENCH_DIR)/dpi_slice.sv
+	@! cmp -s rtl/slice/dpi_slice.sv $(SELFTEST_BENCH_DIR)/dpi_slice.sv
 	$(call bench_refuses,mbist_short_run,\
 	  $(subst rtl/common/mbist_ctrl.sv,$(SELFTEST_BENCH_DIR)/mbist_ctrl.sv,$(SIM_FILES)),+test=mbist,BENCH FAIL)
 	$(call bench_refuses,model_slot_fold,\
 	  $(subst model/dpi_model_pkg.sv,$(SELFTEST_BENCH_DIR)/dpi_model_pkg.sv,$(SIM_FILES)),+test=eviction,BENCH FAIL)
 	$(call bench_refuses,mbist_faults_off,$(SIM_FILES),\
 	  $$(cat tests/cases/bench_mbist_faults_off.args),every macro faulty)
+	$(call bench_refuses,sram_fold_address,\
+	  $(subst rtl/common/mbist_collar.sv,$(SELFTEST_BENCH_DIR)/mbist_collar.sv,$(SIM_FILES)),+test=tap +sram_fold,test-mode batch)
+	$(call bench_refuses,lane_address_hi,\
+	  $(subst rtl/slice/dpi_slice.sv,$(SELFTEST_BENCH_DIR)/dpi_slice.sv,$(SIM_FILES)),+test=tap +sram_fold,test_mode at word)
 
 # ----------------------------------------------------------------------
 # Equivalence
