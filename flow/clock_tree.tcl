@@ -153,6 +153,7 @@ save_stage 4_1_cts
 set ::clock_tree_built 1
 read_timing_modes
 add_macro_hold_margin $macro_hold_margin
+add_port_hold_margin $port_hold_margin
 estimate_parasitics -placement
 report_route_stage 4_1_cts
 

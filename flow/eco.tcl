@@ -11,6 +11,7 @@ set_parasitics
 set ::clock_tree_built 1
 read_timing_modes
 add_macro_hold_margin $macro_hold_margin
+add_port_hold_margin $port_hold_margin
 set_layer_limits
 set_dont_use $repair_dont_use
 

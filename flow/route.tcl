@@ -11,6 +11,7 @@ set_parasitics
 set ::clock_tree_built 1
 read_timing_modes
 add_macro_hold_margin $macro_hold_margin
+add_port_hold_margin $port_hold_margin
 set_layer_limits
 set_dont_use $repair_dont_use
 
@@ -51,6 +52,21 @@ global_route -end_incremental
 # setup and hold near closure, because it can repair neither.
 tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $congestion_file]
 estimate_parasitics -global_routing
+
+# The fresh route moves the wires that the hold repair was timed on. On
+# the top, where the slice pins' hold targets sit near the SRAM inputs, it
+# left one path 15 ps under the repair's margin, so hold beyond the gate
+# below is repaired once more on the fresh route.
+if {[tcl::mathfunc::min [scene_slack $setup_corner min] [scene_slack $hold_corner min]] < $route_least_hold} {
+  global_route -start_incremental
+  repair_hold $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $congestion_file]
+  estimate_parasitics -global_routing
+}
 save_stage 5_1_grt
 report_route_stage 5_1_grt
 

@@ -44,10 +44,12 @@ set clock_tree_limits    {}
 
 # The SRAM wrappers' test-mode multiplexer adds a cell to every read
 # path, and the setup repair aims past it so that the read paths keep
-# the slack they had without it.
+# the slack they had without it. At 60 ps the slice signed off between
+# 101.7 and 116.4 ps over three layouts (builds r17a to r17c), at 80 ps
+# at 117.4 ps (build r17d).
 set slew_margin          10
 set cap_margin           10
-set setup_margin         60.0
+set setup_margin         80.0
 
 # Hold is repaired on global routes and finished in the ECO stage on
 # extracted parasitics, each with the margin that covers its parasitics'
@@ -56,6 +58,13 @@ set setup_margin         60.0
 # typical-only view. The specification derives all three.
 set hold_margin          7.0
 set macro_hold_margin    21.0
+
+# The registers that capture input ports take a hold uncertainty of their
+# own as well. The port budgets count from the register nearest the mean
+# clock arrival, which the flow and sign-off pick each on its own
+# extraction: on the slice of build r17b their picks differed by 8.7 ps,
+# and an input path that the ECO stage left at 8 ps missed by 0.1 ps.
+set port_hold_margin     17.0
 
 # Setup repair may take SLVT cells onto critical paths and hold repair
 # may take RVT buffers, but neither takes the other flavour.
@@ -190,6 +199,21 @@ proc read_timing_modes {} {
 
   set_mode func
   read_constraints $::env(LAYOUT_SDC)
+
+  # The top's hold targets at the slice pins raise hold requirements only,
+  # and only in the layout's own sessions.
+  global hold_floor_sdc
+  if {[info exists hold_floor_sdc] && $hold_floor_sdc ne ""} {
+    set floor_file [file join $sdc_dir $hold_floor_sdc]
+    if {![file exists $floor_file]} {
+      stop_flow "the hold targets $floor_file are missing"
+    }
+    foreach mode $timing_modes {
+      set_mode $mode
+      read_sdc $floor_file
+    }
+    set_mode func
+  }
 }
 
 # Hold at the SRAM inputs gets a margin of its own as a clock
@@ -202,6 +226,29 @@ proc add_macro_hold_margin {margin} {
       lappend pins [get_pins [$inst getName]/clk]
     }
   }
+  foreach mode [get_modes] {
+    set_mode [get_name $mode]
+    set_clock_uncertainty -hold $margin $pins
+  }
+  set_mode func
+}
+
+proc add_port_hold_margin {margin} {
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en test_mode}} {
+      lappend ports $port
+    }
+  }
+  set pins {}
+  foreach end [get_fanout -from $ports -endpoints_only -flat] {
+    set name  [get_full_name $end]
+    set split [string last / $name]
+    if {$split > 0 && [string range $name [expr {$split + 1}] end] in {D ENA}} {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]/CLK]
+    }
+  }
+  puts "port hold margin at [llength $pins] registers"
   foreach mode [get_modes] {
     set_mode [get_name $mode]
     set_clock_uncertainty -hold $margin $pins

@@ -89,3 +89,12 @@ set scan_clocks          {clk hclk}
 set scan_band_height     4.32
 set scan_route           loop
 set chain_balance        0.02
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Hold targets at the slice pins, generated from the slice budgets by
+# make slice-budget-floor, so that the hold repair gives every slice pin
+# at least its budget and not only what the slice view asks for.
+set hold_floor_sdc       slice_budget_floor.sdc
