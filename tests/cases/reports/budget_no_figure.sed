@@ -3,4 +3,4 @@
 # Budget records without any arrival at one slice pin
 # ======================================================================
 
-s/^\(pin\t[^\t]*\tscan_out\[3\]\toutput\t\)[^\t]*\t[^\t]*\t[^\t]*\t[^\t]*$/\1-\t-\t-\t-/
+s/^\(pin\t[^\t]*\twin_complete\tinput\t\)[^\t]*\t[^\t]*\t[^\t]*\t[^\t]*$/\1-\t-\t-\t-/

@@ -3,4 +3,4 @@
 # Slice budgets with one pin beyond any top
 # ======================================================================
 
-s/^\(set_output_delay .* -min \)[-0-9.]*\( \[get_ports {scan_out\[3\]}\]\)$/\1999.0\2/
+s/^\(set_input_delay .* -min \)[-0-9.]*\( \[get_ports {win_complete}\]\)$/\1999.0\2/
