@@ -173,12 +173,17 @@ report-hold-margins: scripts/hold_margins.tcl scripts/hold_margins.py scripts/re
 # section 11.5.
 BUDGET_RECORDS   := $(REPORTS_DIR)/slice_budgets
 BUDGET_MODES     := func mbist shift capture
-BUDGET_MARGIN    := 5
+BUDGET_MARGIN    := 10
 BUDGET_HOLD_UNC  := 8
 BUDGET_OUTPUT    ?= constraints/dpi_slice/hold_budgets.sdc
 BUDGET_SIGNOFF   ?= signoff/dpi_slice_budgets.toml
 BUDGET_PERIODS   := func=0.941 mbist=0.941 shift=10 capture=10
 BUDGET_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/FF.spef
+
+# The scan outputs' paths at the top end at its scan ports, where the
+# top's hold repair cannot aim at a budget, so they keep 0 ps.
+BUDGET_UNBUDGETED := scan_out
+BUDGET_FLOOR      ?= constraints/dpi_top/slice_budget_floor.sdc
 
 # Every session runs, and the count of those that failed is left in
 # "failed". Argument: records folder.
@@ -201,7 +206,25 @@ slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing
 	test $$failed -eq 0
 	@$(PYTHON) scripts/slice_budgets.py --margin $(BUDGET_MARGIN) --uncertainty $(BUDGET_HOLD_UNC) \
 	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) --budgets $(BUDGET_SIGNOFF) \
+	  $(addprefix --unbudgeted ,$(BUDGET_UNBUDGETED)) \
 	  $(addprefix --period ,$(BUDGET_PERIODS)) $(BUDGET_RECORDS)/*.txt
+
+# The top's hold targets at the slice pins, from the committed budgets and
+# a routed top of BUILD laid out without them. Like the budgets, they are
+# derived on demand and committed.
+.PHONY: slice-budget-floor
+help::
+	@echo "slice-budget-floor  hold targets of the top's repair at the slice pins, from the top of BUILD"
+
+slice-budget-floor: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
+slice-budget-floor: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
+slice-budget-floor: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
+	@mkdir -p $(BUDGET_RECORDS)
+	@rm -f $(BUDGET_RECORDS)/*.txt $(BUDGET_RECORDS)/*.log
+	@$(call budget_sessions,$(BUDGET_RECORDS)); \
+	test $$failed -eq 0
+	@$(PYTHON) scripts/slice_budgets.py --check $(BUDGET_CHECK_SDC) --floor $(BUDGET_FLOOR) \
+	  --uncertainty $(BUDGET_HOLD_UNC) --run $(notdir $(BUILD)) $(BUDGET_RECORDS)/*.txt
 
 # ----------------------------------------------------------------------
 # Slice budget check
@@ -277,9 +300,9 @@ selftest-reports: scripts/hold_buffers.tcl scripts/hold_buffers.py scripts/clock
 	  sed -f $(REPORTS_CASES)/budget_no_figure.sed $$record > $(BUDGET_SELFTEST)/no_figure/$$(basename $$record); \
 	  sed -f $(REPORTS_CASES)/budget_cut.sed $$record > $(BUDGET_SELFTEST)/cut/$$(basename $$record); \
 	done
-	$(call check_refuses,selftest-reports budget above the top,$(BUDGET_SELFTEST)/budget_raised.log,^short  scan_out\[3\] .* budget  999.0 ps,\
+	$(call check_refuses,selftest-reports budget above the top,$(BUDGET_SELFTEST)/budget_raised.log,^short  win_complete .* budget  999.0 ps,\
 	  $(call budget_check,$(BUDGET_SELFTEST)/budget_raised.sdc,$(BUDGET_RECORDS_SELFTEST)/*.txt))
-	$(call check_refuses,selftest-reports budget pin without a figure,$(BUDGET_SELFTEST)/no_figure.log,^no figure  scan_out\[3\] ,\
+	$(call check_refuses,selftest-reports budget pin without a figure,$(BUDGET_SELFTEST)/no_figure.log,^no figure  win_complete ,\
 	  $(call budget_check,$(BUDGET_CHECK_SDC),$(BUDGET_SELFTEST)/no_figure/*.txt))
 	$(call check_refuses,selftest-reports budget record missing,$(BUDGET_SELFTEST)/missing_record.log,SLICE BUDGETS FAIL: no record of the top in mode capture,\
 	  $(call budget_check,$(BUDGET_CHECK_SDC),$$(ls $(BUDGET_RECORDS_SELFTEST)/*.txt | grep -v top_capture_FF)))
