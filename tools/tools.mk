@@ -95,6 +95,8 @@ selftest-bench:
 	@! cmp -s rtl/common/mbist_collar.sv $(SELFTEST_BENCH_DIR)/mbist_collar.sv
 	@sed -f tests/cases/bench_lane_address_hi.sed rtl/slice/dpi_slice.sv > $(SELFTEST_BENCH_DIR)/dpi_slice.sv
 	@! cmp -s rtl/slice/dpi_slice.sv $(SELFTEST_BENCH_DIR)/dpi_slice.sv
+	@sed -f tests/cases/bench_scan_out_functional.sed rtl/top/dpi_top.sv > $(SELFTEST_BENCH_DIR)/dpi_top.sv
+	@! cmp -s rtl/top/dpi_top.sv $(SELFTEST_BENCH_DIR)/dpi_top.sv
 	$(call bench_refuses,mbist_short_run,\
 	  $(subst rtl/common/mbist_ctrl.sv,$(SELFTEST_BENCH_DIR)/mbist_ctrl.sv,$(SIM_FILES)),+test=mbist,BENCH FAIL)
 	$(call bench_refuses,model_slot_fold,\
@@ -105,6 +107,8 @@ selftest-bench:
 	  $(subst rtl/common/mbist_collar.sv,$(SELFTEST_BENCH_DIR)/mbist_collar.sv,$(SIM_FILES)),+test=tap +sram_fold,test-mode batch)
 	$(call bench_refuses,lane_address_hi,\
 	  $(subst rtl/slice/dpi_slice.sv,$(SELFTEST_BENCH_DIR)/dpi_slice.sv,$(SIM_FILES)),+test=tap +sram_fold,test_mode at word)
+	$(call bench_refuses,scan_out_functional,\
+	  $(subst rtl/top/dpi_top.sv,$(SELFTEST_BENCH_DIR)/dpi_top.sv,$(SIM_FILES)),+test=ahb,in the functional mode)
 
 # ----------------------------------------------------------------------
 # Equivalence
