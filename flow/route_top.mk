@@ -306,8 +306,16 @@ $(TOP_LAYOUT)/dpi_top_routed.png: $(TOP_FINAL_DEF) $(SLICE_VIEWS)/dpi_slice.lef 
 	  || { tail -5 $(TOP_LAYOUT)/picture_routed.log; exit 1; }
 	@echo "picture $@"
 
-.PHONY: route-pictures
+.PHONY: route-pictures doc-pictures
 route-pictures: $(SLICE_LAYOUT)/dpi_slice_routed.png $(TOP_LAYOUT)/dpi_top_routed.png
+
+# The documents' pictures of a build, with the README's small routed top.
+doc-pictures: layout-pictures route-pictures
+	cp $(SLICE_LAYOUT)/dpi_slice.png doc/images/dpi_slice_placed.png
+	cp $(TOP_LAYOUT)/dpi_top.png doc/images/dpi_top_placed.png
+	cp $(SLICE_LAYOUT)/dpi_slice_routed.png doc/images/dpi_slice_routed.png
+	cp $(TOP_LAYOUT)/dpi_top_routed.png doc/images/dpi_top_routed.png
+	convert $(TOP_LAYOUT)/dpi_top_routed.png -resize 320x doc/images/dpi_top_routed_small.png
 
 # ----------------------------------------------------------------------
 # Final layout targets
@@ -338,6 +346,7 @@ help::
 	@echo "eco-top          ECO stage on the routed top (TOP_ECO_PARASITICS=SS.spef FF.spef)"
 	@echo "check-final-layout  floorplan, scan and SLVT targets on both routed levels"
 	@echo "route-pictures   pictures of both routed levels"
+	@echo "doc-pictures     the documents' pictures of both levels, placed and routed, from BUILD"
 	@echo "top-views        abstract and per-corner timing views of the routed top"
 	@echo "handoff-sdc      stand-alone constraints of each mode, budgets from the routed tree"
 	@echo "check-handoff-sdc  hand-off constraints loaded and their port slacks against the modes'"
