@@ -210,7 +210,11 @@ covering test or run.
        fixed figures, and the utilization check judges the added cells.
      - floorplan log, die area goals of both levels, routed slice within 2
        points of 50% (``make check-final-layout``)
-     - open: run r17
+     - passed: the slice floorplan log gives the core as fixed figures,
+       193.374 x 291.600 um. The die areas stay at 56,913 um2 (slice) and
+       265,174 um2 (top), and both sign-offs pass their area goals of
+       57,000 and 265,500 um2. The routed slice is at 49.9% without fill
+       (r17)
    * - R17
      - A first draft declared ``clk`` and ``hclk`` exclusive in capture.
        With ``test_mode`` = 1 the ``hclk`` staging registers of the action
@@ -223,7 +227,9 @@ covering test or run.
      - Dropped from the plan. Shift and capture keep both clocks in one
        waveform and time them together (R2).
      - crossings check of the top in capture on the release 1.2 netlist
-     - open: run r17
+     - passed: the crossings check of the top's sign-off on the release
+       1.2 netlist, capture included, with ``clk`` and ``hclk`` related
+       and left to timing (r17)
    * - R18
      - Exclusive capture clocks would free no hold buffer, because the scan
        flip-flop's D pin keeps its hold arc with ``scan_en`` = 1 and shift
@@ -236,7 +242,13 @@ covering test or run.
      - As R17.
      - hold buffer report of the top by class, capture timing from
        ``scan_en`` to the ``hclk`` clock gates
-     - open: run r17
+     - passed: the test-mode bypass class holds 0 hold buffers at both
+       levels, and its 191 slice and 101 top endpoints keep at least
+       33.2 ps and 25.3 ps of hold slack at FF with every hold buffer at
+       zero delay. The top's sign-off times ``scan_en`` in capture to the
+       seven ``hclk`` clock gates of ``u_ahb``, the five staging gates
+       included, with at least +4,778 ps of setup slack at SS and
+       +201 ps of hold slack at FF (r17)
    * - R19
      - The top's hold repair closes a slice pin only to the requirement of
        the slice's timing view, which lies below the budget where the
@@ -254,7 +266,13 @@ covering test or run.
      - ``make check-slice-budgets`` in ``make signoff``, hold buffer report
        by class
      - check fails on the layouts of release 1.1 (30 pins short, r15
-       records); open: run r17
+       records). Passed: all 222 pins at or above their budgets on the
+       top of run r17 with its hold targets, the least by 5.3 ps at
+       ``tbl_data[21]`` in capture. Tops laid out without the targets left
+       36 and 16 pins short (builds r17b and r17d), so the top's hold
+       repair now aims at the budget at every budgeted pin. The scan
+       outputs carry no budget. 74 hold buffers serve the slice pins at
+       the top (r17)
    * - R20
      - A mutant that inverts bit 0 of a lane address at every access is set
        aside, because writes and reads share the inverted address. With the
@@ -267,7 +285,9 @@ covering test or run.
        computes each macro's fold from the dpi Classifier Interface.
      - mutants check of both levels, all-module and control draws, at the
        release bars
-     - open: run r17
+     - passed: the mutants check of both sign-offs, slice 28 of 30 (all
+       modules) and 19 of 20 (control), top 29 of 30 and 20 of 20, against
+       bars of 85% and 70% (r17)
 
 2. Runs
 =======
@@ -282,5 +302,7 @@ the slice's whole sign-off, which ran every bench run, the top's first
 whole sign-off, and the whole sign-off of both levels on the final layouts
 with the project's own checks.
 
-Rows R16 to R20 stay open until run r17, the layouts and sign-off of
-release 1.2, passes the test or check that covers each of them.
+Rows R16 to R20 name run r17, the layouts and sign-off of release 1.2.
+Builds r17a to r17e are the successive layouts that led to it. The
+final build of r17 gives the same slice as build r17d and the same top as
+build r17e.

@@ -516,8 +516,19 @@ fails there, with 30 of 222 pins below their budgets, the worst at
 with at least 5.0 ps to spare. Its bad inputs are a cut record, a pin
 without a figure, a raised budget and a budget line that does not parse.
 
-Run r17 will run every script above on the layouts of release 1.2, and the
-figures of section 6.5 come from that run.
+The scan shift and capture simulation with the chip enable assertion was
+also run on the layouts of release 1.1 (run r15), where every macro's chip
+enable stayed 0 throughout shift and capture.
+
+Run r17 ran the scripts on the layouts of release 1.2. Scan shift passes
+through 8 chains of 470 to 471 flops in the slice and 40 chains of 188 to
+471 at the top, the four-state reset simulation passes in its three
+scenarios, and all 77 macros pass MBIST on the routed netlists. With cells
+planted, the 8 planted macros fail at their expected addresses within
+17,856 core cycles. The vector replay compares 754 ``tdo`` bits with no
+mismatch. Flat timing passes in all 8 sessions, with setup +98.2 ps at SS
+and hold +8.2 ps at FF, and the routed slice is at 49.9% utilization
+without fill. The checks added for release 1.2 are given in section 6.5.
 
 6.3 What scan leaves unobserved
 -------------------------------
@@ -581,6 +592,18 @@ The known limits of these scripts are listed below.
   the netlist gave an unknown value (388 flops of the top, counted apart).
   With the bypass of release 1.2 every such flop loads a known value in
   test mode, and the check fails on any flop that unloads an unknown value.
+- Scan leaves 6,073 cells of the block unobserved outside the macro clock
+  pins on the layouts of release 1.2 (run r17, section 6.5): 5,996 buffers
+  and inverters between the fold's tap and the macro pins, and 77
+  ``test_mode`` gates with the cells behind them. MBIST drives through
+  the buffers and inverters on every macro access, but its fault coverage
+  was not measured.
+- The top of run r17 gives every slice pin its budget. Its hold targets
+  at the slice pins are written from an earlier top of the same slice
+  (build r17d), so a top laid out again can fall short of a budget at a
+  pin whose paths changed. ``make check-slice-budgets`` in ``make
+  signoff`` fails on such a pin, and the targets can then be written again
+  from the new top.
 - The capture simulation has no cell delays, so the 0 to 4 ns window of
   ``scan_en`` is covered by timing sign-off in capture only. The MBIST
   vector replay has no cell delays either.
@@ -614,30 +637,73 @@ r15.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 22 24 24 30
 
    * - Check
      - Release 1.1 (r15)
-     - Release 1.2 target (r17)
+     - Release 1.2 target
+     - Release 1.2 (r17)
    * - scan capture against the RTL, both levels
      - no mismatch, 2,304 X flops in a slice and 9,661 in the block, and
        388 collar flops of the top counted apart
      - no mismatch and no X flop, the collar flops of the top included
+     - met: no mismatch and no X flop, slice 16 captures of 3,762 flops,
+       top 16 ``clk`` and 16 ``hclk`` captures of 16,555 flops
    * - unobserved logic report
      - 11,977 cells in the block
      - only cells that reach macro clock pins alone, each listed with its
        reason
+     - missed: 6,154 cells in the block, 6,073 of them outside the macro
+       clock pins (slice 1,482 of 14,583 cells, top 226 of 9,094), each
+       listed with its reason
    * - macro chip enable in the scan shift and capture simulations
-     - not checked
+     - 0 at every macro: 18 macros at 298,350 clock edges (slice), 77 at
+       2,476,243 (top)
      - 0 at every macro throughout shift and capture
+     - met: 18 macros at 298,350 clock edges (slice), 77 at 2,476,243
+       (top)
    * - slice pin budget check in ``make signoff``
      - 30 of 222 pins below their budget at FF
      - no pin of the 222 below its budget on the final top, in every mode
+     - met: 222 pins at or above their budgets in 4 modes, the least by
+       5.3 ps at ``tbl_data[21]`` (capture, ``u_slice0``)
    * - bench run with ``test_mode`` = 1 (section 3)
      - none
      - passes on the RTL and the routed netlists, and the mutants check of
        both levels, all-module and control draws, passes at the release
        bars
+     - met: passes on the RTL and the routed netlists of both levels;
+       mutants slice 28 of 30 and 19 of 20, top 29 of 30 and 20 of 20
+
+The unobserved cells of run r17 are listed below by reason.
+
+=====================================  ======  =====  =====
+Reason                                 Slice   Top    Block
+=====================================  ======  =====  =====
+macro clock pins alone                 19      5      81
+``test_mode`` gate or a cell behind    17      9      77
+buffer or inverter at a macro pin      1,446   212    5,996
+none found                             0       0      0
+=====================================  ======  =====  =====
+
+The block counts four slices and the top's own cells. The ``test_mode``
+gates cannot be observed by scan, which holds ``test_mode`` at 1. The
+buffers and inverters stand between the fold's tap and the macro pins:
+the fold reads the collar outputs in the netlist, and synthesis and the
+layout's repairs place these cells behind that point, where only the
+macros read them.
+
+The target was missed in three attempts. The fold at the collar outputs
+gives the 6,154 cells above (run r17). Moving the fold's taps onto the
+macro pin nets after the layout's repairs, tried on a copy of a slice
+layout outside the flow, left 911 of the 1,446 buffers and inverters of
+the slice (about 3,989 cells in the block). Those left are inverters that
+synthesis put between collar outputs shared by several pins and pins of
+the opposite polarity, which no move of a tap removes. With synthesis
+keeping every macro data pin net, the fold read none of the 2,466 pin
+nets of a slice, because each pin net then reached only its pin, which
+is worse. The miss stays listed among the open sign-off items with its
+figure and cause.
 
 7. Continuous integration
 =========================
