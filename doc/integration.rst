@@ -272,14 +272,17 @@ asynchronous resets and the clock crossings are constrained as in the mode
 constraints (section 3.2).
 
 Inside the block, each slice is closed alone against minimum delays at its
-pins that the top provides. They were read off the signed-off top of
-release 1.0 at FF in every mode, with the top's hold buffers at zero
+pins that the top provides. They were read off the first routed top of
+release 1.2 at FF in every mode, with the top's hold buffers at zero
 delay, and each pin takes its least figure over the four slices, less
-5 ps. The dpi Classifier Specification, section 11.5, derives them and
-lists them by port. They are 18 to 79 ps on most inputs and 39 to 246 ps
-on the outputs, against 0 ps before release 1.1. A new top layout must
-keep them, which flat timing of the block at SS and FF in every mode
-checks (``make check-flat-timing``).
+10 ps. The dpi Classifier Specification, section 11.5, derives them and
+lists them by port. They are 25 to 91 ps on most inputs, -4 to 52 ps on
+``tbl_data`` and ``tbl_valid``, 4 to 18 ps on ``scan_in`` and 28 to
+58 ps on the outputs. The scan outputs carry no budget. The top's hold
+repair aims at every budget, and ``make check-slice-budgets`` compares every
+pin with the routed top at FF in every mode. Flat timing of the block at
+SS and FF in every mode also times the real paths (``make
+check-flat-timing``).
 
 6. Test
 =======
@@ -471,22 +474,31 @@ The limits below are known at hand-off.
 - Paths through the SRAM macros rest on their typical-only timing views
   with a 10% derate, so their slack and the macros' power are estimates.
 - Up to release 1.1 scan did not observe the logic that ends only at SRAM
-  inputs (11,977 cells in the block, 2,780 of 10,771 in a slice and 857
-  of 8,603 at the top, run r15), and 9,661 flops that load SRAM outputs
-  captured an unknown value, because ``test_mode`` keeps the macros
-  disabled. Release 1.2 folds the macro inputs into the read data in test
-  mode (section 6.1), at the cost of a multiplexer on each 941 ps read
-  path. Only the cells that reach the macro clock pins alone stay
-  unobserved, and the figures of release 1.2 come from run r17.
+  inputs (11,977 cells in the block, run r15), and 9,661 flops that load
+  SRAM outputs captured an unknown value, because ``test_mode`` keeps the
+  macros disabled. Release 1.2 folds the macro inputs into the read data
+  in test mode (section 6.1), at the cost of a multiplexer on each 941 ps
+  read path, and no flop captures an unknown value.
+- Scan still leaves 6,073 cells of the block unobserved outside the macro
+  clock pins (run r17). 5,996 of them are buffers and inverters that
+  synthesis and the layout's repairs placed between the fold's tap at the
+  collar outputs and the macro pins, and the other 77 are ``test_mode``
+  gates of the chip enables and the cells behind them. A fault in one of
+  these buffers or inverters reaches only its macro pin. MBIST drives
+  through them on every macro access, but no MBIST fault coverage was
+  measured.
 - The sign-off DRC deck runs on sampled windows of the die. The README
   gives the share of each die that the deck has seen.
-- Hold repair leaves 1,853 hold buffers in each slice and 1,568 at the
-  top, most of them for the derived margins and the SRAMs' typical-only
-  view (run r15).
-- The slice pin budgets of section 5 were read off the top of release
-  1.0, and the top of release 1.1 gives 30 of the 222 pins less than
-  their budget. Flat timing passes with at least 43.1 ps of hold slack
-  into and 68.4 ps out of every slice at FF. From release 1.2 ``make
-  signoff`` also compares every pin's budget with the routed top at FF in
-  every mode (``make check-slice-budgets``) and fails on a pin below it.
+- Hold repair leaves 1,520 hold buffers in each slice and 1,711 at the
+  top, 7,791 in the block, most of them for the derived margins and the
+  SRAMs' typical-only view (run r17).
+- The routed top of release 1.2 gives all 222 slice pins at least their
+  budgets of section 5, the least by 5.3 ps at ``tbl_data[21]`` in
+  capture (``make check-slice-budgets``, run r17). Two earlier tops of
+  the same release, laid out without hold targets, left 36 and 16 pins
+  short, so the top's hold repair aims at the budget at every budgeted
+  slice pin.
+  Those targets are written from an earlier top of the same slice. A
+  top laid out again must pass ``make check-slice-budgets``, which ``make
+  signoff`` runs and which fails on any pin below its budget.
 - The IDCODE manufacturer code is 0 (section 6.2).

@@ -394,8 +394,11 @@ through the collars into the read registers, whose hold is closed at FF
 like any other path.
 
 The cells whose logic reaches only the macros' clock pins remain
-unobserved by scan. The unobserved-logic report lists each of them with its
-reason (dpi Verification Plan, section 6).
+unobserved by scan. So do the ``test_mode`` gates of the chip enables, and
+the buffers and inverters that synthesis and the layout place between the
+fold's tap at the collar outputs and the macro pins (6,073 cells in the
+block outside the clock pins, run r17). The unobserved-logic report lists
+each of them with its reason (dpi Verification Plan, section 6.5).
 
 9. Floorplan and clocking
 =========================
@@ -546,8 +549,8 @@ once taps are counted.
 LVT is the base flavour. SLVT goes only to critical paths and to at most 32%
 of the cells of each level. RVT may serve hold buffers.
 
-11.4 Hold margins
------------------
+11.4 Repair margins
+-------------------
 
 Sign-off times hold at FF with the constraints' 8 ps of uncertainty on
 its own extraction. The layout flow repairs hold twice, first on global
@@ -595,6 +598,24 @@ also padded endpoints that met the margin narrowly and aimed beyond it,
 which took about half of the slice's hold buffers (run r15). The hold
 repair may not lower the worst setup slack that it finds.
 
+The registers that capture input ports, other than ``scan_en`` and
+``test_mode``, are timed in the flow with 17 ps of hold uncertainty in
+place of 8 ps at both levels. A port's minimum delay counts from the
+register nearest the mean clock arrival, and the flow and sign-off each
+pick that register on their own extraction. On the slice of build r17b
+their picks were 8.7 ps apart, and an input path that the ECO stage had
+closed at 8 ps missed sign-off by 0.1 ps. The 8 ps of the constraints
+plus those 8.7 ps give 16.7 ps, which is rounded up to 17 ps.
+
+The setup repair after the clock tree and on global routes aims 80 ps
+above the constraints. The test-mode multiplexer of section 8.4 adds a
+cell to every read path of the macros. With the repair aiming at 10 ps,
+as in release 1.1, the slice's worst compare path read 53 ps on global
+routes, where it had read 92 ps without the multiplexer. At 60 ps the
+slice signed off at +101.7 to +116.4 ps over three layouts (builds r17a
+to r17c of run r17), and at 80 ps at +117.4 ps (run r17), against the
++117.6 ps of release 1.1 (run r15).
+
 11.5 Slice hold budgets
 -----------------------
 
@@ -607,49 +628,87 @@ register in the slice alone. For an output it is the top's worst hold
 slack through the pin plus the hold uncertainty, less the slice's own
 clock-to-pin delay in the top, plus the late arrival at the reference
 register. Each pin takes the least figure over the four slice instances
-and the four modes at FF, read on the signed-off top of release 1.0 with
-sign-off's extraction and with the top's hold buffers at zero delay, so
-that a new top without them still meets the figure. The clock
-reconvergence credit between the top's clock and the slice's clock pin is
-not taken (18.7 ps on the first slice's ``tbl_data`` pins), and 5 ps more
-are taken off for the changes of a new top layout.
+and the four modes at FF, read with sign-off's extraction and with the
+top's hold buffers at zero delay, so that a new top without them still
+meets the figure. The clock reconvergence credit between the top's clock
+and the slice's clock pin is not taken (18.7 ps on the first slice's
+``tbl_data`` pins of release 1.0).
+
+Release 1.2 reads the figures off its first routed top (build r17a of run
+r17), whose slice was closed against the budgets of release 1.1. A
+margin is then taken off for the change that a new top layout brings.
+It was measured between the first two tops of this release (builds r17a
+and r17b), pin by pin on the figures before any margin. The pins whose
+figure fell are counted below.
+
+=======================  =========
+Fall of the figure       Pins
+=======================  =========
+more than 5 ps           36 of 222
+more than 10 ps          24
+more than 20 ps          7
+more than 40 ps          2
+=======================  =========
+
+The median change was +0.3 ps, and the largest fall 55.1 ps at
+``scan_out[0]``.
+
+A margin of 55 ps, which would cover every pin, would cost the slice at
+least one hold buffer on each port endpoint that already fails hold at
+0 ps (101 in release 1.1). The margin is 10 ps instead, where release
+1.1 took 5 ps, and the top covers the rest. Its layout reads hold targets
+at every budgeted slice pin (``make slice-budget-floor``), which raise the
+hold requirement of the pin's paths so that the top's hold repair aims at
+the pin's budget and not only at the requirement of the slice's timing
+view. The targets are written
+from a routed top of the same slice. Without them the tops of builds r17b
+and r17d, with margins of 5 and 10 ps, left 36 and 16 pins below their
+budgets, by up to 50.1 and 28.1 ps. With them the top of run r17 gives all 222 pins their budgets,
+the least by 5.3 ps at ``tbl_data[21]`` in capture.
+
+The scan outputs carry no budget and keep the boundary constraints'
+0 ps. Their paths at the top end at the top's own ``scan_out`` ports,
+where a minimum delay drops the reference clock, so the top's repair
+cannot aim at a budget there. The slice meets hold at these pins without
+one, and the largest change between the two tops was at one of them.
 
 ``make slice-budgets`` writes the budgets into the slice's constraints,
-and each pin's figure before the 5 ps into the slice's sign-off
+and each pin's figure before the 10 ps into the slice's sign-off
 configuration as its port budget, which the constraints must not exceed.
-They are listed below in ps as the least and greatest over the bits of
-each port. Pins without a figure keep 0 ps. Flat timing of the whole
-block at SS and FF in every mode is the check that the budgets hold.
+Pins without a figure keep 0 ps. ``make check-slice-budgets`` in ``make
+signoff`` compares every pin's budget with the early arrival that the
+routed top gives it at FF, with its hold buffers, in every mode.
 
-The budgets are listed below.
+The budgets of release 1.2 are listed below in ps as the least and
+greatest over the bits of each port.
 
 ============  =========  ====  =====  ========
 Port          Direction  Bits  Least  Greatest
 ============  =========  ====  =====  ========
-bist_start    input      1     30.5   30.5
-req_data      input      32    21.7   79.1
-req_dir       input      1     57.4   57.4
-req_last      input      1     66.8   66.8
-req_slot      input      8     46.2   70.8
-req_valid     input      1     41.6   41.6
-req_word      input      3     42.7   44.2
-rst_n         input      1     46.8   46.8
-scan_en       input      1     21.7   21.7
-scan_in       input      8     18.1   61.4
-tbl_addr      input      8     39.7   57.6
-tbl_all       input      1     39.6   39.6
-tbl_data      input      128   -1.4   44.8
-tbl_sel       input      4     29.8   55.2
-tbl_valid     input      1     8.9    8.9
-win_complete  input      1     70.2   70.2
-win_drop      input      1     52.8   52.8
-win_new       input      1     50.6   50.6
-win_valid     input      1     45.5   45.5
-bist_done     output     1     52.7   52.7
-res_hit       output     1     42.8   42.8
-res_rule      output     8     38.5   45.1
-res_valid     output     1     64.0   64.0
-scan_out      output     8     163.4  246.5
+bist_start    input      1     26.4   26.4
+req_data      input      32    31.5   91.1
+req_dir       input      1     56.3   56.3
+req_last      input      1     56.9   56.9
+req_slot      input      8     55.4   78.9
+req_valid     input      1     38.9   38.9
+req_word      input      3     35.6   43.5
+rst_n         input      1     33.4   33.4
+scan_en       input      1     25.4   25.4
+scan_in       input      8     4.3    18.3
+tbl_addr      input      8     32.2   43.4
+tbl_all       input      1     42.5   42.5
+tbl_data      input      128   -0.9   51.9
+tbl_sel       input      4     41.4   43.5
+tbl_valid     input      1     -3.9   -3.9
+win_complete  input      1     61.5   61.5
+win_drop      input      1     39.2   39.2
+win_new       input      1     40.8   40.8
+win_valid     input      1     59.2   59.2
+bist_done     output     1     58.4   58.4
+res_hit       output     1     37.9   37.9
+res_rule      output     8     28.0   48.6
+res_valid     output     1     42.9   42.9
+scan_out      output     8     none   none
 ============  =========  ====  =====  ========
 
 12. Sizes and margins
