@@ -456,14 +456,14 @@ The key figures of the signed-off block are listed below.
 Item                            Value                            Run
 ==============================  ===============================  ==========
 die                             430.0 x 616.7 um (0.265 mm2)     r06
-placed instances, taps and      109,053, of them 8,980 hold      r15
+placed instances, taps and      124,791, of them 7,791 hold      r17
 SRAMs included                  buffers
 SRAM macros                     77                               r06
-power at TT on the workload     473.6 mW                         r15
+power at TT on the workload     473.7 mW                         r17
 latency                         11 core cycles                   r06
 throughput                      1 window per 8 core cycles       r06
-MBIST start to result           17,856 core cycles               r15
-setup / hold, flat              +58.7 ps at SS / +8.3 ps at FF   r15
+MBIST start to result           17,856 core cycles               r17
+setup / hold, flat              +98.2 ps at SS / +8.2 ps at FF   r17
 ==============================  ===============================  ==========
 
 9. Known limits

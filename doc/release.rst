@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    release.rst
-   Releases 1.0 and 1.1 of the dpi classifier block
+   Releases 1.0, 1.1 and 1.2 of the dpi classifier block
    ----------------------------------------------------------------------
 
 #############################
@@ -211,3 +211,86 @@ release recovers. The following are new.
   typical-only view asks for (run r15).
 - The equivalence self-test decided in every loaded trial at 2 threads.
   How one CI run at 4 threads ended without an answer was not reproduced.
+
+6. Release 1.2
+==============
+
+Release 1.2 lets scan capture observe the logic in front of the SRAMs and
+makes the top give every slice pin its budget. Its layouts are those of
+run r17, signed off at both levels with every test of the routed netlists
+passing. The RTL freeze is declared again at commit 1653976.
+
+6.1 Changes
+-----------
+
+- With ``test_mode`` at 1, each SRAM wrapper returns a fold of its macro's
+  input pins as read data (dpi Classifier Specification, section 8.4), and
+  the collars' compare reads it. No flip-flop was added; with
+  ``test_mode`` at 0 function, latency, throughput and MBIST are
+  unchanged.
+- The testbench's tap run takes ``+sram_fold``, a phase at the functional
+  clocks with ``test_mode`` at 1 whose checker predicts every record from
+  the folds. The scan output check moved into the bench module, where it
+  runs at every functional clock.
+- The slice floorplan takes the frozen core as fixed figures.
+- The slice's timing views are written with the bypass deselected, so
+  that their minimum period is that of the functional modes.
+- The slice pin budgets were derived again from the first top of this
+  release, less 10 ps, with the scan outputs left at 0 ps, and the top's
+  hold repair aims at every budget through generated hold targets. ``make
+  check-slice-budgets`` in ``make signoff`` fails on any pin below its
+  budget.
+- The shift and capture constraints of the top no longer time hold at the
+  macros' address, write enable and write data pins, which the chip
+  enable, held low there, makes the macros ignore; the scan simulations
+  fail if any chip enable leaves 0.
+- The setup repair aims at 80 ps, past the read-path multiplexer, and the
+  registers that capture input ports take 17 ps of hold uncertainty in the
+  flow (dpi Classifier Specification, section 11.4).
+
+The committed small views of the hand-off were rebuilt: both scan chain
+files, the top's Liberty views and the 12 constraint files changed.
+
+6.2 Figures
+-----------
+
+The figures of releases 1.1 and 1.2 are listed below. Setup is at SS and
+hold at FF; area and power are at TT on the workload.
+
+==========================================  =================  =================
+Item                                        Release 1.1 (r15)  Release 1.2 (r17)
+==========================================  =================  =================
+flops capturing X in scan capture, block    9,661              0
+cells that scan leaves unobserved, block    11,977             6,154
+slice pins below their budget on the top    30 of 222          0 of 222
+hold buffers, block                         8,980              7,791
+placed instances, taps and SRAMs            109,053            124,791
+standard-cell area, block                   10,774.6 um2       12,098.6 um2
+leakage power, block                        10.019 mW          10.109 mW
+total power, block                          473.6 mW           473.7 mW
+setup / hold, slice                         +117.6 / +7.8 ps   +117.4 / +3.0 ps
+setup / hold, top                           +92.5 / +7.5 ps    +118.3 / +7.8 ps
+setup / hold, flat hierarchy                +58.7 / +8.3 ps    +98.2 / +8.2 ps
+clk insertion, flat, SS mean / skew         511.1 / 60.2 ps    519.5 / 66.1 ps
+SLVT share, slice / top                     0.2% / 2.8%        9.3% / 7.0%
+die area, slice / top                       56,913 / 265,174   56,913 / 265,174
+                                            um2                um2
+MBIST, routed netlists                      17,856 cycles      17,856 cycles
+scan capture against the RTL                0 mismatches       0 mismatches
+==========================================  =================  =================
+
+6.3 Open items and known limits
+-------------------------------
+
+- Scan leaves 6,154 cells of the block unobserved, 6,073 of them outside
+  the macro clock pins: the buffers and inverters that synthesis and the
+  layout's repairs put between the fold's tap and the macro pins, and the
+  ``test_mode`` gates, which scan holds constant. MBIST drives the macro
+  pins through them, but its coverage of them was not measured. The item
+  is open in ``signoff/pending`` under ``dpi:scan_unobserved`` (run r17).
+- The top's hold targets at the slice pins were generated from a top laid
+  out around the same slice but without them (build r17d). A new slice
+  layout needs them generated again; ``make check-slice-budgets`` fails
+  where they no longer hold.
+- The limits of section 4 on typical-only SRAM views, sampled DRC windows
+  and simulations without cell delays still hold.

@@ -769,9 +769,9 @@ latency                        14 cycles        11 cycles      11 (r04)
 throughput                     8 cycles/window  8              8 (r04)
 MBIST, start to result         40,000 cycles    17,830         18,045 (r04)
 channel between slices         12 um            10 um          10.1 um (r06)
-slice utilization              50%              50%            49.4% (r15)
-static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   1.19% at 1.0x (r15)
-SLVT share                     32%              critical only  0.2%, 2.8% (r15)
+slice utilization              50%              50%            49.9% (r17)
+static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   1.18% at 1.0x (r17)
+SLVT share                     32%              critical only  9.3%, 7.0% (r17)
 =============================  ===============  =============  ====================
 
 12.4 RTL freeze

@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         464.4     528.1  u_spine.tbl_data[87]$_DFF_P_/CLK
-# hclk   SS         485.6     549.6  u_ahb.g_table_word[3].stored[19]$_DFF_P_/CLK
-# tck    SS         454.6     516.3  u_tap.result_shift[73]$_DFF_P_/CLK
+# clk    SS         464.3     529.5  u_context.decide_valid$_SDFF_PP0_/CLK
+# hclk   SS         483.4     548.4  u_ahb.g_table_word[3].stored[2]$_DFF_P_/CLK
+# tck    SS         455.3     516.9  u_tap.result_shift[57]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -46,6 +46,16 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
 # fall before the capture edge and its rise after it are timed at every
 # scan flip-flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+
+# test_mode holds the chip enable (ce_in) of every macro low, so the
+# macros ignore their address, write enable and write data pins and the
+# hold checks there are dropped. Setup at these pins stays timed, and the
+# scan shift and capture simulations fail if any ce_in leaves 0.
+set_false_path -hold -to [get_pins {u_*.u_ram/addr_in[*] u_*.u_ram/we_in u_*.u_ram/wd_in[*]}]
 
 # ----------------------------------------------------------------------
 # Environment, ports and crossings
@@ -80,10 +90,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4528.1 $core_inputs
-set_input_delay  -clock clk -min 464.4  $core_inputs
-set_output_delay -clock clk -max 3471.9 $core_outputs
-set_output_delay -clock clk -min -464.4 $core_outputs
+set_input_delay  -clock clk -max 4529.5 $core_inputs
+set_input_delay  -clock clk -min 464.3  $core_inputs
+set_output_delay -clock clk -max 3470.5 $core_outputs
+set_output_delay -clock clk -min -464.3 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -92,10 +102,10 @@ set_output_delay -clock clk -min -464.4 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4549.6 $bus_inputs
-set_input_delay  -clock hclk -min 485.6  $bus_inputs
-set_output_delay -clock hclk -max 3450.4 $bus_outputs
-set_output_delay -clock hclk -min -485.6 $bus_outputs
+set_input_delay  -clock hclk -max 4548.4 $bus_inputs
+set_input_delay  -clock hclk -min 483.4  $bus_inputs
+set_output_delay -clock hclk -max 3451.6 $bus_outputs
+set_output_delay -clock hclk -min -483.4 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -104,10 +114,10 @@ set_output_delay -clock hclk -min -485.6 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8516.3 $tap_inputs
-set_input_delay  -clock tck -min 454.6  $tap_inputs
-set_output_delay -clock tck -max 7483.7 $tap_outputs
-set_output_delay -clock tck -min -454.6 $tap_outputs
+set_input_delay  -clock tck -max 8516.9 $tap_inputs
+set_input_delay  -clock tck -min 455.3  $tap_inputs
+set_output_delay -clock tck -max 7483.1 $tap_outputs
+set_output_delay -clock tck -min -455.3 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         347.1     395.3  u_result_fifo.g_entry[0].stored[23]$_DFF_P_/CLK
-# hclk   TT         360.1     406.9  u_ahb.g_table_word[3].stored[12]$_DFF_P_/CLK
-# tck    TT         343.1     388.7  u_tap.result_shift[147]$_DFF_P_/CLK
+# clk    TT         348.2     396.5  u_context.read_flow[13]$_DFF_P_/CLK
+# hclk   TT         359.0     406.2  u_ahb.g_table_word[1].stored[20]$_DFF_P_/CLK
+# tck    TT         342.3     388.2  u_tap.result_shift[85]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -46,6 +46,16 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
 # fall before the capture edge and its rise after it are timed at every
 # scan flip-flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+
+# test_mode holds the chip enable (ce_in) of every macro low, so the
+# macros ignore their address, write enable and write data pins and the
+# hold checks there are dropped. Setup at these pins stays timed, and the
+# scan shift and capture simulations fail if any ce_in leaves 0.
+set_false_path -hold -to [get_pins {u_*.u_ram/addr_in[*] u_*.u_ram/we_in u_*.u_ram/wd_in[*]}]
 
 # ----------------------------------------------------------------------
 # Environment, ports and crossings
@@ -80,10 +90,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4395.3 $core_inputs
-set_input_delay  -clock clk -min 347.1  $core_inputs
-set_output_delay -clock clk -max 3604.7 $core_outputs
-set_output_delay -clock clk -min -347.1 $core_outputs
+set_input_delay  -clock clk -max 4396.5 $core_inputs
+set_input_delay  -clock clk -min 348.2  $core_inputs
+set_output_delay -clock clk -max 3603.5 $core_outputs
+set_output_delay -clock clk -min -348.2 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -92,10 +102,10 @@ set_output_delay -clock clk -min -347.1 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4406.9 $bus_inputs
-set_input_delay  -clock hclk -min 360.1  $bus_inputs
-set_output_delay -clock hclk -max 3593.1 $bus_outputs
-set_output_delay -clock hclk -min -360.1 $bus_outputs
+set_input_delay  -clock hclk -max 4406.2 $bus_inputs
+set_input_delay  -clock hclk -min 359.0  $bus_inputs
+set_output_delay -clock hclk -max 3593.8 $bus_outputs
+set_output_delay -clock hclk -min -359.0 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -104,10 +114,10 @@ set_output_delay -clock hclk -min -360.1 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8388.7 $tap_inputs
-set_input_delay  -clock tck -min 343.1  $tap_inputs
-set_output_delay -clock tck -max 7611.3 $tap_outputs
-set_output_delay -clock tck -min -343.1 $tap_outputs
+set_input_delay  -clock tck -max 8388.2 $tap_inputs
+set_input_delay  -clock tck -min 342.3  $tap_inputs
+set_output_delay -clock tck -max 7611.8 $tap_outputs
+set_output_delay -clock tck -min -342.3 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         464.4     528.1  u_spine.tbl_data[87]$_DFF_P_/CLK
-# hclk   SS         485.6     549.6  u_ahb.g_table_word[3].stored[19]$_DFF_P_/CLK
-# tck    SS         454.6     516.3  u_tap.result_shift[73]$_DFF_P_/CLK
+# clk    SS         464.3     529.5  u_context.decide_valid$_SDFF_PP0_/CLK
+# hclk   SS         483.4     548.4  u_ahb.g_table_word[3].stored[2]$_DFF_P_/CLK
+# tck    SS         455.3     516.9  u_tap.result_shift[57]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -94,18 +94,18 @@ set_load 5.0 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set stream_outputs [get_ports s_axis_tready]
 
-set_input_delay  -clock clk -max 904.1 $stream_inputs
-set_input_delay  -clock clk -min 464.4 $stream_inputs
-set_output_delay -clock clk -max -152.1 $stream_outputs
-set_output_delay -clock clk -min -464.4 $stream_outputs
+set_input_delay  -clock clk -max 905.5 $stream_inputs
+set_input_delay  -clock clk -min 464.3 $stream_inputs
+set_output_delay -clock clk -max -153.5 $stream_outputs
+set_output_delay -clock clk -min -464.3 $stream_outputs
 
 set result_inputs  [get_ports m_res_ready]
 set result_outputs [get_ports {m_res_valid m_res_data[*]}]
 
-set_input_delay  -clock clk -max 952.1 $result_inputs
-set_input_delay  -clock clk -min 464.4 $result_inputs
-set_output_delay -clock clk -max -104.1 $result_outputs
-set_output_delay -clock clk -min -464.4 $result_outputs
+set_input_delay  -clock clk -max 953.5 $result_inputs
+set_input_delay  -clock clk -min 464.3 $result_inputs
+set_output_delay -clock clk -max -105.5 $result_outputs
+set_output_delay -clock clk -min -464.3 $result_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -114,10 +114,10 @@ set_output_delay -clock clk -min -464.4 $result_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 1487.6 $bus_inputs
-set_input_delay  -clock hclk -min 485.6 $bus_inputs
-set_output_delay -clock hclk -max 388.4 $bus_outputs
-set_output_delay -clock hclk -min -485.6 $bus_outputs
+set_input_delay  -clock hclk -max 1486.4 $bus_inputs
+set_input_delay  -clock hclk -min 483.4 $bus_inputs
+set_output_delay -clock hclk -max 389.6 $bus_outputs
+set_output_delay -clock hclk -min -483.4 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -126,10 +126,10 @@ set_output_delay -clock hclk -min -485.6 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8516.3 $tap_inputs
-set_input_delay  -clock tck -min 454.6  $tap_inputs
-set_output_delay -clock tck -max 7483.7 $tap_outputs
-set_output_delay -clock tck -min -454.6 $tap_outputs
+set_input_delay  -clock tck -max 8516.9 $tap_inputs
+set_input_delay  -clock tck -min 455.3  $tap_inputs
+set_output_delay -clock tck -max 7483.1 $tap_outputs
+set_output_delay -clock tck -min -455.3 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

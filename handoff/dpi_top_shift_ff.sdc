@@ -20,9 +20,9 @@
 # at FF only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    FF         280.2     318.4  u_spine.tbl_valid[1]$_SDFF_PP0_/CLK
-# hclk   FF         285.1     321.0  u_ahb.table_address[12]$_DFFE_PP_/CLK
-# tck    FF         284.2     320.1  u_tap.control_shift[1]$_DFFE_PP_/CLK
+# clk    FF         281.7     320.1  u_ctx.u_collar.bist_fail_address[1]$_SDFFE_PP0P_/CLK
+# hclk   FF         285.0     321.7  u_ahb.table_address[4]$_DFFE_PP_/CLK
+# tck    FF         277.4     312.2  u_tap.idcode_shift[24]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -45,6 +45,16 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
 # The tester holds scan enable and test mode high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+
+# test_mode holds the chip enable (ce_in) of every macro low, so the
+# macros ignore their address, write enable and write data pins and the
+# hold checks there are dropped. Setup at these pins stays timed, and the
+# scan shift and capture simulations fail if any ce_in leaves 0.
+set_false_path -hold -to [get_pins {u_*.u_ram/addr_in[*] u_*.u_ram/we_in u_*.u_ram/wd_in[*]}]
 
 # ----------------------------------------------------------------------
 # Environment, ports and crossings
@@ -79,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4318.4 $core_inputs
-set_input_delay  -clock clk -min 280.2  $core_inputs
-set_output_delay -clock clk -max 3681.6 $core_outputs
-set_output_delay -clock clk -min -280.2 $core_outputs
+set_input_delay  -clock clk -max 4320.1 $core_inputs
+set_input_delay  -clock clk -min 281.7  $core_inputs
+set_output_delay -clock clk -max 3679.9 $core_outputs
+set_output_delay -clock clk -min -281.7 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -91,10 +101,10 @@ set_output_delay -clock clk -min -280.2 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4321.0 $bus_inputs
-set_input_delay  -clock hclk -min 285.1  $bus_inputs
-set_output_delay -clock hclk -max 3679.0 $bus_outputs
-set_output_delay -clock hclk -min -285.1 $bus_outputs
+set_input_delay  -clock hclk -max 4321.7 $bus_inputs
+set_input_delay  -clock hclk -min 285.0  $bus_inputs
+set_output_delay -clock hclk -max 3678.3 $bus_outputs
+set_output_delay -clock hclk -min -285.0 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -103,10 +113,10 @@ set_output_delay -clock hclk -min -285.1 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8320.1 $tap_inputs
-set_input_delay  -clock tck -min 284.2  $tap_inputs
-set_output_delay -clock tck -max 7679.9 $tap_outputs
-set_output_delay -clock tck -min -284.2 $tap_outputs
+set_input_delay  -clock tck -max 8312.2 $tap_inputs
+set_input_delay  -clock tck -min 277.4  $tap_inputs
+set_output_delay -clock tck -max 7687.8 $tap_outputs
+set_output_delay -clock tck -min -277.4 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

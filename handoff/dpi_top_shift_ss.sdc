@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         466.1     526.0  u_spine.req_data[23]$_DFF_P_/CLK
-# hclk   SS         485.6     548.8  u_ahb.u_status_sync.data_out[0]$_DFF_P_/CLK
-# tck    SS         467.0     527.1  u_tap.idcode_shift[7]$_DFFE_PP_/CLK
+# clk    SS         463.2     528.6  u_context.read_flow[18]$_DFF_P_/CLK
+# hclk   SS         483.3     547.4  u_ahb.table_address[3]$_DFFE_PP_/CLK
+# tck    SS         463.3     522.0  u_tap.idcode_shift[24]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -45,6 +45,16 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
 # The tester holds scan enable and test mode high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+
+# test_mode holds the chip enable (ce_in) of every macro low, so the
+# macros ignore their address, write enable and write data pins and the
+# hold checks there are dropped. Setup at these pins stays timed, and the
+# scan shift and capture simulations fail if any ce_in leaves 0.
+set_false_path -hold -to [get_pins {u_*.u_ram/addr_in[*] u_*.u_ram/we_in u_*.u_ram/wd_in[*]}]
 
 # ----------------------------------------------------------------------
 # Environment, ports and crossings
@@ -79,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4525.9 $core_inputs
-set_input_delay  -clock clk -min 466.1  $core_inputs
-set_output_delay -clock clk -max 3474.1 $core_outputs
-set_output_delay -clock clk -min -466.1 $core_outputs
+set_input_delay  -clock clk -max 4528.6 $core_inputs
+set_input_delay  -clock clk -min 463.2  $core_inputs
+set_output_delay -clock clk -max 3471.4 $core_outputs
+set_output_delay -clock clk -min -463.2 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -91,10 +101,10 @@ set_output_delay -clock clk -min -466.1 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4548.8 $bus_inputs
-set_input_delay  -clock hclk -min 485.6  $bus_inputs
-set_output_delay -clock hclk -max 3451.2 $bus_outputs
-set_output_delay -clock hclk -min -485.6 $bus_outputs
+set_input_delay  -clock hclk -max 4547.4 $bus_inputs
+set_input_delay  -clock hclk -min 483.3  $bus_inputs
+set_output_delay -clock hclk -max 3452.6 $bus_outputs
+set_output_delay -clock hclk -min -483.3 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -103,10 +113,10 @@ set_output_delay -clock hclk -min -485.6 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8527.1 $tap_inputs
-set_input_delay  -clock tck -min 467.0  $tap_inputs
-set_output_delay -clock tck -max 7472.9 $tap_outputs
-set_output_delay -clock tck -min -467.0 $tap_outputs
+set_input_delay  -clock tck -max 8522.0 $tap_inputs
+set_input_delay  -clock tck -min 463.3  $tap_inputs
+set_output_delay -clock tck -max 7478.0 $tap_outputs
+set_output_delay -clock tck -min -463.3 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         346.1     394.1  u_stream.word_flow[4]$_DFFE_PP_/CLK
-# hclk   TT         359.4     405.4  u_bus_reset_sync.first_stage$_DFF_P_/CLK
-# tck    TT         350.9     395.8  u_tap.idcode_shift[10]$_DFFE_PP_/CLK
+# clk    TT         347.5     396.2  u_counters.count_high[35]$_SDFFE_PP0P_/CLK
+# hclk   TT         358.6     405.4  u_ahb.table_address[5]$_DFFE_PP_/CLK
+# tck    TT         345.2     388.9  u_tap.idcode_shift[24]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -45,6 +45,16 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk hclk tck}]
 # The tester holds scan enable and test mode high for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------
+# SRAM inputs
+# ----------------------------------------------------------------------
+
+# test_mode holds the chip enable (ce_in) of every macro low, so the
+# macros ignore their address, write enable and write data pins and the
+# hold checks there are dropped. Setup at these pins stays timed, and the
+# scan shift and capture simulations fail if any ce_in leaves 0.
+set_false_path -hold -to [get_pins {u_*.u_ram/addr_in[*] u_*.u_ram/we_in u_*.u_ram/wd_in[*]}]
 
 # ----------------------------------------------------------------------
 # Environment, ports and crossings
@@ -79,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4394.1 $core_inputs
-set_input_delay  -clock clk -min 346.1  $core_inputs
-set_output_delay -clock clk -max 3605.9 $core_outputs
-set_output_delay -clock clk -min -346.1 $core_outputs
+set_input_delay  -clock clk -max 4396.2 $core_inputs
+set_input_delay  -clock clk -min 347.5  $core_inputs
+set_output_delay -clock clk -max 3603.8 $core_outputs
+set_output_delay -clock clk -min -347.5 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -92,9 +102,9 @@ set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_h
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 set_input_delay  -clock hclk -max 4405.4 $bus_inputs
-set_input_delay  -clock hclk -min 359.4  $bus_inputs
+set_input_delay  -clock hclk -min 358.6  $bus_inputs
 set_output_delay -clock hclk -max 3594.6 $bus_outputs
-set_output_delay -clock hclk -min -359.4 $bus_outputs
+set_output_delay -clock hclk -min -358.6 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -103,10 +113,10 @@ set_output_delay -clock hclk -min -359.4 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8395.8 $tap_inputs
-set_input_delay  -clock tck -min 350.9  $tap_inputs
-set_output_delay -clock tck -max 7604.2 $tap_outputs
-set_output_delay -clock tck -min -350.9 $tap_outputs
+set_input_delay  -clock tck -max 8388.9 $tap_inputs
+set_input_delay  -clock tck -min 345.2  $tap_inputs
+set_output_delay -clock tck -max 7611.1 $tap_outputs
+set_output_delay -clock tck -min -345.2 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -248,3 +248,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r15
      - `r16 <r16_release.rst>`_
+   * - r17
+     - both
+     - release 1.2 layouts: SRAM wrappers' test-mode read data, slice budgets met by the top
+     - 0 flops capturing X in scan capture, 222 of 222 slice pins at their budgets, 7,791 hold buffers in the block
+     - +118.3 (top), +117.4 (slice)
+     - 0
+     - +7.8 (top), +3.0 (slice)
+     - 0
+     - 0
+     - 2,627 (slice), 1,589 (top)
+     - `r17 <r17_scan_bypass.rst>`_

@@ -16,61 +16,81 @@ and software loads rules and actions over AHB-Lite. The block runs at
 SRAMs and an IEEE 1149.1 TAP. The top level `dpi_top` holds four copies of
 the hardened partition `dpi_slice`, 256 rules each.
 
-<img src="doc/images/dpi_top_placed_small.png" width="240" alt="dpi_top placed, run r03">
+<img src="doc/images/dpi_top_routed_small.png" width="240" alt="dpi_top routed, run r17">
 
-*dpi_top after placement (run r03): four slices around the spine, the context
-and action macros at its centre, every port on the south edge. Both placed
-levels are in `doc/images/`.*
+*dpi_top routed, release 1.2 (run r17): four slices around the spine, the
+context and action macros at its centre, every port on the south edge. Both
+levels, placed and routed, are in `doc/images/`.*
 
 ## Status
 
-**Release 1.1** is commit 35ff576. It recovers the hold-buffer
-margin of release 1.0 at its causes, with the RTL, the testbench and the
-limits unchanged: hold is repaired on global routes and in the ECO stage
-with margins derived from measured parasitics, the slice pins carry
-minimum delays read off the routed top, the scan chains follow the clock
-tree's leaves, and the top's SRAMs are clocked with its registers. The
-block holds 8,980 hold buffers, against 18,774 in release 1.0 (run r15).
-Both levels gave SIGNOFF PASS on the new layouts, with every test of the
-routed netlists passing and the rebuilt hand-off views committed (run r15).
-From a clean checkout of the release commit, `make signoff` rebuilt both
-levels to routed DEFs identical to those of r15 and gave SIGNOFF PASS at
-both levels with the project's own checks passing, and the release bars
-(`signoff run --release`) passed at both levels (run r16).
+**Release 1.2** is the release of run r17. With `test_mode` at 1, each
+SRAM wrapper now returns a fold of its macro's own input pins as read data,
+so that scan capture observes the logic in front of the macros and no flop
+captures an unknown value; function, latency, throughput and MBIST are
+unchanged with `test_mode` at 0. The slice pin budgets were derived again
+from the first top of this release and the top's hold repair aims at them,
+so that every one of the 222 slice pins gets at least its budget. Both
+levels gave SIGNOFF PASS on the new layouts with every test of the routed
+netlists passing and the rebuilt hand-off views committed (run r17). One
+target is missed and listed below: scan still leaves 6,073 cells outside
+the macro clock pins unobserved.
+
+**Release 1.1** is commit 35ff576. It recovered the hold-buffer margin of
+release 1.0 at its causes (run r15); from a clean checkout of that commit,
+`make signoff` and the release bars passed at both levels (run r16).
 
 **Release 1.0** is commit b59605f. From a clean checkout of that commit,
 `make signoff` gave SIGNOFF PASS at both levels and the release bars
-passed (run r14). It stays buildable from its own commit.
+passed (run r14). Both earlier releases stay buildable from their commits.
 
 The figures before and after are listed below (`make report-block-totals`
 and the sign-off runs; area and power at TT on the workload).
 
-| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) |
-|---|---|---|
-| Placed instances, taps and SRAMs included | 118,618 | 109,053 |
-| Hold buffers | 18,774 | 8,980 |
-| Placed instances without hold buffers | 99,844 | 100,073 |
-| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 |
-| Leakage power, block | 10.024 mW | 10.019 mW |
-| Total power, block | 473.9 mW | 473.6 mW |
-| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps |
-| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps |
-| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps |
-| Flat clk skew at SS | 189.2 ps | 60.2 ps |
+| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) |
+|---|---|---|---|
+| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 |
+| Hold buffers | 18,774 | 8,980 | 7,791 |
+| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 |
+| Slice cells at synthesis | 10,558 | 10,558 | 14,317 |
+| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 |
+| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW |
+| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW |
+| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps |
+| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps |
+| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps |
+| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps |
+| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 |
+| Cells that scan leaves unobserved, block | | 11,977 | 6,154 |
+| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 |
 
-**RTL freeze** is declared at commit 80a9f57, the last change to `rtl/`.
-The macro simulation models gained test-only cell faults at commit bbaf22f
-and planted cells at commit e20f9d2; without their plusargs they behave as
+The bypass adds 3,759 cells to a slice at synthesis (multiplexers, the
+fold's XOR2 cells and the buffering of `test_mode`), which accounts for
+the growth in instances and area. On the slice's worst read path the
+multiplexer takes 67.6 ps, and the path keeps +155.6 ps; the slice's worst
+path is still the port budget path into the table clock gate (run r17).
+
+**RTL freeze** is declared again at commit 1653976, the last change to
+`rtl/`: the SRAM wrappers' test-mode read data, justified by `make
+report-scan-unobserved` on the release 1.1 layouts (11,977 cells and 9,661
+flops capturing X, run r15). It was first declared at commit 80a9f57. The
+macro simulation models gained test-only cell faults at commit bbaf22f and
+planted cells at commit e20f9d2; without their plusargs they behave as
 before. A later RTL change needs a reason from a report, a review or a
 failing test. The slice core (193.4 x 291.6 um) and the top die
-(430.0 x 616.7 um) are fixed from that RTL's placed netlist, and the
-specification's limits hold both outlines as goals.
+(430.0 x 616.7 um) stay as fixed with the first freeze, and the slice
+floorplan takes the core as fixed figures; the specification's limits hold
+both outlines as goals.
 
-Open items: none in `signoff/pending`. The known limits are listed in the
-integration notes: SRAM timing on typical-only views, logic that scan does
-not observe behind the disabled SRAMs, DRC on sampled windows (below), and
-slice pin budgets that the release 1.1 top gives at only 192 of the 222
-pins, although flat timing passes (run r15).
+Open items: one, in `signoff/pending` under the project's own key
+`dpi:scan_unobserved`, which no sign-off check judges. Scan leaves 6,154
+cells of the block unobserved (run r17), 6,073 of them outside the macro
+clock pins: buffers and inverters that synthesis and the layout's repairs
+put between the fold's tap and the macro pins, and the `test_mode` gates
+that scan holds constant. Three attempts missed the target of release 1.2
+(run r17 describes them). The other known limits are listed in the
+integration notes: SRAM timing on typical-only views and DRC on sampled
+windows (below).
 
 Each target is listed below with its measured figure, the commit and the
 run that produced it; the records are in `runs/`.
@@ -81,88 +101,96 @@ run that produced it; the records are in `runs/`.
 | Latency, last word to record | 14 cycles | 11 | 4f0c53b | r06, bench `test=workload` |
 | MBIST through the TAP, 77 macros | 40,000 core cycles | 18,045 (bench), 17,856 (routed netlists) | 4f0c53b, 2c8fe04 | r06 |
 | RULES per slice | 192 to 320 accepted | 256, the rule bits of one lane's macro pair | b37b6bd | r01 |
-| Slice cells at synthesis | planned 20,000 | 10,558 | 80a9f57 | r06 |
-| Top cells at synthesis, own logic | planned 15,000 | 6,944 | 80a9f57 | r06 |
+| Slice cells at synthesis | planned 20,000 | 14,317 with the SRAM bypass; 10,558 before | 1653976 | r17 |
+| Top cells at synthesis, own logic | planned 15,000 | 7,367 with the SRAM bypass; 6,944 before | 1653976 | r17 |
 | Slice placed instances, taps included | | 20,781 | 80a9f57 | r03 |
 | Top placed instances, own, taps included | | 15,165 | 80a9f57 | r03 |
-| Routed instances, taps and SRAMs included | about 95,000 planned | 109,053, of them 8,980 hold buffers (table below); 118,618 in release 1.0 | ee25eca | r15 |
-| Slice setup / hold, signed off | 0 ps | +117.6 ps at SS / +7.8 ps at FF | ee25eca | r15 |
-| Top setup / hold, signed off | 0 ps | +92.5 ps at SS / +7.5 ps at FF | ee25eca | r15 |
-| Flat timing, both levels, 4 modes | 0 ps | +58.7 ps at SS / +8.3 ps at FF | ee25eca | r15 |
-| Slice utilization, routed without fill | 50% | 49.4% | ee25eca | r15 |
+| Routed instances, taps and SRAMs included | about 95,000 planned | 124,791, of them 7,791 hold buffers (table below); 109,053 in release 1.1 | 530e990 | r17 |
+| Slice setup / hold, signed off | 0 ps | +117.4 ps at SS / +3.0 ps at FF | 530e990 | r17 |
+| Top setup / hold, signed off | 0 ps | +118.3 ps at SS / +7.8 ps at FF | 530e990 | r17 |
+| Flat timing, both levels, 4 modes | 0 ps | +98.2 ps at SS / +8.2 ps at FF | 530e990 | r17 |
+| Slice utilization, routed without fill | 50% | 49.9% | 530e990 | r17 |
 | Slice placed, scan-inserted cell area | | 2,331 um2 | 80a9f57 | r03 |
-| Slice core outline | 3:2 | 193.4 x 291.6 um | 866ff5f | r06 |
-| Slice die area, goal | 57,000 um2 | 56,913 um2 | 866ff5f | r10, r14 |
+| Slice core outline | 3:2 | 193.4 x 291.6 um, fixed in the floorplan from release 1.2 | 866ff5f, b8677ba | r06, r17 |
+| Slice die area, goal | 57,000 um2 | 56,913 um2 | 866ff5f | r10, r14, r17 |
 | Top die | | 430.0 x 616.7 um (0.265 mm2) | 866ff5f | r06 |
-| Top die area, goal | 265,500 um2 | 265,174 um2 | 866ff5f | r10, r14 |
+| Top die area, goal | 265,500 um2 | 265,174 um2 | 866ff5f | r10, r14, r17 |
 | Channel between slices | 12 um | 10.1 um | 1a4dde5 | r06 |
-| Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189, ordered by clock leaf | ee25eca | r15 |
-| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone | ee25eca | r13, r15 |
-| Scan capture against the RTL, routed netlists | no mismatch | 0 mismatches at both levels | ee25eca | r13, r15 |
-| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass | ee25eca | r13, r15 |
-| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | ee25eca | r13, r15 |
-| Clock insertion and skew, flat, clk at SS | | mean 511.1 ps, skew 60.2 ps; 189.2 ps in release 1.0 | ee25eca | r15 |
-| Static IR drop, slice | 0.4% | 0.23% | ee25eca | r15 |
-| Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.96% VSS | ee25eca | r15 |
-| SLVT share of standard cells | 32% | 0.2% slice, 2.8% top | ee25eca | r15 |
-| DRC and LVS | clean | clean at both levels | ee25eca | r15 |
+| Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189, ordered by clock leaf, 4 lockup latches at the top | 530e990 | r17 |
+| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone; every macro's chip enable low in shift and capture | 530e990 | r17 |
+| Scan capture against the RTL, routed netlists | no mismatch, no flop capturing X | 0 mismatches and 0 X flops at both levels (9,661 X flops in release 1.1) | 530e990 | r17 |
+| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass, 17,856 core cycles | 530e990 | r17 |
+| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | 530e990 | r17 |
+| Clock insertion and skew, flat, clk at SS | | mean 519.5 ps, skew 66.1 ps; 60.2 ps in release 1.1 | 530e990 | r17 |
+| Static IR drop, slice | 0.4% | 0.23% | 530e990 | r17 |
+| Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.96% VSS | 530e990 | r17 |
+| SLVT share of standard cells | 32% | 9.3% slice, 7.0% top (0.2% and 2.8% in release 1.1) | 530e990 | r17 |
+| DRC and LVS | clean | clean at both levels | 530e990 | r17 |
 | DRC windows seen over five draws, release 1.0 | | slice 292 of 600 (48.7%), top 1,702 of 2,728 (62.4%), no judged marker; release 1.1 was checked in the default draw only | 866ff5f | r11 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 | r14, r15, r16 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 | r14, r15, r16 |
-| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 | r14, r16 |
-| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 35ff576 | r15, r16 |
+| Slice pin budgets on the routed top, FF, every mode | no pin below its budget | 222 of 222, least headroom +5.3 ps (30 pins below in release 1.1) | 530e990 | r17 |
+| Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
+| Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 |
+| Mutants caught, slice / top | 26 of 30 and 14 of 20 | 28 / 29 of 30, 19 / 20 of 20 | 41f6aef | r17 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 530e990 | r14, r16, r17 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 530e990 | r14, r16, r17 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS for 1.0 and 1.1; release 1.2 is judged from a clean checkout of its commit | b59605f (1.0), 35ff576 (1.1) | r14, r16 |
+| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 530e990 | r17 |
 
-Power at TT on the workload is 112.2 mW for a slice and 473.6 mW for
+Power at TT on the workload is 112.2 mW for a slice and 473.7 mW for
 the whole block (r15). Figures through the SRAMs rest on their
 typical-only timing view and are estimates.
 
 The hold buffers of the routed levels are sorted below by the endpoints
-that they protect, in release 1.0 (run r12) and release 1.1 (run r15).
-"Not needed" is an estimate of the release 1.1 buffers whose endpoints
-meet hold at 0 ps without any hold buffer; most of them serve the
-derived margins, and run r15 explains each class.
+that they protect, in release 1.1 (run r15) and release 1.2 (run r17).
+The test-mode bypass class holds the buffers whose endpoints only the
+fold's paths in shift and capture reach; none was needed, since those
+endpoints keep at least 33.2 ps (slice) and 25.3 ps (top) of hold slack
+without any hold buffer. The 74 slice-pin buffers of the top serve the
+slice budgets, which the slice views alone do not ask for, and run r17
+explains the other classes.
 
-| Class | Slice 1.0 | Slice 1.1 | Not needed | Top 1.0 | Top 1.1 | Not needed |
-|---|---|---|---|---|---|---|
-| SRAM inputs | 2,119 | 1,435 | 1,250 | 663 | 627 | 523 |
-| scan inputs and lockup latches | 1,124 | 108 | 67 | 401 | 35 | 32 |
-| ports | 641 | 305 | 43 | 189 | 144 | 0 |
-| slice pins | | | | 9 | 0 | 0 |
-| register to register | 125 | 5 | 5 | 1,476 | 762 | 146 |
-| all | 4,009 | 1,853 | 1,365 | 2,738 | 1,568 | 701 |
+| Class | Slice 1.1 | Slice 1.2 | Top 1.1 | Top 1.2 |
+|---|---|---|---|---|
+| SRAM inputs | 1,435 | 1,153 | 627 | 246 |
+| scan inputs and lockup latches | 108 | 87 | 35 | 252 |
+| test-mode bypass | | 0 | | 0 |
+| ports | 305 | 239 | 144 | 202 |
+| slice pins | | | 0 | 74 |
+| register to register | 5 | 41 | 762 | 937 |
+| all | 1,853 | 1,520 | 1,568 | 1,711 |
 
-The clock trees of the flat block (run r15) are listed below, as the mean
+The clock trees of the flat block (run r17) are listed below, as the mean
 of early and late arrival at every flip-flop, latch and SRAM clock pin.
 
 | Clock | Corner | Least (ps) | Greatest (ps) | Mean (ps) | Skew (ps) |
 |---|---|---|---|---|---|
-| clk | SS | 474.6 | 534.8 | 511.1 | 60.2 |
-| clk | TT | 360.8 | 405.5 | 382.9 | 44.7 |
-| clk | FF | 290.8 | 331.0 | 309.6 | 40.2 |
-| hclk | SS / TT / FF | 516.4 / 382.0 / 302.6 | 519.0 / 385.0 / 306.1 | 517.6 / 383.5 / 304.6 | 2.6 / 3.0 / 3.5 |
-| tck | SS / TT / FF | 479.0 / 362.2 / 295.0 | 515.0 / 374.4 / 302.9 | 485.3 / 365.9 / 297.4 | 36.0 / 12.2 / 7.9 |
+| clk | SS | 478.1 | 544.2 | 519.5 | 66.1 |
+| clk | TT | 361.7 | 409.2 | 389.4 | 47.5 |
+| clk | FF | 293.4 | 332.8 | 315.4 | 39.4 |
+| hclk | SS / TT / FF | 512.9 / 379.2 / 300.5 | 517.3 / 384.1 / 305.7 | 515.9 / 382.5 / 304.1 | 4.4 / 4.9 / 5.2 |
+| tck | SS / TT / FF | 477.1 / 359.1 / 288.4 | 507.5 / 370.3 / 300.7 | 485.9 / 365.2 / 296.1 | 30.4 / 11.2 / 12.3 |
 
-The least arrival of clk belongs to the action macro `u_act1`, 21.3 ps
-ahead of the top's own mean; in release 1.0 the action and context macros
-were clocked 125 to 155 ps early. The top's clk tree is deep because it is
-balanced to the slices: seven levels and 275 ps to the slice pins, then
-the slice's own tree of about 237 ps.
+The least arrival of clk belongs to the context macro `u_ctx`, 18.5 ps
+ahead of the top's own mean; the action macros sit within 7.4 ps of it.
+The top's clk tree is deep because it is balanced to the slices.
 
 The sign-off DRC deck checks a sample of each die's 10 um windows in a run:
 120 of the slice's 600 and 546 of the top's 2,728. Over the default draw
 and four further seeds (run r11) it has seen 292 of the slice's windows
 (48.7% of that die) and 1,702 of the top's (62.4%), with no judged marker
-in any draw; the rest of each die has not been checked by the deck. In one
+in any draw; the rest of each die has not been checked by the deck. The
+layouts of release 1.2 passed the default draw in their sign-off runs
+(run r17). In one
 top draw the command's check of the GDS against the database reported the
 two mirrored slices as misplaced, although the GDS places them exactly as
 the DEF does. That is taken as a fault of the command (a 'tool:' finding,
 described in run r11), and the project's own `make check-gds-blocks`
 stands in for it; the default draw, which the release runs use, passes.
 
-<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r15">
-<img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r15">
+<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r17">
+<img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r17">
 
-*The routed top and slice of release 1.1 (run r15).*
+*The routed top and slice of release 1.2 (run r17).*
 
 ## Using the repository
 
@@ -186,6 +214,8 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
 | `make report-hold-margins report-block-totals` | The flow's hold estimates against sign-off's extraction by class, and the block's instances, area and power. |
 | `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
+| `make slice-budget-floor` | The top's hold targets at the slice pins, from the committed budgets and a top laid out without them. |
+| `make doc-pictures` | The documents' pictures of both levels, placed and routed. |
 | `make report-drc-windows DRC_RUNS=...` | The share of the die that sign-off DRC runs have seen together. |
 | `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
