@@ -193,6 +193,14 @@ budget_sessions = failed=0; \
   done; \
   ( $(call report_run,scripts/slice_budgets.tcl,slice,func,FF,$(1)) ) || failed=$$((failed + 1))
 
+# A fresh folder of records, failing on any failed session. Argument:
+# records folder.
+define budget_records
+	mkdir -p $(1) && rm -f $(1)/*.txt $(1)/*.log; \
+	$(call budget_sessions,$(1)); \
+	test $$failed -eq 0
+endef
+
 .PHONY: slice-budgets
 help::
 	@echo "slice-budgets    slice pin hold budgets from the signed-off top of BUILD"
@@ -200,10 +208,7 @@ help::
 slice-budgets: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
 slice-budgets: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
 slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
-	@mkdir -p $(BUDGET_RECORDS)
-	@rm -f $(BUDGET_RECORDS)/*.txt $(BUDGET_RECORDS)/*.log
-	@$(call budget_sessions,$(BUDGET_RECORDS)); \
-	test $$failed -eq 0
+	@$(call budget_records,$(BUDGET_RECORDS))
 	@$(PYTHON) scripts/slice_budgets.py --margin $(BUDGET_MARGIN) --uncertainty $(BUDGET_HOLD_UNC) \
 	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) --budgets $(BUDGET_SIGNOFF) \
 	  $(addprefix --unbudgeted ,$(BUDGET_UNBUDGETED)) \
@@ -219,10 +224,7 @@ help::
 slice-budget-floor: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
 slice-budget-floor: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
 slice-budget-floor: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
-	@mkdir -p $(BUDGET_RECORDS)
-	@rm -f $(BUDGET_RECORDS)/*.txt $(BUDGET_RECORDS)/*.log
-	@$(call budget_sessions,$(BUDGET_RECORDS)); \
-	test $$failed -eq 0
+	@$(call budget_records,$(BUDGET_RECORDS))
 	@$(PYTHON) scripts/slice_budgets.py --check $(BUDGET_CHECK_SDC) --floor $(BUDGET_FLOOR) \
 	  --uncertainty $(BUDGET_HOLD_UNC) --run $(notdir $(BUILD)) $(BUDGET_RECORDS)/*.txt
 
