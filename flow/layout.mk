@@ -198,6 +198,10 @@ selftest-layout: $(SYNTH_NETLIST_dpi_slice)
 	  flow/dpi_slice/floorplan.tcl,has orientation)
 	$(call expect_failure,supply_open,LAYOUT_SETTINGS=tests/cases/layout_supply_open.tcl,\
 	  flow/dpi_slice/floorplan.tcl flow/dpi_slice/pdn.tcl,is not connected)
+	$(call expect_failure,core_small,LAYOUT_SETTINGS=tests/cases/layout_core_small.tcl,\
+	  flow/dpi_slice/floorplan.tcl,does not hold the macro columns)
+	$(call expect_failure,core_off_grid,LAYOUT_SETTINGS=tests/cases/layout_core_off_grid.tcl,\
+	  flow/dpi_slice/floorplan.tcl,off the site and row grid)
 
 # Each bad input must stop the check with the fault that it carries.
 FLOORPLAN_CASES := $(SLICE_CASES)/floorplan

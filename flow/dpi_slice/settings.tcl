@@ -15,6 +15,10 @@ set target_utilization   0.50
 set utilization_tolerance 0.02
 set core_width           193.374
 set core_height          291.600
+
+# Growth of the cells and taps from placement to routing, with which the
+# floorplan check judges a placed slice against the target utilization.
+set repair_growth        1.25
 set site_name            asap7sc7p5t
 set core_margin          0.54
 
