@@ -259,3 +259,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 2,627 (slice), 1,589 (top)
      - `r17 <r17_scan_bypass.rst>`_
+   * - r17 DRC
+     - both
+     - DRC on four further window draws of the slice; the top in its default draw only
+     - as r17
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as r17
+     - `r17 DRC draws <r17_drc_seeds.rst>`_

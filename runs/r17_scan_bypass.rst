@@ -143,6 +143,18 @@ register to register                  5       41      762     937
 all                                   1,853   1,520   1,568   1,711
 ====================================  ======  ======  ======  ======
 
+The SRAM inputs (1,153 a slice, 246 at the top) serve the 21 ps of hold
+uncertainty at the SRAM clock pins: 623 of the slice's and all of the
+top's meet 0 ps with every hold buffer at zero delay. The ports (239,
+202) serve the input budgets with the flow's 17 ps port margin. The flow
+gives that margin to every register that an input port reaches through
+logic (314 at the top), not only to those that capture a port directly.
+At the top, 225 of the 252 scan-input buffers go beyond the report's own
+target of 8 ps at the mode constraints; 55 of them feed registers that
+carry the port margin, and the cause of the rest was not traced. The
+top's register-to-register class serves 186 endpoints that miss 0 ps
+without their buffers, the worst in shift (-18.3 ps at FF).
+
 At the top, the shift and capture constraints no longer time hold at the
 macros' address, write enable and write data pins, which the chip
 enable, held low there, makes the macros ignore. On the 1.1 top that
