@@ -46,10 +46,16 @@ Top
 ===
 
 The top was judged in its default draw only: 546 of 2,728 windows
-(20.0%), with no judged marker (run r17). Its four further draws were
-started and did not finish. The first attempts stopped when the disk
-filled, and the second were stopped so that the release 1.2 runs from a
-clean checkout could use the machine. A top draw took over 45 minutes on
-four threads while other runs shared the machine. The top's windows that
-the default draw did not reach, and the slice's copies within them, have
-not been checked by the deck in release 1.2.
+(20.0%), with no judged marker (run r17). Of its four further draws only
+seed 1 reached its windows. It stopped at window 355 when the disk filled,
+seeds 2 to 4 then ended at once for the same reason, and a later attempt
+at seed 1 was stopped with 225 windows done so that the release 1.2 runs
+from a clean checkout could use the machine. No further draw of the top
+has a verdict. About 80% of the top die, with the slice copies in it,
+has not been checked by the deck in release 1.2.
+
+Unjudged markers rose against release 1.0 (run r11) in the default draws:
+at the slice from 33,973 to 38,455, mainly in M4.S.5 (936 to 1,596),
+M5.S.5 (218 to 409) and V5.M6.AUX.2 (6,738 to 10,358), and at the top
+from 371,829 to 375,867, with GATE.S.1 from 0 to 77 and one marker in
+GATE.ACTIVE.S.4. Where these markers lie was not analysed.
