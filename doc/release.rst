@@ -216,9 +216,12 @@ release recovers. The following are new.
 ==============
 
 Release 1.2 lets scan capture observe the logic in front of the SRAMs and
-makes the top give every slice pin its budget. Its layouts are those of
-run r17, signed off at both levels with every test of the routed netlists
-passing. The RTL freeze is declared again at commit 1653976.
+makes the top give every slice pin its budget. It is commit 9ac42ca,
+whose layouts are those of run r17, signed off at both levels with every
+test of the routed netlists passing. Run r18 checked out that commit into
+an empty folder, ran ``make signoff`` and judged both levels under the
+release bars; every step passed, with the one open item below. The RTL
+freeze is declared again at commit 1653976.
 
 6.1 Changes
 -----------
@@ -292,5 +295,7 @@ scan capture against the RTL                0 mismatches       0 mismatches
   out around the same slice but without them (build r17d). A new slice
   layout needs them generated again; ``make check-slice-budgets`` fails
   where they no longer hold.
+- The DRC deck saw 287 of the slice's 600 windows over five draws, but the
+  top only in its default draw, 546 of 2,728 windows (r17 DRC draws).
 - The limits of section 4 on typical-only SRAM views, sampled DRC windows
   and simulations without cell delays still hold.

@@ -270,3 +270,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r17
      - `r17 DRC draws <r17_drc_seeds.rst>`_
+   * - r18
+     - both
+     - release 1.2 from a clean checkout, release bars
+     - as r17
+     - +118.3 (top), +117.4 (slice)
+     - 0
+     - +7.8 (top), +3.0 (slice)
+     - 0
+     - 0
+     - as r17
+     - `r18 <r18_release.rst>`_

@@ -24,7 +24,8 @@ levels, placed and routed, are in `doc/images/`.*
 
 ## Status
 
-**Release 1.2** is the release of run r17. With `test_mode` at 1, each
+**Release 1.2** is commit 9ac42ca, with the layouts of run r17. With
+`test_mode` at 1, each
 SRAM wrapper now returns a fold of its macro's own input pins as read data,
 so that scan capture observes the logic in front of the macros and no flop
 captures an unknown value; function, latency, throughput and MBIST are
@@ -32,9 +33,12 @@ unchanged with `test_mode` at 0. The slice pin budgets were derived again
 from the first top of this release and the top's hold repair aims at them,
 so that every one of the 222 slice pins gets at least its budget. Both
 levels gave SIGNOFF PASS on the new layouts with every test of the routed
-netlists passing and the rebuilt hand-off views committed (run r17). One
-target is missed and listed below: scan still leaves 6,073 cells outside
-the macro clock pins unobserved.
+netlists passing and the rebuilt hand-off views committed (run r17).
+From a clean checkout of the release commit, `make signoff` rebuilt both
+levels to routed DEFs identical to those of r17, both levels gave SIGNOFF
+PASS with the project's own checks passing, and the release bars passed
+at both levels (run r18). One target is missed and listed below: scan
+still leaves 6,073 cells outside the macro clock pins unobserved.
 
 **Release 1.1** is commit 35ff576. It recovered the hold-buffer margin of
 release 1.0 at its causes (run r15); from a clean checkout of that commit,
@@ -126,14 +130,14 @@ run that produced it; the records are in `runs/`.
 | Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.96% VSS | 530e990 | r17 |
 | SLVT share of standard cells | 32% | 9.3% slice, 7.0% top (0.2% and 2.8% in release 1.1) | 530e990 | r17 |
 | DRC and LVS | clean | clean at both levels | 530e990 | r17 |
-| DRC windows seen over five draws, release 1.0 | | slice 292 of 600 (48.7%), top 1,702 of 2,728 (62.4%), no judged marker; release 1.1 was checked in the default draw only | 866ff5f | r11 |
+| DRC windows seen over five draws | | release 1.2: slice 287 of 600 (47.8%) over five draws, top 546 of 2,728 (20.0%) in its default draw only; release 1.0: slice 292 (48.7%), top 1,702 (62.4%); no judged marker in any draw | 530e990, 866ff5f | r17 DRC draws, r11 |
 | Slice pin budgets on the routed top, FF, every mode | no pin below its budget | 222 of 222, least headroom +5.3 ps (30 pins below in release 1.1) | 530e990 | r17 |
 | Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
 | Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 28 / 29 of 30, 19 / 20 of 20 | 41f6aef | r17 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 530e990 | r14, r16, r17 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 530e990 | r14, r16, r17 |
-| Release bars, both levels | SIGNOFF PASS under --release | PASS for 1.0 and 1.1; release 1.2 is judged from a clean checkout of its commit | b59605f (1.0), 35ff576 (1.1) | r14, r16 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r17, r18 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r17, r18 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r18 |
 | Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 530e990 | r17 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.7 mW for
@@ -178,9 +182,11 @@ The sign-off DRC deck checks a sample of each die's 10 um windows in a run:
 120 of the slice's 600 and 546 of the top's 2,728. Over the default draw
 and four further seeds (run r11) it has seen 292 of the slice's windows
 (48.7% of that die) and 1,702 of the top's (62.4%), with no judged marker
-in any draw; the rest of each die has not been checked by the deck. The
-layouts of release 1.2 passed the default draw in their sign-off runs
-(run r17). In one
+in any draw; the rest of each die has not been checked by the deck. On
+the layouts of release 1.2 the slice saw 287 of its windows (47.8%) over
+the default draw and four seeds, and the top only its default draw of 546
+(20.0%), because its further draws did not finish (r17 DRC draws); no
+draw gave a judged marker. In one
 top draw the command's check of the GDS against the database reported the
 two mirrored slices as misplaced, although the GDS places them exactly as
 the DEF does. That is taken as a fault of the command (a 'tool:' finding,
