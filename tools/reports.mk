@@ -169,8 +169,8 @@ report-hold-margins: scripts/hold_margins.tcl scripts/hold_margins.py scripts/re
 # The slice's minimum pin delays are read off a signed-off top, which is
 # built on the slice itself, so they are derived on demand and committed,
 # and no build makes them. Sign-off's port budgets of the slice get each
-# pin's figure before the margin, which the constraints stay under. The margin is derived in the specification,
-# section 11.5.
+# pin's figure before the margin, which the constraints stay under. The
+# margin is derived in the specification, section 11.5.
 BUDGET_RECORDS   := $(REPORTS_DIR)/slice_budgets
 BUDGET_MODES     := func mbist shift capture
 BUDGET_MARGIN    := 10
@@ -179,6 +179,12 @@ BUDGET_OUTPUT    ?= constraints/dpi_slice/hold_budgets.sdc
 BUDGET_SIGNOFF   ?= signoff/dpi_slice_budgets.toml
 BUDGET_PERIODS   := func=0.941 mbist=0.941 shift=10 capture=10
 BUDGET_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/FF.spef
+
+# Every budget step times both levels on sign-off's FF extraction.
+BUDGET_STEPS := slice-budgets slice-budget-floor check-slice-budgets
+$(BUDGET_STEPS): REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
+$(BUDGET_STEPS): REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
+$(BUDGET_STEPS): scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
 
 # The scan outputs' paths at the top end at its scan ports, where the
 # top's hold repair cannot aim at a budget, so they keep 0 ps.
@@ -205,9 +211,7 @@ endef
 help::
 	@echo "slice-budgets    slice pin hold budgets from the signed-off top of BUILD"
 
-slice-budgets: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
-slice-budgets: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
-slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
+slice-budgets:
 	@$(call budget_records,$(BUDGET_RECORDS))
 	@$(PYTHON) scripts/slice_budgets.py --margin $(BUDGET_MARGIN) --uncertainty $(BUDGET_HOLD_UNC) \
 	  --run $(notdir $(BUILD)) --output $(BUDGET_OUTPUT) --budgets $(BUDGET_SIGNOFF) \
@@ -221,9 +225,7 @@ slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing
 help::
 	@echo "slice-budget-floor  hold targets of the top's repair at the slice pins, from the top of BUILD"
 
-slice-budget-floor: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
-slice-budget-floor: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
-slice-budget-floor: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
+slice-budget-floor:
 	@$(call budget_records,$(BUDGET_RECORDS))
 	@$(PYTHON) scripts/slice_budgets.py --check $(BUDGET_CHECK_SDC) --floor $(BUDGET_FLOOR) \
 	  --uncertainty $(BUDGET_HOLD_UNC) --run $(notdir $(BUILD)) $(BUDGET_RECORDS)/*.txt
@@ -247,9 +249,7 @@ budget_check = $(PYTHON) scripts/slice_budgets.py --check $(1) --uncertainty $(B
 help::
 	@echo "check-slice-budgets  slice pin budgets against the routed top, every mode at FF"
 
-check-slice-budgets: REPORT_TOP_SPEF   = $(call BUDGET_PARASITICS,dpi_top)
-check-slice-budgets: REPORT_SLICE_SPEF = $(call BUDGET_PARASITICS,dpi_slice)
-check-slice-budgets: scripts/slice_budgets.tcl scripts/slice_budgets.py scripts/timing_scope.tcl
+check-slice-budgets:
 	@mkdir -p $(BUDGET_CHECK_DIR)
 	@rm -f $(BUDGET_CHECK_DIR)/*.txt $(BUDGET_CHECK_DIR)/*.log
 	@$(call budget_sessions,$(BUDGET_CHECK_DIR)); \
