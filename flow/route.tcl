@@ -30,6 +30,23 @@ global_route -allow_congestion -congestion_report_file $congestion_file
 # Repair on global routes
 # ----------------------------------------------------------------------
 
+# Legalizes what a repair inserted or resized and ends the incremental
+# route that the repair ran on.
+proc end_repair_route {} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+}
+
+# Routes the repaired placement afresh, keeping the router's log for the
+# overflow, and times it on the new routes.
+proc route_afresh {} {
+  global congestion_file route_log
+  tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $congestion_file]
+  estimate_parasitics -global_routing
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 
@@ -37,11 +54,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 repair_hold $hold_margin
-
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental
+end_repair_route
 
 # ----------------------------------------------------------------------
 # Judgement before detailed route
@@ -50,8 +63,7 @@ global_route -end_incremental
 # The repaired placement is routed afresh for the guides and judged on
 # that route. Detailed routing starts only without overflow and with
 # setup and hold near closure, because it can repair neither.
-tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $congestion_file]
-estimate_parasitics -global_routing
+route_afresh
 
 # The fresh route moves the wires that the hold repair was timed on. On
 # the top, where the slice pins' hold targets sit near the SRAM inputs, it
@@ -60,12 +72,8 @@ estimate_parasitics -global_routing
 if {[tcl::mathfunc::min [scene_slack $setup_corner min] [scene_slack $hold_corner min]] < $route_least_hold} {
   global_route -start_incremental
   repair_hold $hold_margin
-  detailed_placement
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental
-  tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $congestion_file]
-  estimate_parasitics -global_routing
+  end_repair_route
+  route_afresh
 }
 save_stage 5_1_grt
 report_route_stage 5_1_grt
