@@ -26,12 +26,29 @@ proc extract_routed {spef} {
   read_spef $spef
 }
 
+# The scenes that time one corner: the functional mode's, which is named
+# after the corner, and one for each test mode.
+proc corner_scenes {corner} {
+  global timing_modes
+  set scenes {}
+  foreach mode $timing_modes {
+    lappend scenes [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  }
+  return $scenes
+}
+
 # Sign-off's parasitics of an earlier run on the same routes are taken
 # where they are given (ECO_PARASITICS, one SPEF for each corner in
-# order), because they are the parasitics that sign-off times.
+# order), because they are the parasitics that sign-off times. A file
+# read for one corner annotates one scene, so it is read for the scene of
+# every mode at that corner. Read for the functional scene alone, it left
+# the test modes' scenes without wires: on the routed slice of run r17
+# their hold at FF read -31.6 ps, against +8.3 ps with every scene read.
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
   foreach corner $timing_corners spef $::env(ECO_PARASITICS) {
-    read_spef -corner $corner $spef
+    foreach scene [corner_scenes $corner] {
+      read_spef -corner $scene $spef
+    }
   }
 } else {
   extract_routed [file join $layout_dir 5_2_route.spef]
