@@ -289,9 +289,21 @@ selftest-drc-windows:
 	  { cat $(DRC_WINDOWS_SELFTEST)/run.log; echo "FAIL  selftest-drc-windows: refused for another reason"; exit 1; }
 	@echo "pass  selftest-drc-windows: $$(tail -1 $(DRC_WINDOWS_SELFTEST)/run.log)"
 
+# The placed cells under the markers of chosen rules in one top DRC run,
+# followed into the slice copies. The layouts are read as they stand in
+# BUILD and not rebuilt.
+DRC_MARKER_RUN   ?= $(BUILD)/signoff/dpi_top/drc
+DRC_MARKER_RULES ?= GATE
+
+.PHONY: report-drc-marker-cells
+report-drc-marker-cells:
+	@$(PYTHON) scripts/drc_marker_cells.py --def $(TOP_FINAL_DEF) --block dpi_slice=$(SLICE_FINAL_DEF) \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) --rules '$(DRC_MARKER_RULES)' $(DRC_MARKER_RUN)/violations.txt
+
 help::
 	@echo "report-drc-windows  windows of the die that DRC runs have seen (DRC_RUNS=name=folder ...)"
 	@echo "selftest-drc-windows  a run with a missing window report, must be refused"
+	@echo "report-drc-marker-cells  placed cells under the markers of DRC_MARKER_RULES in DRC_MARKER_RUN"
 
 # ----------------------------------------------------------------------
 # Block totals

@@ -1,0 +1,107 @@
+# ======================================================================
+# drc_marker_cells.py
+# Placed cells under the markers of a sign-off DRC run
+# ======================================================================
+
+"""Lists, for each marker of the chosen rules, the placed cells whose
+outline holds the marker's centre. A marker inside a hardened block is
+followed into the block's own DEF, mirrored as the block is placed."""
+
+import argparse
+import collections
+import re
+import sys
+
+# A marker centre on the edge between two cells counts for both (um).
+EDGE = 0.0005
+
+COMPONENT = re.compile(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_components(path, sizes):
+    units, inside, cells = 1000, False, []
+    with open(path) as design:
+        for line in design:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = COMPONENT.match(line)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    if master not in sizes:
+                        sys.exit(f"drc_marker_cells: no LEF size for {master} ({name})")
+                    width, height = sizes[master]
+                    if orient in ("E", "W", "FE", "FW"):
+                        sys.exit(f"drc_marker_cells: {name} is rotated ({orient}), which is not handled")
+                    cells.append((name, master, int(x) / units, int(y) / units, orient, width, height))
+    if not cells:
+        sys.exit(f"drc_marker_cells: no placed component in {path}")
+    return cells
+
+
+def cells_at(cells, blocks, x, y):
+    found = []
+    for name, master, left, bottom, orient, width, height in cells:
+        if left - EDGE <= x <= left + width + EDGE and bottom - EDGE <= y <= bottom + height + EDGE:
+            if master in blocks:
+                inner_x = left + width - x if orient in ("FN", "S") else x - left
+                inner_y = bottom + height - y if orient in ("FS", "S") else y - bottom
+                found += [f"{name}/{inner}" for inner in cells_at(blocks[master], {}, inner_x, inner_y)]
+            else:
+                found.append(f"{name} ({master})")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="design", required=True, help="routed DEF of the level")
+    parser.add_argument("--lef", action="append", default=[], help="LEF with cell sizes (repeat)")
+    parser.add_argument("--block", action="append", default=[], help="MASTER=DEF of a hardened block (repeat)")
+    parser.add_argument("--rules", default="GATE", help="regular expression of the rules to place")
+    parser.add_argument("violations", help="violations.txt of a sign-off DRC run: rule x1 y1 x2 y2 in um")
+    arguments = parser.parse_args()
+
+    sizes = lef_sizes(arguments.lef)
+    blocks = {}
+    for entry in arguments.block:
+        master, _, path = entry.partition("=")
+        blocks[master] = def_components(path, sizes)
+    cells = def_components(arguments.design, sizes)
+
+    rules = re.compile(arguments.rules)
+    places = collections.Counter()
+    with open(arguments.violations) as violations:
+        for number, line in enumerate(violations, 1):
+            words = line.split()
+            if len(words) != 5:
+                sys.exit(f"drc_marker_cells: line {number} of {arguments.violations} is not 'rule x1 y1 x2 y2'")
+            if not rules.match(words[0]):
+                continue
+            x1, y1, x2, y2 = map(float, words[1:])
+            under = cells_at(cells, blocks, (x1 + x2) / 2, (y1 + y2) / 2)
+            places[(words[0], " + ".join(sorted(under)) or "no cell")] += 1
+    for (rule, under), count in sorted(places.items()):
+        print(f"{count:6d}  {rule:<18} {under}")
+    print(f"DRC MARKER CELLS: {sum(places.values())} markers of rules matching '{arguments.rules}' at {len(places)} places")
+
+
+if __name__ == "__main__":
+    main()
