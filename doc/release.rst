@@ -295,7 +295,9 @@ scan capture against the RTL                0 mismatches       0 mismatches
   out around the same slice but without them (build r17d). A new slice
   layout needs them generated again; ``make check-slice-budgets`` fails
   where they no longer hold.
-- The DRC deck saw 287 of the slice's 600 windows over five draws, but the
-  top only in its default draw, 546 of 2,728 windows (r17 DRC draws).
+- The DRC deck saw 287 of the slice's 600 windows and 1,703 of the top's
+  2,728 over five draws each, with no judged marker (r17 DRC draws, the
+  top's four further draws run after the release commit). The rest of
+  each die has not been checked by the deck.
 - The limits of section 4 on typical-only SRAM views, sampled DRC windows
   and simulations without cell delays still hold.

@@ -130,7 +130,7 @@ run that produced it; the records are in `runs/`.
 | Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.96% VSS | 530e990 | r17 |
 | SLVT share of standard cells | 32% | 9.3% slice, 7.0% top (0.2% and 2.8% in release 1.1) | 530e990 | r17 |
 | DRC and LVS | clean | clean at both levels | 530e990 | r17 |
-| DRC windows seen over five draws | | release 1.2: slice 287 of 600 (47.8%) over five draws, top 546 of 2,728 (20.0%) in its default draw only; release 1.0: slice 292 (48.7%), top 1,702 (62.4%); no judged marker in any draw | 530e990, 866ff5f | r17 DRC draws, r11 |
+| DRC windows seen over five draws | | release 1.2: slice 287 of 600 (47.8%), top 1,703 of 2,728 (62.4%); release 1.0: slice 292 (48.7%), top 1,702 (62.4%); no judged marker in any draw | 9ac42ca, 866ff5f | r17 DRC draws, r11 |
 | Slice pin budgets on the routed top, FF, every mode | no pin below its budget | 222 of 222, least headroom +5.3 ps (30 pins below in release 1.1) | 530e990 | r17 |
 | Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
 | Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 |
@@ -183,15 +183,15 @@ The sign-off DRC deck checks a sample of each die's 10 um windows in a run:
 and four further seeds (run r11) it has seen 292 of the slice's windows
 (48.7% of that die) and 1,702 of the top's (62.4%), with no judged marker
 in any draw; the rest of each die has not been checked by the deck. On
-the layouts of release 1.2 the slice saw 287 of its windows (47.8%) over
-the default draw and four seeds, and the top only its default draw of 546
-(20.0%), because its further draws did not finish (r17 DRC draws); no
-draw gave a judged marker. In one
-top draw the command's check of the GDS against the database reported the
-two mirrored slices as misplaced, although the GDS places them exactly as
-the DEF does. That is taken as a fault of the command (a 'tool:' finding,
-described in run r11), and the project's own `make check-gds-blocks`
-stands in for it; the default draw, which the release runs use, passes.
+the layouts of release 1.2 the same five draws saw 287 of the slice's
+windows (47.8%) and 1,703 of the top's (62.4%), again with no judged
+marker (r17 DRC draws). In release 1.0 one top draw (seed 1) failed the
+command's check of the GDS against the database on the two mirrored
+slices, although the GDS places them exactly as the DEF does; that was
+taken as a fault of the command (a 'tool:' finding, run r11), and the
+project's own `make check-gds-blocks` stands in for it. Tried again on
+the release 1.2 layouts, the item passed in all five draws of the top,
+seed 1 included; the project's check stays in `make signoff`.
 
 <img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r17">
 <img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r17">
@@ -223,6 +223,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make slice-budget-floor` | The top's hold targets at the slice pins, from the committed budgets and a top laid out without them. |
 | `make doc-pictures` | The documents' pictures of both levels, placed and routed. |
 | `make report-drc-windows DRC_RUNS=...` | The share of the die that sign-off DRC runs have seen together. |
+| `make report-drc-marker-cells DRC_MARKER_RUN=...` | The placed cells under the markers of chosen rules in a top DRC run, slice copies included. |
 | `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
 | `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks. |
