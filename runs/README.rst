@@ -261,7 +261,7 @@ gives its report lines, the cause of what failed and the fix that followed.
      - `r17 <r17_scan_bypass.rst>`_
    * - r17 DRC
      - both
-     - DRC on four further window draws of the slice; the top in its default draw only
+     - DRC on four further window draws of each level
      - as r17
      - n/a
      - n/a
@@ -281,3 +281,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r17
      - `r18 <r18_release.rst>`_
+   * - r19
+     - both
+     - route and ECO stages of the current scripts on the r17 databases
+     - as r17
+     - as r17
+     - 0
+     - as r17
+     - 0
+     - n/a
+     - as r17
+     - `r19 <r19_flow_cleanup.rst>`_
