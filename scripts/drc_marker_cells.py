@@ -42,16 +42,17 @@ def def_components(path, sizes):
                 inside = True
             elif line.startswith("END COMPONENTS"):
                 break
-            elif inside:
+            elif inside and line.lstrip().startswith("-"):
                 match = COMPONENT.match(line)
-                if match:
-                    name, master, x, y, orient = match.groups()
-                    if master not in sizes:
-                        sys.exit(f"drc_marker_cells: no LEF size for {master} ({name})")
-                    width, height = sizes[master]
-                    if orient in ("E", "W", "FE", "FW"):
-                        sys.exit(f"drc_marker_cells: {name} is rotated ({orient}), which is not handled")
-                    cells.append((name, master, int(x) / units, int(y) / units, orient, width, height))
+                if not match:
+                    sys.exit(f"drc_marker_cells: a component of {path} is not placed on its own line: {line.strip()}")
+                name, master, x, y, orient = match.groups()
+                if master not in sizes:
+                    sys.exit(f"drc_marker_cells: no LEF size for {master} ({name})")
+                width, height = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    sys.exit(f"drc_marker_cells: {name} is rotated ({orient}), which is not handled")
+                cells.append((name, master, int(x) / units, int(y) / units, orient, width, height))
     if not cells:
         sys.exit(f"drc_marker_cells: no placed component in {path}")
     return cells
