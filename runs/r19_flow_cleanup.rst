@@ -13,7 +13,7 @@ Two layout scripts changed after the release 1.2 commit 9ac42ca:
 - The route stage (commit 9b3260c) calls two procedures for the steps
   that end a repair round and route the placement afresh, which its
   second hold repair had repeated line by line.
-- The ECO stage (commit 0afb0fd) reads sign-off's parasitics, when
+- The ECO stage (commit 7d62e63) reads sign-off's parasitics, when
   ``ECO_PARASITICS`` gives them, for the scene of every mode at each
   corner. Before, each file annotated only the functional scene of its
   corner, and the mbist, shift and capture scenes were timed without
@@ -47,8 +47,8 @@ Parasitics read                     FF hold, func     FF hold, mbist,
                                                       shift, capture
 ==================================  ================  ================
 one read for all scenes             +8.25 ps          +8.25 ps
-one read a corner (before 0afb0fd)  +8.25 ps          -31.55 ps
-one read a scene (0afb0fd)          +8.25 ps          +8.25 ps
+one read a corner (before 7d62e63)  +8.25 ps          -31.55 ps
+one read a scene (7d62e63)          +8.25 ps          +8.25 ps
 ==================================  ================  ================
 
 The ECO path with ``ECO_PARASITICS`` was then started on the slice with
