@@ -58,9 +58,28 @@ def def_components(path, sizes):
     return cells
 
 
-def cells_at(cells, blocks, x, y):
+# Cells are looked up through a grid of square tiles (um), so that a run
+# of many markers does not scan every cell for each.
+TILE = 10.0
+
+
+def tile_span(low, high):
+    return range(int((low - EDGE) // TILE), int((high + EDGE) // TILE) + 1)
+
+
+def cell_grid(cells):
+    grid = collections.defaultdict(list)
+    for cell in cells:
+        _, _, left, bottom, _, width, height = cell
+        for column in tile_span(left, left + width):
+            for row in tile_span(bottom, bottom + height):
+                grid[(column, row)].append(cell)
+    return grid
+
+
+def cells_at(grid, blocks, x, y):
     found = []
-    for name, master, left, bottom, orient, width, height in cells:
+    for name, master, left, bottom, orient, width, height in grid.get((int(x // TILE), int(y // TILE)), []):
         if left - EDGE <= x <= left + width + EDGE and bottom - EDGE <= y <= bottom + height + EDGE:
             if master in blocks:
                 inner_x = left + width - x if orient in ("FN", "S") else x - left
@@ -84,8 +103,8 @@ def main():
     blocks = {}
     for entry in arguments.block:
         master, _, path = entry.partition("=")
-        blocks[master] = def_components(path, sizes)
-    cells = def_components(arguments.design, sizes)
+        blocks[master] = cell_grid(def_components(path, sizes))
+    cells = cell_grid(def_components(arguments.design, sizes))
 
     rules = re.compile(arguments.rules)
     places = collections.Counter()
