@@ -26,17 +26,6 @@ proc extract_routed {spef} {
   read_spef $spef
 }
 
-# The scenes that time one corner: the functional mode's, which is named
-# after the corner, and one for each test mode.
-proc corner_scenes {corner} {
-  global timing_modes
-  set scenes {}
-  foreach mode $timing_modes {
-    lappend scenes [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
-  }
-  return $scenes
-}
-
 # Sign-off's parasitics of an earlier run on the same routes are taken
 # where they are given (ECO_PARASITICS, one SPEF for each corner in
 # order), because they are the parasitics that sign-off times. A file

@@ -174,6 +174,22 @@ proc corner_libraries {corner} {
   return [lsort -unique $names]
 }
 
+# The scene that times a mode at a corner: the functional mode takes over
+# the scenes of the corners, and each test mode has one of its own.
+proc scene_name {mode corner} {
+  return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+}
+
+# The scenes that time one corner, one for each mode.
+proc corner_scenes {corner} {
+  global timing_modes
+  set scenes {}
+  foreach mode $timing_modes {
+    lappend scenes [scene_name $mode $corner]
+  }
+  return $scenes
+}
+
 # The functional constraints are read strictly, the test modes as they
 # are, each into a mode of its own with a scene at every corner. Called
 # once the tree is built, the port budgets follow its mean arrival.
@@ -190,8 +206,9 @@ proc read_timing_modes {} {
     }
     set_mode $mode
     foreach corner $timing_corners {
-      if {[sta::find_scene ${mode}_$corner] eq "NULL"} {
-        define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+      set scene [scene_name $mode $corner]
+      if {[sta::find_scene $scene] eq "NULL"} {
+        define_scene $scene -mode $mode -liberty [corner_libraries $corner]
       }
     }
     read_sdc [file join $sdc_dir $mode.sdc]
