@@ -51,6 +51,13 @@ one read a corner (before 7d62e63)  +8.25 ps          -31.55 ps
 one read a scene (7d62e63)          +8.25 ps          +8.25 ps
 ==================================  ================  ================
 
+Commit bfb0802 then moved the naming of a mode's scene at a corner into
+one procedure beside the reading of the timing modes, which every layout
+session from the clock tree on sources. The clock-tree, route and ECO
+stages of both levels were run again with it from the r17 placed
+databases at 8 threads: 4_1_cts.def, 4_2_cts_repair.def, 5_1_grt.def,
+5_2_route.def and 5_3_eco.def are identical to r17's at both levels.
+
 The ECO path with ``ECO_PARASITICS`` was then started on the slice with
 sign-off's r17 SPEF files: every mode's scene at a corner read the same
 figures. Those files describe the final routes, not the routes that the
