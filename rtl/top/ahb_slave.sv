@@ -104,6 +104,7 @@ module ahb_slave (
   logic              core_allowed;
   logic              local_write;
   logic [31:0]       local_read;
+  logic [7:0]        id_revision;
   logic [31:0]       core_result;
   logic              core_result_clk;
   logic              command_clk;
@@ -359,12 +360,20 @@ module ahb_slave (
   end
 
   // ---------------------------------------------------------------------------
+  // Metal revision, ID[7:0]
+  // ---------------------------------------------------------------------------
+
+  for (genvar index = 0; index < 8; index++) begin : g_id_revision
+    revision_bit #(.VALUE (ID_VALUE[index])) u_revision (.value (id_revision[index]));
+  end
+
+  // ---------------------------------------------------------------------------
   // Local read data
   // ---------------------------------------------------------------------------
 
   always_comb begin
     case (address)
-      REGISTER_ID:        local_read = ID_VALUE;
+      REGISTER_ID:        local_read = {ID_VALUE[31:8], id_revision};
       REGISTER_STATUS:    local_read = {30'd0, enable_seen, ready_seen};
       REGISTER_TBL_ADDR:  local_read = {16'd0, table_address};
       REGISTER_TBL_DATA0: local_read = table_words[0];

@@ -51,6 +51,7 @@ module tap_controller (
   logic [3:0]             instruction_shift;
   logic                   bypass_shift;
   logic [31:0]            idcode_shift;
+  logic [3:0]             idcode_version;
   logic [5:0]             control_shift;
   logic [5:0]             control;
   logic [RESULT_BITS-1:0] result_shift;
@@ -126,10 +127,15 @@ module tap_controller (
   // BYPASS and IDCODE
   // ---------------------------------------------------------------------------
 
+  // The version field is the metal revision that the tester reads.
+  for (genvar index = 0; index < 4; index++) begin : g_idcode_version
+    revision_bit #(.VALUE (IDCODE_VALUE[28 + index])) u_revision (.value (idcode_version[index]));
+  end
+
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       bypass_shift <= 1'b0;
-      idcode_shift <= IDCODE_VALUE;
+      idcode_shift <= {idcode_version, IDCODE_VALUE[27:0]};
     end else if (state == SHIFT_DR) begin
       bypass_shift <= tdi;
       idcode_shift <= {tdi, idcode_shift[31:1]};

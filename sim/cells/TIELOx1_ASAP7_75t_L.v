@@ -1,0 +1,12 @@
+// =============================================================================
+// TIELOx1_ASAP7_75t_L.v
+// Tie-low cell model for project simulations
+// =============================================================================
+
+module TIELOx1_ASAP7_75t_L (
+  output L
+);
+
+  assign L = 1'b0;
+
+endmodule
