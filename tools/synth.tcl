@@ -62,6 +62,13 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# Each metal revision bit keeps its two tie cells, the one that drives it
+# and the one of the other value whose output stays open.
+set revision_ties [get_cells -hierarchical -quiet *u_revision*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
