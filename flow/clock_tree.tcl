@@ -105,7 +105,11 @@ set core_x     [[[block] getCoreArea] xMin]
 set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
 set moved {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+  if {[[$inst getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
     continue
   }
   set box    [$inst getBBox]

@@ -76,7 +76,7 @@ $(SLICE_LAYOUT)/3_2_gpl.odb: $(SLICE_LAYOUT)/3_1_scan_swap.odb $(call source_sta
 $(SLICE_LAYOUT)/3_3_scan.odb: $(SLICE_LAYOUT)/3_2_gpl.odb $(call source_stamps,flow/scan_stitch.tcl flow/scan_common.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/scan_stitch.tcl,$(SLICE_LAYOUT)/3_3_scan.log)
 
-$(SLICE_LAYOUT)/3_4_place.odb: $(SLICE_LAYOUT)/3_3_scan.odb $(call source_stamps,flow/place_repair.tcl)
+$(SLICE_LAYOUT)/3_4_place.odb: $(SLICE_LAYOUT)/3_3_scan.odb $(call source_stamps,flow/place_repair.tcl flow/spares.tcl)
 	$(call run_stage,$(SLICE_ENV),flow/place_repair.tcl,$(SLICE_LAYOUT)/3_4_place.log)
 
 $(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST): $(SLICE_LAYOUT)/3_4_place.odb ;
@@ -116,7 +116,7 @@ $(TOP_LAYOUT)/3_2_gpl.odb: $(TOP_LAYOUT)/3_1_scan_swap.odb $(call source_stamps,
 $(TOP_LAYOUT)/3_3_scan.odb: $(TOP_LAYOUT)/3_2_gpl.odb $(call source_stamps,flow/scan_stitch.tcl flow/scan_common.tcl)
 	$(call run_stage,$(TOP_ENV),flow/scan_stitch.tcl,$(TOP_LAYOUT)/3_3_scan.log)
 
-$(TOP_LAYOUT)/3_4_place.odb: $(TOP_LAYOUT)/3_3_scan.odb $(call source_stamps,flow/place_repair.tcl)
+$(TOP_LAYOUT)/3_4_place.odb: $(TOP_LAYOUT)/3_3_scan.odb $(call source_stamps,flow/place_repair.tcl flow/spares.tcl)
 	$(call run_stage,$(TOP_ENV),flow/place_repair.tcl,$(TOP_LAYOUT)/3_4_place.log)
 
 $(TOP_PLACED_DEF): $(TOP_LAYOUT)/3_4_place.odb ;

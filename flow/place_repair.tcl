@@ -4,12 +4,14 @@
 # ======================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir spares.tcl]
 
 load_stage 3_3_scan
 set_parasitics
 read_constraints $::env(LAYOUT_SDC)
 set_layer_limits
 set_dont_use $dont_use_cells
+keep_revision_bits
 
 # ----------------------------------------------------------------------
 # Repair
@@ -26,6 +28,15 @@ set_case_analysis 0 $test_ports
 
 repair_tie_fanout -separation 2.0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 2.0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+
+# The clusters come after the chains are stitched, so that no chain or
+# repair sees them, and before legalization, which places around them.
+insert_spare_clusters $spare_columns $spare_rows
+place_revision_pairs
 
 # ----------------------------------------------------------------------
 # Legal placement

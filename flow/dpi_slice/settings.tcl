@@ -73,6 +73,22 @@ set place_density        0.60
 set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------
+
+# Columns {x first_y last_y count} down the three logic channels and the
+# east strip, and rows {y first_x last_x count} in the channels between
+# the macro rows, beneath the macro pairs, where registers stand too.
+set spare_columns {{29.70  5.20 287.50 10}
+                   {88.10  5.20 287.50 10}
+                   {146.60 5.20 287.50 10}
+                   {184.80 5.20 287.50 10}}
+set spare_rows    {{5.20   58.90 117.40 2}
+                   {99.30  58.90 117.40 2}
+                   {193.40 58.90 117.40 2}
+                   {287.50 58.90 117.40 2}}
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
