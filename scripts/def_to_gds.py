@@ -84,7 +84,10 @@ def main():
         if info.layer < 0:
             layout.delete_layer(layer_index)
 
-    layout.write(arguments.out)
+    # Without date records, so that the same database gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"{arguments.out}: top cell {top.name}, {copied} cell layouts, "
           f"{len(empty)} cells left empty ({' '.join(sorted(empty))})")
     return 0

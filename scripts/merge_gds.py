@@ -106,7 +106,10 @@ def main():
 
         print(f"{name}: {len(mapping)} cells from {gds_file}, {renamed} of the top's renamed as drawn differently")
 
-    layout.write(arguments.out)
+    # Without date records, so that the same database gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"{arguments.out}: top cell {top.name}")
     return 0
 
