@@ -206,9 +206,10 @@ endif
 CI_MUTANTS ?= 1
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)coverage$(comma)mutants)
 CI_JOBS    := 3
-CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice early-top check-floorplan
+CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice early-top check-floorplan \
+              spares-placed
 
-.PHONY: ci ci-steps function-slice function-top eq-placed
+.PHONY: ci ci-steps function-slice function-top eq-placed spares-placed
 
 # Layout sessions get the same thread count as the other jobs, so that
 # three jobs side by side stay within the machine's cores.
@@ -228,6 +229,11 @@ function-top:
 eq-placed: $(SLICE_PLACED_NETLIST)
 	$(if $(SLICE_PLACED_NETLIST),,@echo "the layout flow names no placed netlist" >&2; exit 1)
 	$(MAKE) eq-slice EQ_NETLIST=$(SLICE_PLACED_NETLIST) EQ_SCAN=1
+
+# The spare clusters and revision bits of both placed levels, and the
+# report's refusal of bad layouts
+spares-placed: $(SLICE_PLACED_DEF) $(TOP_PLACED_DEF)
+	$(MAKE) report-spares selftest-spares SPARES_STAGE=placed
 
 # ----------------------------------------------------------------------
 # Hardened blocks in the merged GDS
@@ -318,6 +324,68 @@ report-block-totals:
 
 help::
 	@echo "report-block-totals  instances, hold buffers, area and power of the whole block"
+
+# ----------------------------------------------------------------------
+# Spare clusters and revision bits
+# ----------------------------------------------------------------------
+
+# Spare clusters, their reach and pins, and the revision bits of the top,
+# read from the routed DEFs, or with SPARES_STAGE=placed from the placed
+# ones. The layouts are read as they stand in BUILD and not rebuilt.
+SPARES_STAGE     ?= final
+SPARES_SLICE_DEF ?= $(if $(filter placed,$(SPARES_STAGE)),$(SLICE_PLACED_DEF),$(SLICE_FINAL_DEF))
+SPARES_TOP_DEF   ?= $(if $(filter placed,$(SPARES_STAGE)),$(TOP_PLACED_DEF),$(TOP_FINAL_DEF))
+SPARES_REPORT    := $(BUILD)/reports/spares.txt
+SPARES_SELFTEST  := $(BUILD)/checks/spares
+SPARES_CHECK      = $(PYTHON) scripts/spare_report.py $(addprefix --lef ,$(TOP_GDS_LEFS))
+
+# Arguments: case, level (slice or top), message. The case's sed script
+# turns the level's DEF into a bad one, which the report must refuse with
+# a fault that matches the message and that the layout as built lacks.
+define spares_case
+	@sed -f tests/cases/spares_$(1).sed $(if $(filter top,$(2)),$(SPARES_TOP_DEF),$(SPARES_SLICE_DEF)) \
+	  > $(SPARES_SELFTEST)/$(1).def
+	@if $(SPARES_CHECK) --$(2)-def $(SPARES_SELFTEST)/$(1).def > $(SPARES_SELFTEST)/$(1).log 2>&1; then \
+	  echo "FAIL  selftest-spares $(1): the report took the bad layout"; exit 1; \
+	fi
+	@fault=$$(grep -h -m1 "$(3)" $(SPARES_SELFTEST)/$(1).log) || \
+	  { tail -3 $(SPARES_SELFTEST)/$(1).log; echo "FAIL  selftest-spares $(1): refused for another reason"; exit 1; }; \
+	! grep -qxF "$$fault" $(SPARES_SELFTEST)/$(2).log || \
+	  { echo "FAIL  selftest-spares $(1): the layout as built has that fault already"; exit 1; }; \
+	echo "pass  selftest-spares $(1): $$fault"
+	@rm -f $(SPARES_SELFTEST)/$(1).def
+endef
+
+.PHONY: report-spares selftest-spares
+report-spares:
+	@mkdir -p $(dir $(SPARES_REPORT))
+	@$(SPARES_CHECK) --slice-def $(SPARES_SLICE_DEF) --top-def $(SPARES_TOP_DEF) | tee $(SPARES_REPORT)
+
+selftest-spares:
+	@rm -rf $(SPARES_SELFTEST)
+	@mkdir -p $(SPARES_SELFTEST)
+	@$(SPARES_CHECK) --slice-def $(SPARES_SLICE_DEF) > $(SPARES_SELFTEST)/slice.log 2>&1 || true
+	@$(SPARES_CHECK) --top-def $(SPARES_TOP_DEF) > $(SPARES_SELFTEST)/top.log 2>&1 || true
+	$(call spares_case,no_clusters,slice,no spare cluster)
+	$(call spares_case,column_moved,slice,registers lie farther than 30 um from every cluster)
+	$(call spares_case,counters_bare,top,clusters lie within 50 um of the counters.* fewer than 8)
+	$(call spares_case,output_connected,slice,spare output spare_0_0_nand2_0 Y is on net)
+	$(call spares_case,input_moved,slice,spare input spare_0_0_nand2_0 A is on net spare_1_0_tie_lo)
+	$(call spares_case,cell_missing,slice,cluster spare_0_0 does not hold exactly its 14 cells: lacks xor2)
+	$(call spares_case,revision_swapped,top,u_tie is TIELOx1_ASAP7_75t_L$(comma) g_high needs TIEHIx1_ASAP7_75t_L)
+	$(call spares_case,revision_other_driving,top,revision bit ID.3.: u_other H drives net)
+	$(call spares_case,component_split,slice,is not placed on its own line)
+	$(call spares_case,connection_unparsed,slice,has a connection that is not)
+	$(call spares_case,pin_twice,slice,spare_0_0_nand2_0 A is on nets)
+	$(call spares_case,nets_cut,slice,ends inside its NETS section)
+	$(call spares_case,master_unknown,slice,no LEF size for INVx2_ASAP7_75t_Q)
+	$(call check_refuses,selftest-spares missing_def,$(SPARES_SELFTEST)/missing_def.log,No such file or directory,\
+	  $(SPARES_CHECK) --slice-def $(SPARES_SELFTEST)/absent.def)
+
+help::
+	@echo "report-spares        spare clusters, their reach and pins, and the revision bits"
+	@echo "                     (SPARES_STAGE=placed for the placed DEFs)"
+	@echo "selftest-spares      bad layouts that the spare report must refuse"
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -9,54 +9,17 @@ followed into the block's own DEF, mirrored as the block is placed."""
 
 import argparse
 import collections
+import os
 import re
 import sys
 
+# No bytecode cache beside the scripts in the checkout
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_cells import LayoutError, def_components, lef_sizes  # noqa: E402
+
 # A marker centre on the edge between two cells counts for both (um).
 EDGE = 0.0005
-
-COMPONENT = re.compile(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def def_components(path, sizes):
-    units, inside, cells = 1000, False, []
-    with open(path) as design:
-        for line in design:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside and line.lstrip().startswith("-"):
-                match = COMPONENT.match(line)
-                if not match:
-                    sys.exit(f"drc_marker_cells: a component of {path} is not placed on its own line: {line.strip()}")
-                name, master, x, y, orient = match.groups()
-                if master not in sizes:
-                    sys.exit(f"drc_marker_cells: no LEF size for {master} ({name})")
-                width, height = sizes[master]
-                if orient in ("E", "W", "FE", "FW"):
-                    sys.exit(f"drc_marker_cells: {name} is rotated ({orient}), which is not handled")
-                cells.append((name, master, int(x) / units, int(y) / units, orient, width, height))
-    if not cells:
-        sys.exit(f"drc_marker_cells: no placed component in {path}")
-    return cells
-
 
 # Cells are looked up through a grid of square tiles (um), so that a run
 # of many markers does not scan every cell for each.
@@ -75,6 +38,13 @@ def cell_grid(cells):
             for row in tile_span(bottom, bottom + height):
                 grid[(column, row)].append(cell)
     return grid
+
+
+def placed_grid(path, sizes):
+    try:
+        return cell_grid(def_components(path, sizes))
+    except LayoutError as error:
+        sys.exit(f"drc_marker_cells: {error}")
 
 
 def cells_at(grid, blocks, x, y):
@@ -103,8 +73,8 @@ def main():
     blocks = {}
     for entry in arguments.block:
         master, _, path = entry.partition("=")
-        blocks[master] = cell_grid(def_components(path, sizes))
-    cells = cell_grid(def_components(arguments.design, sizes))
+        blocks[master] = placed_grid(path, sizes)
+    cells = placed_grid(arguments.design, sizes)
 
     rules = re.compile(arguments.rules)
     places = collections.Counter()
