@@ -136,6 +136,20 @@ $(TOP_LAYOUT)/dpi_top.png: $(TOP_PLACED_DEF) $(SLICE_VIEWS)/dpi_slice.lef $(call
 	  $(PICTURE_RUN) flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1 || { tail -5 $(TOP_LAYOUT)/picture.log; exit 1; }
 	@echo "picture $@"
 
+# The spare clusters in red and, at the top, the revision bits' tie cells
+# in yellow, over the placed cells
+SPARE_PICTURE = $(PYTHON) scripts/spare_picture.py $(addprefix --lef ,$(1)) --def $(2) --out $(3:.png=.svg) \
+  > $(3:.png=.log) 2>&1 && convert $(3:.png=.svg) -resize 900x $(3) || { tail -3 $(3:.png=.log); exit 1; }
+
+$(SLICE_LAYOUT)/dpi_slice_spares.png: $(SLICE_PLACED_DEF) $(call source_stamps,scripts/spare_picture.py scripts/def_cells.py)
+	@$(call SPARE_PICTURE,$(GDS_LEFS),$<,$@)
+	@echo "picture $@"
+
+$(TOP_LAYOUT)/dpi_top_spares.png: $(TOP_PLACED_DEF) $(SLICE_VIEWS)/dpi_slice.lef \
+  $(call source_stamps,scripts/spare_picture.py scripts/def_cells.py)
+	@$(call SPARE_PICTURE,$(TOP_GDS_LEFS),$<,$@)
+	@echo "picture $@"
+
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
@@ -144,13 +158,14 @@ $(TOP_LAYOUT)/dpi_top.png: $(TOP_PLACED_DEF) $(SLICE_VIEWS)/dpi_slice.lef $(call
 layout-slice: $(SLICE_PLACED_DEF) $(SLICE_PLACED_NETLIST)
 slice-views: $(SLICE_VIEW_FILES)
 layout-top: $(TOP_PLACED_DEF)
-layout-pictures: $(SLICE_LAYOUT)/dpi_slice.png $(TOP_LAYOUT)/dpi_top.png
+layout-pictures: $(SLICE_LAYOUT)/dpi_slice.png $(TOP_LAYOUT)/dpi_top.png \
+                 $(SLICE_LAYOUT)/dpi_slice_spares.png $(TOP_LAYOUT)/dpi_top_spares.png
 
 help::
 	@echo "layout-slice     dpi_slice floorplan, grid, scan and placement"
 	@echo "slice-views      abstract and per-corner timing views of the placed slice"
 	@echo "layout-top       dpi_top floorplan, grid, scan and placement on the slice views"
-	@echo "layout-pictures  pictures of both placed levels"
+	@echo "layout-pictures  pictures of both placed levels, also with their spare cells marked"
 	@echo "selftest-layout  bad inputs that the slice flow must refuse"
 	@echo "selftest-floorplan  bad inputs that the floorplan check must refuse"
 

@@ -313,6 +313,8 @@ route-pictures: $(SLICE_LAYOUT)/dpi_slice_routed.png $(TOP_LAYOUT)/dpi_top_route
 doc-pictures: layout-pictures route-pictures
 	cp $(SLICE_LAYOUT)/dpi_slice.png doc/images/dpi_slice_placed.png
 	cp $(TOP_LAYOUT)/dpi_top.png doc/images/dpi_top_placed.png
+	cp $(SLICE_LAYOUT)/dpi_slice_spares.png doc/images/dpi_slice_spares.png
+	cp $(TOP_LAYOUT)/dpi_top_spares.png doc/images/dpi_top_spares.png
 	cp $(SLICE_LAYOUT)/dpi_slice_routed.png doc/images/dpi_slice_routed.png
 	cp $(TOP_LAYOUT)/dpi_top_routed.png doc/images/dpi_top_routed.png
 	convert $(TOP_LAYOUT)/dpi_top_routed.png -resize 320x doc/images/dpi_top_routed_small.png
