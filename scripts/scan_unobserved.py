@@ -29,8 +29,13 @@ OPEN = 4
 
 PASS_PATTERN = re.compile(r"^(BUF|HB|INV|CKINV)")
 
+# Spare clusters, and the open tie cell of each metal revision bit
+SPARE_PATTERN = re.compile(r"^spare_\d+_\d+_|u_revision\.g_(low|high)\.u_other$")
+
 # A remaining cell is given the first reason that holds for it.
 REASONS = (
+    ("spare", "spare cells and open revision ties",
+     "inputs tied and outputs open until a metal change connects it"),
     ("clock", "macro clock pins alone",
      "reaches macro clock pins alone, which no flop observes"),
     ("gate", "test_mode gates and their buffers",
@@ -93,6 +98,9 @@ def unobserved_cells(graph, ends, kinds, own):
     cells = {}
     for name in graph.cells:
         if graph.kind(name) not in ("logic", "tie") or not own(name):
+            continue
+        if SPARE_PATTERN.search(name):
+            cells[name] = frozenset()
             continue
         outputs = graph.output_nets(name)
         if not outputs:
@@ -251,6 +259,9 @@ def reasons(graph, cells):
 
     keys = {}
     for name, reached in cells.items():
+        if SPARE_PATTERN.search(name):
+            keys[name] = "spare"
+            continue
         gated, logic = visit(name)
         if reached == {"clock"}:
             keys[name] = "clock"
@@ -284,7 +295,7 @@ def level_report(label, graph, own, x_flops):
     cells = unobserved_cells(graph, ends, kinds, own)
     groups = cones(graph, cells)
     logic = sum(1 for name in graph.cells if graph.kind(name) in ("logic", "tie") and own(name))
-    by_pins = Counter(" + ".join(sorted(reached)) for reached in cells.values())
+    by_pins = Counter(" + ".join(sorted(reached)) or "none" for reached in cells.values())
     by_type = Counter(graph.cells[name].cell.split("_ASAP7")[0] for name in cells)
     inputs = macro_inputs(graph, cells, own)
     largest = max((len(group) for group in groups), default=0)
@@ -368,7 +379,7 @@ def main():
     # The top holds four slices.
     block = {key: 4 * slice_reasons[key] + top_reasons[key] for key, _, _ in REASONS}
     block_total = 4 * len(slice_cells) + len(top_cells)
-    outside = block_total - block["clock"]
+    outside = block_total - block["clock"] - block["spare"]
     table = ["Unobserved cells by reason", "",
              "  %-40s %8s %8s %8s" % ("reason", "slice", "top", "block")]
     for key, name, _ in REASONS:
@@ -376,7 +387,8 @@ def main():
     table.append("  %-40s %8d %8d %8d" % ("all", len(slice_cells), len(top_cells), block_total))
     table.append("")
     table.append("The block holds four slices and the top's own logic. Only cells that reach macro clock")
-    table.append("pins alone are to remain, and %d cells of the block remain for other reasons." % outside)
+    table.append("pins alone and the spares are to remain, and %d cells of the block remain for other reasons."
+                 % outside)
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
@@ -395,7 +407,8 @@ def main():
                     handle.write("%s %s %s\n" % (name, level, ",".join(sorted(cells[name])).replace(" ", "_")))
     print("scan_unobserved %s" % slice_summary)
     print("scan_unobserved %s" % top_summary)
-    print("scan_unobserved block: %d cells, %d of them outside the macro clock pins alone" % (block_total, outside))
+    print("scan_unobserved block: %d cells, %d of them neither spares nor at the macro clock pins alone"
+          % (block_total, outside))
     print("scan_unobserved not counted: logic between macro outputs and flops, which the X flops stand for. "
           "Clock cells that reach only macro clock pins are counted, under clock")
     print("SCAN UNOBSERVED REPORT: %s" % arguments.out)
