@@ -81,9 +81,12 @@ set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL *_AS
 # ----------------------------------------------------------------------
 
 # Columns {x first_y last_y count} in the spine and rows {y first_x
-# last_x count} in the south strip.
+# last_x count} in the south strip. A short third column stands beside
+# the event counters, so that at least eight clusters lie within 50 um
+# of them for a change of their next-state logic.
 set spare_columns {{205.00 22.00 592.00 20}
-                   {225.00 22.00 592.00 20}}
+                   {225.00 22.00 592.00 20}
+                   {215.00 187.00 247.00 3}}
 set spare_rows    {{10.00  15.00 405.00 14}}
 
 # ----------------------------------------------------------------------
