@@ -2,6 +2,7 @@
   "top": "dpi_slice",
   "files": [
     "rtl/common/clock_gate.sv",
+    "rtl/common/revision_bit.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/mbist_collar.sv",
     "rtl/common/sram_256x128.sv",
