@@ -214,8 +214,20 @@ foreach row $table {
   dict set register_of $name $register
 }
 
-if {![regexp {state\s*==\s*CAPTURE_DR\s*\)\s*begin[^e]*?idcode_shift\s*<=\s*(\w+)\s*;} $tap -> idcode_name]
-    || ![regexp "localparam\\s+logic\\s*\\\[\[^\\\]\]+\\\]\\s*$idcode_name\\s*=\\s*(\[^;\]+);" $tap -> idcode_text]} {
+# The capture loads the IDCODE constant, or from release 1.3 its version
+# field from the metal revision bits, each built with the constant's own
+# bit, and the rest from the constant.
+if {![regexp {state\s*==\s*CAPTURE_DR\s*\)\s*begin[^e]*?idcode_shift\s*<=\s*(\w+)\s*;} $tap -> idcode_name]} {
+  if {![regexp {state\s*==\s*CAPTURE_DR\s*\)\s*begin[^e]*?idcode_shift\s*<=\s*\{\s*(\w+)\s*,\s*(\w+)\s*\[\s*27\s*:\s*0\s*\]\s*\}\s*;} \
+          $tap -> version_name idcode_name]} {
+    fail "cannot find the IDCODE value"
+  }
+  if {![regexp "revision_bit\\s*#\\s*\\(\\s*\\.VALUE\\s*\\(\\s*$idcode_name\\s*\\\[\\s*28\\s*\\+\\s*(\\w+)\\s*\\\]\\s*\\)\\s*\\)\\s*\\w+\\s*\\(\\s*\\.value\\s*\\(\\s*$version_name\\s*\\\[\\s*(\\w+)\\s*\\\]\\s*\\)\\s*\\)" \
+          $tap -> value_index bit_index] || $value_index ne $bit_index} {
+    fail "the IDCODE version $version_name is not built bit by bit from $idcode_name\[31:28\]"
+  }
+}
+if {![regexp "localparam\\s+logic\\s*\\\[\[^\\\]\]+\\\]\\s*$idcode_name\\s*=\\s*(\[^;\]+);" $tap -> idcode_text]} {
   fail "cannot find the IDCODE value"
 }
 set idcode_bits [literal_bits $idcode_text]
