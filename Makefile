@@ -398,7 +398,8 @@ signoff: signoff-slice signoff-top
 # check reads the slice's report. The project's own checks run after the
 # command on the same layouts, whatever its verdict, and a failure of
 # either fails the target.
-SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing check-gds-blocks check-slice-budgets
+SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing check-gds-blocks check-slice-budgets \
+                      report-spares
 
 signoff-slice: route-slice
 	signoff run signoff/dpi_slice.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/dpi_slice
