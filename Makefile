@@ -138,6 +138,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/route_top.mk
+-include eco/eco.mk
 -include tools/checks.mk
 -include tools/mbist_faults.mk
 -include tools/test_handoff.mk

@@ -1,0 +1,5 @@
+# ======================================================================
+# empty.txt
+# No connections
+# ======================================================================
+

@@ -1,0 +1,8 @@
+# ======================================================================
+# open_net.txt
+# A new net that drives nothing
+# ======================================================================
+
+spare_8_7_nor2_0   Y  eco_case_and  -
+spare_8_7_nor2_0   A  _04662_       spare_8_7_tie_lo
+spare_8_7_nor2_0   B  _04680_       spare_8_7_tie_lo
