@@ -20,9 +20,9 @@
 # at FF only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    FF         282.3     320.0  u_result_fifo.m_res_data[35]$_DFF_P_/CLK
-# hclk   FF         285.7     322.6  u_ahb.core_result[27]$_DFF_P_/CLK
-# tck    FF         277.8     314.5  u_tap.result_shift[60]$_DFF_P_/CLK
+# clk    FF         297.2     337.2  u_result_fifo.g_entry[1].stored[35]$_DFF_P_/CLK
+# hclk   FF         310.3     349.9  u_ahb.g_table_word[0].stored[16]$_DFF_P_/CLK
+# tck    FF         276.3     313.1  u_tap.result_shift[354]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -94,18 +94,18 @@ set_load 5.0 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set stream_outputs [get_ports s_axis_tready]
 
-set_input_delay  -clock clk -max 696.0 $stream_inputs
-set_input_delay  -clock clk -min 282.3 $stream_inputs
-set_output_delay -clock clk -max 56.0  $stream_outputs
-set_output_delay -clock clk -min -282.3 $stream_outputs
+set_input_delay  -clock clk -max 713.2 $stream_inputs
+set_input_delay  -clock clk -min 297.2 $stream_inputs
+set_output_delay -clock clk -max 38.8  $stream_outputs
+set_output_delay -clock clk -min -297.2 $stream_outputs
 
 set result_inputs  [get_ports m_res_ready]
 set result_outputs [get_ports {m_res_valid m_res_data[*]}]
 
-set_input_delay  -clock clk -max 744.0 $result_inputs
-set_input_delay  -clock clk -min 282.3 $result_inputs
-set_output_delay -clock clk -max 104.0 $result_outputs
-set_output_delay -clock clk -min -282.3 $result_outputs
+set_input_delay  -clock clk -max 761.2 $result_inputs
+set_input_delay  -clock clk -min 297.2 $result_inputs
+set_output_delay -clock clk -max 86.8  $result_outputs
+set_output_delay -clock clk -min -297.2 $result_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -114,10 +114,10 @@ set_output_delay -clock clk -min -282.3 $result_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 1260.6 $bus_inputs
-set_input_delay  -clock hclk -min 285.7 $bus_inputs
-set_output_delay -clock hclk -max 615.4 $bus_outputs
-set_output_delay -clock hclk -min -285.7 $bus_outputs
+set_input_delay  -clock hclk -max 1287.9 $bus_inputs
+set_input_delay  -clock hclk -min 310.3 $bus_inputs
+set_output_delay -clock hclk -max 588.1 $bus_outputs
+set_output_delay -clock hclk -min -310.3 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -126,10 +126,10 @@ set_output_delay -clock hclk -min -285.7 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8314.5 $tap_inputs
-set_input_delay  -clock tck -min 277.8  $tap_inputs
-set_output_delay -clock tck -max 7685.5 $tap_outputs
-set_output_delay -clock tck -min -277.8 $tap_outputs
+set_input_delay  -clock tck -max 8313.1 $tap_inputs
+set_input_delay  -clock tck -min 276.3  $tap_inputs
+set_output_delay -clock tck -max 7686.9 $tap_outputs
+set_output_delay -clock tck -min -276.3 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets
