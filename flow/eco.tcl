@@ -83,7 +83,15 @@ if {$setup_wns < $eco_setup_margin || $hold_wns < $eco_hold_margin || $violation
   set pins_before [net_pins]
   global_route -start_incremental
 
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$eco_free_test_ports} {
+    set test_ports [get_ports {scan_en test_mode}]
+    set_mode func
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set_case_analysis 0 $test_ports
+  } else {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
 
   repair_hold $eco_hold_margin

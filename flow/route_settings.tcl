@@ -109,8 +109,16 @@ set fill_cells           {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 # ECO
 # ----------------------------------------------------------------------
 
-set eco_setup_margin     10.0
 set eco_hold_margin      8.0
+
+# A level may ask the ECO stage's setup repair for a wider margin, and may
+# free the test ports from case analysis in its electrical repair.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin   10.0
+}
+if {![info exists eco_free_test_ports]} {
+  set eco_free_test_ports 0
+}
 
 # ----------------------------------------------------------------------
 # Layout tool hooks

@@ -111,3 +111,15 @@ set chain_balance        0.02
 # make slice-budget-floor, so that the hold repair gives every slice pin
 # at least its budget and not only what the slice view asks for.
 set hold_floor_sdc       slice_budget_floor.sdc
+
+# Sign-off reads the slew of the test_mode tree without its case analysis.
+# A repair buffer of the inverted test_mode drove 57 multiplexer inputs at
+# 0.322 ns against the limit of 0.32 (run r20), which the ECO stage's
+# repair did not see while test_mode was held, so it frees the test ports
+# there as the placement repair does.
+set eco_free_test_ports  1
+
+# The hold buffers at the SRAM inputs took the top's worst path to +102.8
+# ps at sign-off (run r20, +118.3 ps in release 1.2), 7.6 ps below the
+# flow's own figure, so the ECO stage's setup repair works up to 125 ps.
+set eco_setup_margin     125.0
