@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         367.3     417.6  u_result_fifo.g_entry[1].stored[28]$_DFF_P_/CLK
-# hclk   TT         388.4     438.9  u_ahb.g_table_word[0].stored[5]$_DFF_P_/CLK
-# tck    TT         339.8     385.2  u_tap.result_shift[220]$_DFF_P_/CLK
+# clk    TT         355.7     403.3  u_context.evicted_flow[10]$_DFF_P_/CLK
+# hclk   TT         366.3     414.6  u_ahb.action_data[20]$_DFF_P_/CLK
+# tck    TT         337.4     381.4  u_tap.result_shift[131]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -90,10 +90,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4417.6 $core_inputs
-set_input_delay  -clock clk -min 367.3  $core_inputs
-set_output_delay -clock clk -max 3582.4 $core_outputs
-set_output_delay -clock clk -min -367.3 $core_outputs
+set_input_delay  -clock clk -max 4403.3 $core_inputs
+set_input_delay  -clock clk -min 355.7  $core_inputs
+set_output_delay -clock clk -max 3596.7 $core_outputs
+set_output_delay -clock clk -min -355.7 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -102,10 +102,10 @@ set_output_delay -clock clk -min -367.3 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4438.9 $bus_inputs
-set_input_delay  -clock hclk -min 388.4  $bus_inputs
-set_output_delay -clock hclk -max 3561.1 $bus_outputs
-set_output_delay -clock hclk -min -388.4 $bus_outputs
+set_input_delay  -clock hclk -max 4414.6 $bus_inputs
+set_input_delay  -clock hclk -min 366.3  $bus_inputs
+set_output_delay -clock hclk -max 3585.4 $bus_outputs
+set_output_delay -clock hclk -min -366.3 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -114,10 +114,10 @@ set_output_delay -clock hclk -min -388.4 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8385.2 $tap_inputs
-set_input_delay  -clock tck -min 339.8  $tap_inputs
-set_output_delay -clock tck -max 7614.8 $tap_outputs
-set_output_delay -clock tck -min -339.8 $tap_outputs
+set_input_delay  -clock tck -max 8381.4 $tap_inputs
+set_input_delay  -clock tck -min 337.4  $tap_inputs
+set_output_delay -clock tck -max 7618.6 $tap_outputs
+set_output_delay -clock tck -min -337.4 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         495.4     556.9  u_core_reset_sync.data_out$_DFF_P_/CLK
-# hclk   SS         522.6     588.3  u_ahb.table_address[10]$_DFFE_PP_/CLK
-# tck    SS         462.9     522.5  u_tap.idcode_shift[4]$_DFFE_PP_/CLK
+# clk    SS         479.4     540.4  u_stream.word_valid$_SDFF_PP0_/CLK
+# hclk   SS         485.8     548.6  u_ahb.action_address[4]$_DFFE_PP_/CLK
+# tck    SS         463.6     523.6  u_tap.idcode_shift[0]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -89,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4556.9 $core_inputs
-set_input_delay  -clock clk -min 495.4  $core_inputs
-set_output_delay -clock clk -max 3443.1 $core_outputs
-set_output_delay -clock clk -min -495.4 $core_outputs
+set_input_delay  -clock clk -max 4540.4 $core_inputs
+set_input_delay  -clock clk -min 479.4  $core_inputs
+set_output_delay -clock clk -max 3459.6 $core_outputs
+set_output_delay -clock clk -min -479.4 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -101,10 +101,10 @@ set_output_delay -clock clk -min -495.4 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4588.3 $bus_inputs
-set_input_delay  -clock hclk -min 522.6  $bus_inputs
-set_output_delay -clock hclk -max 3411.7 $bus_outputs
-set_output_delay -clock hclk -min -522.6 $bus_outputs
+set_input_delay  -clock hclk -max 4548.6 $bus_inputs
+set_input_delay  -clock hclk -min 485.8  $bus_inputs
+set_output_delay -clock hclk -max 3451.4 $bus_outputs
+set_output_delay -clock hclk -min -485.8 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -113,10 +113,10 @@ set_output_delay -clock hclk -min -522.6 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8522.5 $tap_inputs
-set_input_delay  -clock tck -min 462.9  $tap_inputs
-set_output_delay -clock tck -max 7477.6 $tap_outputs
-set_output_delay -clock tck -min -462.9 $tap_outputs
+set_input_delay  -clock tck -max 8523.6 $tap_inputs
+set_input_delay  -clock tck -min 463.6  $tap_inputs
+set_output_delay -clock tck -max 7476.4 $tap_outputs
+set_output_delay -clock tck -min -463.6 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets
