@@ -139,6 +139,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include flow/route_top.mk
 -include eco/eco.mk
+-include eco/rtl.mk
 -include tools/checks.mk
 -include tools/mbist_faults.mk
 -include tools/test_handoff.mk
