@@ -17,7 +17,11 @@ the findings of that review. Rows S1 to S5 come from a second reading of the
 fixed plan. The scan bypass of release 1.2 changed the architecture, so its
 plan was worked through in the same way, against the requirements, the
 plan and the design of release 1.1, and fixed where a case failed. Rows R16
-to R20 are the findings of that review. The fixes are part of the dpi
+to R20 are the findings of that review. The spare cells and revision fields
+of release 1.3, and the metal-only change of release 1.4 that they prepare,
+were worked through in the same way, against the requirements, the plan
+and the design of release 1.2. Rows R21 to R25 are the findings of that
+review. The fixes are part of the dpi
 Specification and the dpi Classifier Interface. Bench runs are named by their ``+test=`` plusarg, and
 flow runs by their check.
 
@@ -288,6 +292,97 @@ covering test or run.
      - passed: the mutants check of both sign-offs, slice 28 of 30 (all
        modules) and 19 of 20 (control), top 29 of 30 and 20 of 20, against
        bars of 85% and 70% (r17)
+   * - R21
+     - A first draft put two SDFHx1 with clock, D, SE and SI tied low in
+       each cluster. The chain stitching takes every SDFHx1 and stops on
+       one whose clock root is not a scan clock. Placed after stitching,
+       the flops are unclocked registers, with D and SE endpoints without
+       a clock, in every later timing session (clock tree, slice views,
+       flat timing), and the floorplan check in CI counts SDFHx1 cells
+       against chain members. A spare flop on the clock tree would change
+       the tree and the chains, and a metal change may not join the tree
+       later.
+     - high
+     - The clusters hold no flip-flop. The change planned for release 1.4
+       needs no state, and a change that does gets a base-layer release.
+     - floorplan check in CI and timing sessions of both levels on the
+       release 1.3 layouts
+     - passed: the floorplan and scan target check on both routed levels,
+       every SDFHx1 a chain member, and the timing sessions of both levels
+       and of the flat block with no unclocked register (r20)
+   * - R22
+     - The counters are read-only over AHB and the bench drives only
+       ports. An error counter reaches 0xFFFF_FFFF after 2^32 events,
+       4.3e9 cycles with one-word malformed windows and 3.4e10 with
+       8-cycle windows, against a bench run of seconds. The saturation of
+       release 1.4 and the wraps are never simulated, and mutants in the
+       new gate survive unseen.
+     - high
+     - A property proof of ``event_counters``, run by make, that the three
+       error counters reach all ones and hold and the other two wrap, with
+       ``low_full`` equal to the low half being all ones as its invariant.
+       The proof must fail on the release 1.3 RTL.
+     - the proof on the patched RTL and on the release 1.3 RTL
+     - planned for release 1.4, not yet run
+   * - R23
+     - A 17-input AND of two-input gates takes 16 gates, so with the event
+       gate and the QN-only flops the patch takes about 18 cells a counter
+       and 54 in all, against the draft's 21. A cluster offers about seven
+       usable two-input gates, so the three counters need at least eight
+       clusters, and one cluster every 40 um down the middle of the 40 um
+       spine leaves a register at its edge 40 um away. The draft's timing
+       argument, one gate and a 30 um wire, does not cover five gate
+       levels driving 33 enables.
+     - medium
+     - Three NAND2 and three NOR2 a cluster, two columns down the spine at
+       a pitch of about 30 um, at least eight clusters within 50 um of the
+       counters, the high half's carry net reused where the netlist has
+       one, and a trial of the patch on the release 1.3 layout, timed at
+       SS and FF, before the base is frozen.
+     - ``make report-spares``, trial patch timed at SS and FF
+     - passed: ``make report-spares``, nine clusters within 50 um of the
+       counters after a third spine column was added (six before); the
+       trial patch took 38 spare cells of five clusters, routed clean, the
+       worst patched path +134.2 ps at SS and +71.5 ps at FF; no carry net
+       could be reused, since synthesis folded the event into it (r20)
+   * - R24
+     - The GDS writers stamp the current date into the library and
+       structure records, so a rebuild of the same database gives new GDS
+       bytes, and the planned proof that the release 1.4 build starts from
+       the release 1.3 base fails every time. Earlier rebuilds compared
+       only the DEFs.
+     - medium
+     - From release 1.3 the GDS is written without dates. The routed DEF
+       and GDS of the rebuilt base are compared by SHA-256 with the
+       release 1.3 records, and the layout's thread count is recorded.
+     - SHA-256 of the date-free GDS and the routed DEF of both levels, and
+       the base comparison of the release 1.4 build
+     - the date-free GDS written twice from one DEF gave the same bytes,
+       and two fresh builds gave the same routed DEF and GDS at both levels;
+       their SHA-256 sums at 8 layout threads are recorded (r20). The base
+       comparison of release 1.4 is not yet run.
+   * - R25
+     - The draft made only ``ID[7:0]`` programmable, which is read over
+       AHB. ``IDCODE`` reads 0x1D91_5001 in both releases, yet a capture
+       that loads an error counter at all ones with its event high wraps
+       on release 1.3 and holds on release 1.4. Each release needs its own
+       scan expectations, and a good release 1.4 part fails the release
+       1.3 patterns. Once the release 1.3 masks exist, ``IDCODE`` can no
+       longer be made programmable in metal.
+     - medium
+     - ``IDCODE[31:28]`` gets tie-cell pairs in release 1.3 like
+       ``ID[7:0]`` and is to read 4'h2 in release 1.4. The scan
+       expectations and chain hand-off of release 1.4 come from the ECO
+       netlist.
+     - ``ID`` and ``IDCODE`` read on the routed netlists of both releases
+       (``ahb``, ``resets``, ``tap``, MBIST vector replay), ``make
+       report-spares``, scan capture against the patched RTL on the ECO
+       netlist
+     - passed for release 1.3: ``ID`` 0x4450_0100 and ``IDCODE``
+       0x1D91_5001 read by the bench on the routed netlists, the MBIST
+       vector replay and ``make report-spares`` (r20). The ``IDCODE``
+       change and the capture on the ECO netlist belong to release 1.4
+       and are not yet run.
 
 2. Runs
 =======
@@ -306,3 +401,8 @@ Rows R16 to R20 name run r17, the layouts and sign-off of release 1.2.
 Builds r17a to r17e are the successive layouts that led to it. The
 final build of r17 gives the same slice as build r17d and the same top as
 build r17e.
+
+Rows R21 to R25 name run r20, the layouts and sign-off of release 1.3,
+with the trial of the release 1.4 patch on a copy of its top. What they
+plan for release 1.4 (the property proof, the base comparison, the
+``IDCODE`` change and the capture on the ECO netlist) has not been run.

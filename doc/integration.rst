@@ -63,6 +63,10 @@ top holds them equal to the ones that the flow builds.
 Paths through the SRAM macros rest on their typical-only Liberty with a
 10% derate, so their timing figures are estimates.
 
+From release 1.3 the GDS is written without date records in its library
+and structure headers, so a rebuild of the same database gives the same
+bytes, and the SHA-256 of the GDS identifies its layout.
+
 2. Pins
 =======
 
@@ -356,7 +360,8 @@ top    40      16,555      188 to 471  4               ``clk``, ``hclk``
 6.2 TAP and MBIST
 -----------------
 
-The TAP is IEEE 1149.1 with IDCODE 0x1D91_5001. Its manufacturer code, bits
+The TAP is IEEE 1149.1 with IDCODE 0x1D91_5001. Its version, bits 31:28,
+is a metal revision field (section 10). Its manufacturer code, bits
 11:1, is delivered as 0 and must be set by chip integration. It is one
 constant in the top's TAP unit, so setting it needs a rebuild of the top or a
 metal change there.
@@ -502,3 +507,46 @@ The limits below are known at hand-off.
   top laid out again must pass ``make check-slice-budgets``, which ``make
   signoff`` runs and which fails on any pin below its budget.
 - The IDCODE manufacturer code is 0 (section 6.2).
+
+10. Spare cells and metal revisions
+===================================
+
+From release 1.3 both levels carry spare cells in their base layers, so
+that a later change can be made in the metal and via layers alone. A
+cluster holds 14 fixed cells side by side in one row: three NAND2, three
+NOR2, two inverters, an AOI22, an OAI22, an XOR2, a BUFx4, a tie-low and a
+tie-high cell. Every spare input is tied low by the cluster's own tie-low
+cell, and every output is open (dpi Classifier Specification, section
+9.4). The clusters stand as listed below.
+
+=====  ====================================================  ========
+Level  Place                                                 Clusters
+=====  ====================================================  ========
+slice  one column down the middle of each logic channel      48
+       (west, centre and east) and one down the east strip,
+       and two clusters in each channel across the slice
+top    two columns down the spine, one row along the south   57
+       strip, and a short column beside the event counters
+=====  ====================================================  ========
+
+Every register lies within 30 um of a cluster, measured as x plus y, and
+at the top at least eight clusters lie within 50 um of the event
+counters. The four slices hold the same clusters, since the slice is
+hardened once. ``make report-spares`` gives the exact list from the routed
+layouts: every cluster with its place and its cells by type, the largest
+distance from a register to its nearest cluster, the clusters near the
+event counters, every spare pin that is not tied or whose output is
+connected, and the 12 revision bits.
+
+A metal revision changes only the metal and via layers of its base
+release. It may connect spare cells, change the connections between cells
+of the design, move a revision bit's net to the tie cell of the other
+value, and reroute. It may not add, remove, move or resize any cell in
+the base layers, fill included, and it keeps the pins, the pin order, the
+outline and the clock tree of its base. Each metal revision sets
+``ID[7:0]`` and ``IDCODE[31:28]`` to values of its own (dpi Classifier
+Interface, section 14). A metal change can change what a scan capture
+loads, so the scan chain files and the test expectations belong to one
+revision, and the tester chooses its pattern set by ``IDCODE[31:28]``.
+A change that needs new state gets a base-layer release and a full mask
+set.

@@ -611,7 +611,7 @@ bits of a readable register read 0 and ignore writes.
      - RO
      - hclk
      - 0x4450_0100
-     - constant
+     - [31:8] 0x4450_01, [7:0] metal revision (section 14)
    * - 0x004
      - ``STATUS``
      - RO
@@ -984,14 +984,15 @@ outside Shift-IR and Shift-DR.
 The IDCODE register holds the fields below. Chip integration sets the
 manufacturer code, which is 0 as delivered.
 
-=======  =================  =========
-Bits     Field              Value
-=======  =================  =========
-31:28    version            4'h1
-27:12    part number        16'hD915
-11:1     manufacturer code  11'h000
-0        (fixed)            1'b1
-=======  =================  =========
+=======  ==========================  =========
+Bits     Field                       Value
+=======  ==========================  =========
+31:28    version, metal revision     4'h1
+         (section 14)
+27:12    part number                 16'hD915
+11:1     manufacturer code           11'h000
+0        (fixed)                     1'b1
+=======  ==========================  =========
 
 9.3 MBIST_CTRL
 --------------
@@ -1631,3 +1632,26 @@ summarized below.
    * - capture cycle
      - pulses ``clk`` or ``hclk``, never both, so the other domain holds its
        state
+
+14. Revisions
+=============
+
+Two fields name the metal revision of a part: ``ID[7:0]``, which software
+reads over AHB, and ``IDCODE[31:28]``, the TAP's version field, by which
+the tester chooses its pattern set. Up to release 1.2 both fields were
+constants of the base layers. From release 1.3 each of their bits is
+driven by a tie cell with a tie cell of the other value beside it, so that
+it can be changed in the metal and via layers alone (dpi Classifier
+Specification, section 9.5). Of ``ID`` and ``IDCODE``, a later metal
+revision changes these two fields only.
+
+The values of each release are listed below.
+
+=======  ===========  ===============  =================  =================
+Release  ``ID[7:0]``  ``ID``           ``IDCODE[31:28]``  ``IDCODE``
+=======  ===========  ===============  =================  =================
+1.0      0x00         0x4450_0100      4'h1               0x1D91_5001
+1.1      0x00         0x4450_0100      4'h1               0x1D91_5001
+1.2      0x00         0x4450_0100      4'h1               0x1D91_5001
+1.3      0x00         0x4450_0100      4'h1               0x1D91_5001
+=======  ===========  ===============  =================  =================

@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    release.rst
-   Releases 1.0, 1.1 and 1.2 of the dpi classifier block
+   Releases 1.0 to 1.3 of the dpi classifier block
    ----------------------------------------------------------------------
 
 #############################
@@ -299,5 +299,96 @@ scan capture against the RTL                0 mismatches       0 mismatches
   2,728 over five draws each, with no judged marker (r17 DRC draws, the
   top's four further draws run after the release commit). The rest of
   each die has not been checked by the deck.
+- The limits of section 4 on typical-only SRAM views, sampled DRC windows
+  and simulations without cell delays still hold.
+
+7. Release 1.3
+==============
+
+Release 1.3 puts spare cells and metal-programmable revision fields into
+the base layers of both levels, so that a later change can be made in the
+metal and via layers alone. Function, latency, throughput, MBIST, the
+testbench and every expected value are those of release 1.2. Its layouts
+are those of run r20, with the top of build r23, signed off at both
+levels with every test of the routed netlists passing. The release bars
+from a clean checkout of the release commit have not been run yet. The
+RTL freeze is declared again at commit 7637f05.
+
+7.1 Changes
+-----------
+
+- Each bit of ``ID[7:0]`` and ``IDCODE[31:28]`` is driven by its own tie
+  cell, which synthesis and layout keep, with a tie cell of the other
+  value placed beside it (dpi Classifier Specification, section 9.5).
+  The bits keep their values, so ``ID`` reads 0x4450_0100 and ``IDCODE``
+  0x1D91_5001 as before. The TAP file of the hand-off reads the version
+  from the revision bits.
+- Both levels hold clusters of 14 spare cells, placed after the scan
+  chains are stitched and before legalization, and fixed there: 48 in the
+  slice, down the middle of each logic channel and of the east strip and
+  in the channels across the slice beneath the macro pairs, and 57 at the
+  top, two columns down the spine, a row along the south strip and a short
+  third column beside the event counters (dpi Classifier Specification,
+  section 9.4). Every spare input is tied low and every output is open.
+  The clusters hold no flip-flop.
+- The GDS is written without date records, so a rebuild of the same
+  database gives the same bytes.
+- ``make report-spares`` lists the clusters, the distance from every
+  register to its nearest cluster, the clusters near the event counters,
+  any spare pin that is not tied or whose output is connected, and the
+  revision bits; CI runs it on the placed levels and ``make signoff`` on
+  the routed ones. The unobserved-logic report lists the spare cells under
+  a reason of their own.
+- The slice pin budgets and the top's hold targets were derived again for
+  the new slice, from tops laid out without targets, as in release 1.2.
+- The top's ECO stage frees the test ports in the functional mode while
+  it repairs slew and capacitance, and its setup repair works up to
+  125 ps (run r20 gives the cause of each).
+- ``make patch-top`` tries the release 1.4 metal patch on a copy of the
+  routed top. It is not part of the release.
+
+The committed small views of the hand-off were rebuilt: both scan chain
+files, the top's Liberty views and the 12 constraint files changed.
+
+7.2 Figures
+-----------
+
+The figures of releases 1.2 and 1.3 are listed below. Setup is at SS and
+hold at FF; area and power are at TT on the workload.
+
+========================================  =================  ======================
+Item                                      Release 1.2 (r17)  Release 1.3 (r23)
+========================================  =================  ======================
+setup / hold, slice                       +117.4 / +3.0 ps   +123.5 / +7.5 ps
+setup / hold, top                         +118.3 / +7.8 ps   +116.1 / +8.1 ps
+setup / hold, flat hierarchy              +98.2 / +8.2 ps    +99.0 / +8.3 ps
+clk insertion, flat, SS mean / skew       519.5 / 66.1 ps    533.9 / 65.5 ps
+hold buffers, block                       7,791              7,915
+placed instances, taps and SRAMs          124,791            128,936
+standard-cell area, block                 12,098.6 um2       12,410.8 um2
+leakage power, block                      10.109 mW          10.074 mW
+total power, block                        473.7 mW           474.0 mW
+slice utilization, routed                 49.9%              50.0%
+SLVT share, slice / top                   9.3% / 7.0%        3.4% / 6.4%
+spare clusters, slice / top               0 / 0              48 / 57
+farthest register from a cluster                             25.3 / 27.0 um
+clusters within 50 um of the counters                        9
+cells that scan leaves unobserved         6,154              5,766 and 3,498 spares
+slice pins below their budget on the top  0 of 222           0 of 222
+MBIST, routed netlists                    17,856 cycles      17,856 cycles
+scan capture against the RTL              0 mismatches       0 mismatches
+========================================  =================  ======================
+
+7.3 Open items and known limits
+-------------------------------
+
+- Scan leaves 5,766 cells of the block unobserved besides the spares,
+  5,681 of them outside the macro clock pins; the item stays open in
+  ``signoff/pending`` under ``dpi:scan_unobserved`` (run r20, build r23).
+- The release bars from a clean checkout of the release commit have not
+  been run for this release yet.
+- The trial patch was timed on the flow's own extraction; sign-off's
+  extraction, the DRC deck and equivalence with the patched RTL belong to
+  release 1.4.
 - The limits of section 4 on typical-only SRAM views, sampled DRC windows
   and simulations without cell delays still hold.

@@ -468,6 +468,140 @@ mean. ``hclk`` and ``tck`` reach only the top's south end. The
 boundary paths are registered at both ends, so the skew between the top and
 a slice enters only the 40% and 60% budgets of section 11.
 
+9.4 Spare cells
+---------------
+
+From release 1.3 both levels carry spare cells in their base layers, so
+that a later change can be made in the metal and via layers alone. The
+spares stand in clusters of 14 cells placed side by side in one
+standard-cell row, 3.56 um wide and 0.96 um2 by the library's cell sizes.
+A cluster contains the cells below, all of them types that the design
+already uses.
+
+========================  =====  ==============================
+Cell                      Count  Name suffix
+========================  =====  ==============================
+NAND2xp5_ASAP7_75t_L      3      ``nand2_0`` to ``nand2_2``
+NOR2xp33_ASAP7_75t_L      3      ``nor2_0`` to ``nor2_2``
+INVx2_ASAP7_75t_L         2      ``inv_0``, ``inv_1``
+AOI22xp5_ASAP7_75t_L      1      ``aoi22``
+OAI22xp5_ASAP7_75t_L      1      ``oai22``
+XOR2xp5_ASAP7_75t_L       1      ``xor2``
+BUFx4_ASAP7_75t_L         1      ``buf``
+TIELOx1_ASAP7_75t_L       1      ``tielo``
+TIEHIx1_ASAP7_75t_L       1      ``tiehi``
+========================  =====  ==============================
+
+Every spare is named ``spare_<row>_<column>_<cell>``. The row counts the
+level's clusters from 0 south to north, the column from 0 west to east
+over the level's grid positions, and the cell is the suffix above. Every
+input of the 12 logic cells is on the net ``spare_<row>_<column>_tie_lo``,
+which the cluster's own TIELOx1 drives. Every logic output is left open,
+and so is the output of the TIEHIx1, which serves a change that needs a
+constant 1.
+
+The clusters hold no flip-flop. A spare SDFHx1 with its clock tied would
+stop the chain stitching, or, placed after it, stand as an unclocked
+register with unclocked D and SE endpoints in every later timing session
+and outside every chain in the floorplan check. A spare flip-flop on the
+clock tree would change the tree and the chains. A change that needs new
+state therefore gets a base-layer release (section 9.6).
+
+The clusters stand on a grid in the standard-cell area at a pitch of about
+30 um, so that every register of a level has a cluster within 30 um,
+measured as x plus y. The grid of each level is listed below.
+
+=====  ====================================================  ========
+Level  Grid                                                  Clusters
+=====  ====================================================  ========
+slice  one column of 10 down the middle of each of the       48
+       three logic channels and of the east strip, at a
+       pitch of 31.4 um, and two clusters in each of the
+       four channels across the slice, beneath the
+       centres of the two macro pairs
+top    two columns of 20 down the spine at a pitch of 30     57
+       um, a row of 14 along the south strip, and a
+       column of 3 between them beside the event counters
+=====  ====================================================  ========
+
+In a channel of 25 um a register lies at most 12.5 um across and 15.7 um
+along the column from its nearest cluster, 28.2 um in all. Registers also
+stand in the 10 um channels across the slice, between the macro rows, up
+to 29 um from the nearest channel column, so those channels get clusters
+beneath the macro pairs as well. Two columns spread across the 40 um
+spine and a row along the 20 um south strip give 25 um. The block holds
+249 clusters, about 240 um2 or 2.0% of the block's standard-cell area in
+release 1.2 (run r17), and a slice 46 um2, less than 0.1 point of its
+utilization. At the top at least eight clusters lie within 50 um of the
+centroid of the event counters' registers (``u_counters``), where the
+first metal change is planned. A change of their next-state logic built
+from two-input gates takes about 54 cells, and a cluster offers about
+seven usable two-input gates, so the spine holds a short third column
+beside the counters.
+
+The clusters are placed after the scan chains are stitched and before
+legalization, at fixed locations (FIXED in the DEF), so that no later
+stage moves or resizes them. They count in the area and utilization
+figures. The routed slice stays within 2 points of 50% inside its fixed
+core, and both outlines stay at their goals. Scan does not observe the
+spares, and the unobserved-logic report lists them under a reason of
+their own (dpi Verification Plan, section 6.6).
+
+9.5 Revision fields
+-------------------
+
+Two fields name the metal revision: ``ID[7:0]``, which software reads over
+AHB, and ``IDCODE[31:28]``, the TAP's version field, by which the tester
+chooses its pattern set. Each of their 12 bits is driven by its own tie
+cell, kept through synthesis and layout, with a tie cell of the other
+value placed beside it and its output left open. Moving the bit's net from
+one cell to the other flips the bit in the metal and via layers alone.
+
+The tie cells of each bit are listed below, where i is the bit within its
+field and ``<value>`` is ``g_low`` for a bit built as 0 (TIELOx1 drives it)
+or ``g_high`` for a bit built as 1 (TIEHIx1 drives it).
+
+=================  ======  ========================================================
+Field              Cell    Instance of bit i
+=================  ======  ========================================================
+``ID[7:0]``        drives  ``u_ahb.g_id_revision[i].u_revision.<value>.u_tie``
+``ID[7:0]``        other   ``u_ahb.g_id_revision[i].u_revision.<value>.u_other``
+``IDCODE[31:28]``  drives  ``u_tap.g_idcode_version[i].u_revision.<value>.u_tie``
+``IDCODE[31:28]``  other   ``u_tap.g_idcode_version[i].u_revision.<value>.u_other``
+=================  ======  ========================================================
+
+The instance names keep the value at which the base was built, so after a
+metal change a cell under ``g_low`` may drive a bit that reads 1. In release 1.3
+every bit of ``ID[7:0]`` is built as 0, and bit 28 of ``IDCODE`` as 1 with
+bits 29 to 31 as 0. ``ID`` therefore reads 0x4450_0100 and ``IDCODE``
+0x1D91_5001, as in the releases before, and function, testbench and every
+expected value are unchanged. The revision bits are constants on ``hclk``
+and ``tck`` read paths. The dpi Classifier Interface, section 14, lists the
+values of each release.
+
+9.6 Metal-only changes
+----------------------
+
+A metal revision is built from the routed databases of its base release,
+rebuilt exactly. The SHA-256 sums of the rebuilt routed DEF and GDS of both
+levels must equal the base's records, and for this the GDS is written
+without date records from release 1.3 on. A metal revision may change the
+following, in the metal and via layers only:
+
+* the connections of spare cells, whose inputs are taken off the tie-low
+  net and whose outputs join nets of the design,
+* the connections between cells of the design,
+* the net of a revision bit, moved from its ``u_tie`` to its ``u_other``,
+* the routing, with timing and hold repaired only by spare cells and by
+  rerouting.
+
+It may not add, remove, move or resize any cell in the base layers, fill
+and tap cells included, and it leaves the clock tree, the pins, the pin
+order and the outline as built. Every metal revision sets ``ID[7:0]`` and
+``IDCODE[31:28]`` to values of its own, so that software and the tester
+can tell it from its base. A change that needs a new flip-flop, or more
+gates than the clusters within reach offer, gets a base-layer release.
+
 10. Power
 =========
 
@@ -769,9 +903,9 @@ latency                        14 cycles        11 cycles      11 (r04)
 throughput                     8 cycles/window  8              8 (r04)
 MBIST, start to result         40,000 cycles    17,830         18,045 (r04)
 channel between slices         12 um            10 um          10.1 um (r06)
-slice utilization              50%              50%            49.9% (r17)
+slice utilization              50%              50%            50.0% (r20)
 static IR, slice plus top      3% at 1.25x      2.4% at 1.0x   1.18% at 1.0x (r17)
-SLVT share                     32%              critical only  9.3%, 7.0% (r17)
+SLVT share                     32%              critical only  3.4%, 6.4% (r20)
 =============================  ===============  =============  ====================
 
 12.4 RTL freeze
@@ -792,3 +926,10 @@ capture an unknown value. The RTL is frozen again at that commit, and the
 outlines stay as fixed before. A later RTL change needs a reason from a
 report, a review or a failing test, and is named with it in the run
 records.
+
+Release 1.3 changes the RTL once more, at commit 7637f05, for the revision
+fields of section 9.5: the design review found that a field which
+synthesis folds into base-layer logic can no longer be changed in metal
+once the masks exist (dpi Design Review, row R25). The function and every
+expected value are unchanged. The RTL is frozen again at that commit, and
+the outlines stay as fixed before.

@@ -172,7 +172,7 @@ The bench runs and what each checks are listed below.
        releases 10.5 and 19 ns before an edge followed by ``tms`` = 0, 1, 0, 0,
        which must reach Shift-DR of IDCODE at once. Pause and Exit2 states,
        and ``MBIST_CTRL`` cleared by Test-Logic-Reset through ``tms``.
-     - S2
+     - S2, R25
    * - ``tap`` with ``+sram_fold``
      - After the TAP checks the run raises ``test_mode`` before a core reset
        ends and works at the functional clocks with ``scan_en`` = 0. Between
@@ -200,7 +200,7 @@ The bench runs and what each checks are listed below.
        write-only read), IDLE and BUSY with zero-wait OKAY, ``ahb_hsel`` = 0,
        a burst to ``TBL_DATA0`` to ``TBL_DATA3``, and no effect of any ERROR
        access on register read-back.
-     - R11
+     - R11, R25
    * - ``rules``
      - Each of the 1,024 rules matched alone, so every rule index and every
        slice's encoder is seen, then 400 flows with random rule sets under
@@ -339,7 +339,9 @@ The scripts and what each checks are listed below.
        reason (macro clock pins alone, a ``test_mode`` gate of a chip
        enable or a cell behind one, a buffer or inverter between the fold's
        tap and a macro pin, or none found), and the cells are counted by
-       reason for the slice, the top and the block.
+       reason for the slice, the top and the block. From release 1.3 the
+       spare cells, whose inputs are tied low and whose outputs are open,
+       are listed under a reason of their own.
    * - four-state reset simulation
      - All state starts unknown. ``tck`` is held at 0 across the ``trst_n``
        pulse and the release of ``rst_n``. After the resets no control
@@ -398,6 +400,18 @@ The scripts and what each checks are listed below.
        a record of the top that is missing, cut or not parsed all fail. It
        runs in ``make signoff`` as ``make check-slice-budgets``. Covers
        R19.
+   * - spares report
+     - ``make report-spares`` reads the routed DEFs of both levels and
+       lists the spare clusters and their cells by type, the largest
+       distance from any register to its nearest cluster (limit 30 um,
+       x plus y), the clusters within 50 um of the event counters at the
+       top (at least 8), every spare pin that is not on its cluster's
+       tie-low net or whose output is connected, and the 12 revision bits
+       with the tie cell that drives each and the value that it gives.
+       It fails on a limit missed, on such a pin, on a revision bit whose
+       driving tie cell is not of the value that the bit was built with or
+       whose other tie cell is not beside it, and on a DEF that is missing
+       or a line that it cannot parse. Covers R23 and R25.
 
 The planted cells are listed below. Every bit of the address is 1 in at
 least one expected first failing address and 0 in another. March C- reads
@@ -705,6 +719,69 @@ nets of a slice, because each pin net then reached only its pin, which
 is worse. The miss stays listed among the open sign-off items with its
 figure and cause.
 
+6.6 Release 1.3
+---------------
+
+Release 1.3 adds the spare clusters and the revision fields of the dpi
+Classifier Specification, sections 9.4 and 9.5, with no change of
+function. The bench is unchanged, and it still expects ``ID`` to read
+0x4450_0100 and ``IDCODE`` 0x1D91_5001. The checks of release 1.3 and
+their targets are listed below. Run r20, which lays out release 1.3, met
+every one of them; its record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Check
+     - Release 1.3 target
+     - Covers
+   * - floorplan and scan target check, in CI and on the routed DEFs
+     - passes unchanged, with every SDFHx1 a chain member, since the
+       clusters hold no flip-flop
+     - R21
+   * - timing sessions of both levels (clock tree, slice views, sign-off,
+       flat timing)
+     - no unclocked register and no endpoint without a clock
+     - R21
+   * - spares report (section 6.1)
+     - every register within 30 um of a cluster, at least 8 clusters
+       within 50 um of the event counters, no spare pin untied or with
+       its output connected, and every revision bit at its value of
+       release 1.3
+     - R23, R25
+   * - bench runs ``ahb``, ``resets`` and ``tap`` on the routed netlists,
+       and the MBIST vector replay
+     - ``ID`` reads 0x4450_0100 and ``IDCODE`` 0x1D91_5001, the replay
+       comparing ``IDCODE`` in cycles 7 to 43
+     - R25
+   * - unobserved logic report
+     - every spare cell listed under its own reason
+     -
+   * - trial of the release 1.4 patch on the release 1.3 layout
+     - setup at SS and hold at FF met on every patched path
+     - R23
+   * - SHA-256 of the routed DEF and the date-free GDS of both levels
+     - recorded with the layout's thread count, for the base comparison
+       of release 1.4
+     - R24
+
+The bench checks the value of each revision bit, and the spares report
+checks which tie cell drives it. CI runs the report and its self-test on
+the placed levels. The self-test (``make selftest-spares``) gives the
+report 14 bad layouts, each of which must be refused with its own fault:
+no clusters, a column moved away from its registers, the clusters near
+the event counters removed, a spare output connected, a spare input on
+another cluster's tie-low net, a cell missing from a cluster, a revision
+pair with its masters swapped, a revision bit driven by its other tie
+cell, a component split over two lines, a connection that cannot be
+parsed, a pin on two nets, a NETS section cut short, an unknown master
+and a missing DEF.
+
+The property proof of the event counters, the base comparison by SHA-256
+and the scan capture on the ECO netlist belong to release 1.4 (dpi Design
+Review, rows R22, R24 and R25).
+
 7. Continuous integration
 =========================
 
@@ -741,5 +818,7 @@ not checked. In the bench run with ``test_mode`` = 1 the controllers never
 raise ``bist_compare``, so the collars' compare of the fold is tested by
 scan capture alone. A collar that writes in every MBIST step is not detected
 either, because on a read step it stores the value that the read expects,
-which changes neither the memory nor a result. Sign-off timing, IR drop,
-DRC and LVS are the sign-off command's and are not repeated here.
+which changes neither the memory nor a result. The spare cells drive
+nothing, so no simulation reaches them, and the spares report alone checks
+their connections. Sign-off timing, IR drop, DRC and LVS are the sign-off
+command's and are not repeated here.
