@@ -292,3 +292,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - n/a
      - as r17
      - `r19 <r19_flow_cleanup.rst>`_
+   * - r20
+     - both
+     - release 1.3 layouts: spare clusters and metal revision bits, budgets and hold targets derived again, the top's ECO stage changed (final top: build r23)
+     - 48 clusters a slice and 57 at the top, every register within 27.0 um of one, 7,915 hold buffers in the block
+     - +116.1 (top), +123.5 (slice)
+     - 0
+     - +8.1 (top), +7.5 (slice)
+     - 0
+     - 0
+     - 2,693 (slice), 1,638 (top)
+     - `r20 <r20_spares.rst>`_

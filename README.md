@@ -16,13 +16,33 @@ and software loads rules and actions over AHB-Lite. The block runs at
 SRAMs and an IEEE 1149.1 TAP. The top level `dpi_top` holds four copies of
 the hardened partition `dpi_slice`, 256 rules each.
 
-<img src="doc/images/dpi_top_routed_small.png" width="240" alt="dpi_top routed, run r17">
+<img src="doc/images/dpi_top_routed_small.png" width="240" alt="dpi_top routed, run r20, build r23">
 
-*dpi_top routed, release 1.2 (run r17): four slices around the spine, the
+*dpi_top routed, release 1.3 (run r20, build r23): four slices around the spine, the
 context and action macros at its centre, every port on the south edge. Both
-levels, placed and routed, are in `doc/images/`.*
+levels, placed and routed, and placed with their spare clusters marked,
+are in `doc/images/`.*
 
 ## Status
+
+**Release 1.3** puts spare cells and metal-programmable revision fields
+into the base layers of both levels, with no change of function, so that
+a later change can be made in the metal and via layers alone. Each bit of
+`ID[7:0]` and `IDCODE[31:28]` is driven by its own kept tie cell with one
+of the other value beside it; `ID` still reads 0x4450_0100 and `IDCODE`
+0x1D91_5001. The slice holds 48 clusters of 14 spare cells and the top
+57, every register within 30 um of one and nine clusters within 50 um of
+the event counters, where the first metal change is planned. The GDS is
+written without dates. The slice pin budgets and the top's hold targets
+were derived again for the new slice. Both levels were laid out again
+(run r20). The slice signed off there; the first top failed sign-off's
+slew limit on the test_mode tree and kept too little setup, and the
+top's ECO stage was changed for both (build r23, whose slice is r20's).
+Every test of the routed netlists passes on r23, and a trial of the
+release 1.4 patch routed clean on a copy of its top with +134.3 ps on
+its worst patched path. Both levels gave SIGNOFF PASS (slice on r20,
+top on r23). The release commit and the release bars from a clean
+checkout of it are still to run, so release 1.3 is not yet released.
 
 **Release 1.2** is commit 9ac42ca, with the layouts of run r17. With
 `test_mode` at 1, each
@@ -51,22 +71,24 @@ passed (run r14). Both earlier releases stay buildable from their commits.
 The figures before and after are listed below (`make report-block-totals`
 and the sign-off runs; area and power at TT on the workload).
 
-| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) |
-|---|---|---|---|
-| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 |
-| Hold buffers | 18,774 | 8,980 | 7,791 |
-| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 |
-| Slice cells at synthesis | 10,558 | 10,558 | 14,317 |
-| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 |
-| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW |
-| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW |
-| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps |
-| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps |
-| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps |
-| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps |
-| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 |
-| Cells that scan leaves unobserved, block | | 11,977 | 6,154 |
-| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 |
+| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) |
+|---|---|---|---|---|
+| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 | 128,936 |
+| Hold buffers | 18,774 | 8,980 | 7,791 | 7,915 |
+| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 | 121,021 |
+| Slice cells at synthesis | 10,558 | 10,558 | 14,317 | 14,317 |
+| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 | 12,410.8 um2 |
+| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW | 10.074 mW |
+| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW | 474.0 mW |
+| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps | +123.5 / +7.5 ps |
+| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps | +116.1 / +8.1 ps |
+| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps | +99.0 / +8.3 ps |
+| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps | 65.5 ps |
+| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 | 0 |
+| Cells that scan leaves unobserved, block | | 11,977 | 6,154 | 5,766, and 3,498 spares |
+| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 | 0 of 222 |
+| Spare clusters, slice / top | | | | 48 / 57 |
+| Farthest register from a spare cluster, slice / top | | | | 25.3 / 27.0 um |
 
 The bypass adds 3,759 cells to a slice at synthesis (multiplexers, the
 fold's XOR2 cells and the buffering of `test_mode`), which accounts for
@@ -74,27 +96,33 @@ the growth in instances and area. On the slice's worst read path the
 multiplexer takes 67.6 ps, and the path keeps +155.6 ps; the slice's worst
 path is still the port budget path into the table clock gate (run r17).
 
-**RTL freeze** is declared again at commit 1653976, the last change to
-`rtl/`: the SRAM wrappers' test-mode read data, justified by `make
-report-scan-unobserved` on the release 1.1 layouts (11,977 cells and 9,661
-flops capturing X, run r15). It was first declared at commit 80a9f57. The
-macro simulation models gained test-only cell faults at commit bbaf22f and
-planted cells at commit e20f9d2; without their plusargs they behave as
-before. A later RTL change needs a reason from a report, a review or a
-failing test. The slice core (193.4 x 291.6 um) and the top die
-(430.0 x 616.7 um) stay as fixed with the first freeze, and the slice
-floorplan takes the core as fixed figures; the specification's limits hold
-both outlines as goals.
+**RTL freeze** is declared again at commit 7637f05, the last change to
+`rtl/`: the metal revision bits of `ID[7:0]` and `IDCODE[31:28]`,
+justified by the design review (row R25: once the masks of a release
+exist, a field that synthesis has folded into base-layer logic can no
+longer be changed in metal, and the tester could not tell a metal
+revision from its base). Function and every expected value are unchanged,
+and the testbench is unchanged. The freeze was declared before at commit
+1653976 (the SRAM wrappers' test-mode read data, release 1.2) and first
+at commit 80a9f57. The macro simulation models gained test-only cell
+faults at commit bbaf22f and planted cells at commit e20f9d2; without
+their plusargs they behave as before. A later RTL change needs a reason
+from a report, a review or a failing test. The slice core (193.4 x 291.6
+um) and the top die (430.0 x 616.7 um) stay as fixed with the first
+freeze, and the slice floorplan takes the core as fixed figures; the
+specification's limits hold both outlines as goals.
 
 Open items: one, in `signoff/pending` under the project's own key
-`dpi:scan_unobserved`, which no sign-off check judges. Scan leaves 6,154
-cells of the block unobserved (run r17), 6,073 of them outside the macro
-clock pins: buffers and inverters that synthesis and the layout's repairs
-put between the fold's tap and the macro pins, and the `test_mode` gates
-that scan holds constant. Three attempts missed the target of release 1.2
-(run r17 describes them). The other known limits are listed in the
-integration notes: SRAM timing on typical-only views and DRC on sampled
-windows (below).
+`dpi:scan_unobserved`, which no sign-off check judges. Scan leaves 5,766
+cells of the block unobserved on the release 1.3 layouts (run r20, build r23),
+besides the 3,498 spare cells and open revision ties that are unobserved
+by design; 5,681 of them lie outside the macro clock pins: buffers and
+inverters that synthesis and the layout's repairs put between the fold's
+tap and the macro pins, and the `test_mode` gates that scan holds
+constant (6,073 in release 1.2, run r17). Three attempts missed the
+target of release 1.2 (run r17 describes them). The other known limits
+are listed in the integration notes: SRAM timing on typical-only views
+and DRC on sampled windows (below).
 
 Each target is listed below with its measured figure, the commit and the
 run that produced it; the records are in `runs/`.
@@ -135,10 +163,12 @@ run that produced it; the records are in `runs/`.
 | Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
 | Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 28 / 29 of 30, 19 / 20 of 20 | 41f6aef | r17 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r17, r18 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r17, r18 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), 1e9f0fb (1.3 layouts) | r14, r16, r17, r18, r20 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), 1e9f0fb (1.3 layouts) | r14, r16, r17, r18, r20 (build r23) |
 | Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r18 |
-| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 530e990 | r17 |
+| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 530e990, 1e9f0fb | r17, r20 (build r23) |
+| Spare clusters, every register within 30 um | every register | 48 a slice, 57 at the top, farthest register 27.0 um, 9 clusters within 50 um of the counters | 6dace86 | r20 |
+| Metal revision bits | 12, each with its pair | 12 of 12, ID 0x4450_0100 and IDCODE 0x1D91_5001 on the routed netlists | 7637f05 | r20 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.7 mW for
 the whole block (r15). Figures through the SRAMs rest on their
@@ -193,10 +223,18 @@ project's own `make check-gds-blocks` stands in for it. Tried again on
 the release 1.2 layouts, the item passed in all five draws of the top,
 seed 1 included; the project's check stays in `make signoff`.
 
-<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r17">
-<img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r17">
+<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r20, build r23">
+<img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r20">
 
-*The routed top and slice of release 1.2 (run r17).*
+*The routed top and slice of release 1.3 (run r20, build r23).*
+
+<img src="doc/images/dpi_top_spares.png" width="240" alt="dpi_top placed with its spare clusters, run r20">
+<img src="doc/images/dpi_slice_spares.png" width="160" alt="dpi_slice placed with its spare clusters, run r20">
+
+*The placed top and slice of release 1.3 (run r20) with the spare
+clusters in red and, at the top, the revision bits' tie cells in yellow;
+registers are dark grey. The top's short third column of clusters stands
+beside the event counters.*
 
 ## Using the repository
 
@@ -207,7 +245,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks of both levels, the slice flow through placement, equivalence of its netlist, the early sign-off of both levels and the floorplan check. `.ci/run` calls it. |
+| `make ci` | The test command: lock, design and bench checks of both levels, the slice flow through placement, equivalence of its netlist, the early sign-off of both levels, the floorplan check and the spares report on both placed levels with its self-test. `.ci/run` calls it. |
 | `make sim` | The testbench runs with the simulator. |
 | `make synth-slice synth-top` | Synthesis of both levels. |
 | `make layout-slice layout-top` | Floorplan, power grid, scan, placement. |
@@ -219,14 +257,16 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make check-slice-budgets` | Every slice pin's committed minimum delay against what the routed top gives it, every mode at FF. |
 | `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
 | `make report-hold-margins report-block-totals` | The flow's hold estimates against sign-off's extraction by class, and the block's instances, area and power. |
+| `make report-spares selftest-spares` | The spare clusters of both levels with their reach and pins, the clusters near the event counters and the twelve revision bits (`SPARES_STAGE=placed` for the placed levels), and the bad layouts that the report must refuse. |
+| `make patch-top eco-proof selftest-eco selftest-eco-proof` | The trial of the release 1.4 metal patch on a copy of the routed top (not released), the check of its gates for every input value, and the bad tables and gates that must be refused. |
 | `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
 | `make slice-budget-floor` | The top's hold targets at the slice pins, from the committed budgets and a top laid out without them. |
-| `make doc-pictures` | The documents' pictures of both levels, placed and routed. |
+| `make doc-pictures` | The documents' pictures of both levels, placed and routed, and placed with the spare clusters marked. |
 | `make report-drc-windows DRC_RUNS=...` | The share of the die that sign-off DRC runs have seen together. |
 | `make report-drc-marker-cells DRC_MARKER_RUN=...` | The placed cells under the markers of chosen rules in a top DRC run, slice copies included. |
 | `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks. |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks, the spares report among them. |
 
 ## Documents
 
