@@ -399,9 +399,7 @@ write_verilog -remove_cells [lsort -unique $physical_cells] $layout_dir/$patch_s
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/$patch_stage.spef
-read_spef $layout_dir/$patch_stage.spef
+extract_routed $layout_dir/$patch_stage.spef
 report_route_stage $patch_stage
 
 # ----------------------------------------------------------------------

@@ -19,13 +19,6 @@ set_dont_use $repair_dont_use
 # Parasitics
 # ----------------------------------------------------------------------
 
-proc extract_routed {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-
 # Sign-off's parasitics of an earlier run on the same routes are taken
 # where they are given (ECO_PARASITICS, one SPEF for each corner in
 # order), because they are the parasitics that sign-off times. A file

@@ -42,7 +42,5 @@ foreach inst [[block] getInsts] {
 }
 write_verilog -remove_cells [lsort -unique $physical_cells] $layout_dir/6_final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/6_final.spef
-read_spef $layout_dir/6_final.spef
+extract_routed $layout_dir/6_final.spef
 report_route_stage 6_final

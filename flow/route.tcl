@@ -105,7 +105,5 @@ puts "detailed route: [drt::detailed_route_num_drvs] violations"
 save_stage 5_2_route
 
 check_antennas -report_file [file join $report_dir 5_2_route_antenna.rpt]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/5_2_route.spef
-read_spef $layout_dir/5_2_route.spef
+extract_routed $layout_dir/5_2_route.spef
 report_route_stage 5_2_route

@@ -303,6 +303,15 @@ proc scene_tns {scene} {
   return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]]
 }
 
+# Parasitics extracted from the routes with the platform's rules, written
+# as SPEF and read back for the session's timing
+proc extract_routed {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Cells, utilization, slack of every scene and limit violations of a
 # stage, with routed wire length once there are routes.
 proc report_route_stage {stage} {
