@@ -310,9 +310,9 @@ the base layers of both levels, so that a later change can be made in the
 metal and via layers alone. Function, latency, throughput, MBIST, the
 testbench and every expected value are those of release 1.2. Its layouts
 are those of run r20, with the top of build r23, signed off at both
-levels with every test of the routed netlists passing. The release bars
-from a clean checkout of the release commit have not been run yet. The
-RTL freeze is declared again at commit 7637f05.
+levels with every test of the routed netlists passing. The rebuild and
+the release bars from a clean checkout of the release commit are recorded
+after it. The RTL freeze is declared again at commit 7637f05.
 
 7.1 Changes
 -----------
@@ -385,8 +385,8 @@ scan capture against the RTL              0 mismatches       0 mismatches
 - Scan leaves 5,766 cells of the block unobserved besides the spares,
   5,681 of them outside the macro clock pins; the item stays open in
   ``signoff/pending`` under ``dpi:scan_unobserved`` (run r20, build r23).
-- The release bars from a clean checkout of the release commit have not
-  been run for this release yet.
+- The rebuild and the release bars from a clean checkout of the release
+  commit are recorded after it.
 - The trial patch was timed on the flow's own extraction; sign-off's
   extraction, the DRC deck and equivalence with the patched RTL belong to
   release 1.4.

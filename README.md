@@ -41,8 +41,10 @@ top's ECO stage was changed for both (build r23, whose slice is r20's).
 Every test of the routed netlists passes on r23, and a trial of the
 release 1.4 patch routed clean on a copy of its top with +134.3 ps on
 its worst patched path. Both levels gave SIGNOFF PASS (slice on r20,
-top on r23). The release commit and the release bars from a clean
-checkout of it are still to run, so release 1.3 is not yet released.
+top on r23), and the rebuilt hand-off views are committed. Release 1.3 is
+the release of run r20, with the top of build r23; the record of its
+rebuild and release bars from a clean checkout follows the release
+commit.
 
 **Release 1.2** is commit 9ac42ca, with the layouts of run r17. With
 `test_mode` at 1, each
