@@ -14,10 +14,12 @@ EQCHECK ?= eqcheck
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_VERSION  = $(shell $(GATESYN) --version)
 
+# The folder names the module, unless SYNTH_MODULE_<folder> names another
+# (a patched copy of a level).
 $(BUILD)/%/synth/synth.v: $(BUILD)/%/synth/inputs.sha
 	@echo "synthesis of $* in $(@D)"
 	@rm -rf $(@D)/stages
-	@SYNTH_TOP=$* \
+	@SYNTH_TOP=$(or $(SYNTH_MODULE_$*),$*) \
 	SYNTH_DIR=$(@D) \
 	SYNTH_LIBS="$(SS_LIBS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
