@@ -99,6 +99,14 @@ $(TOP_POWER_SOURCES): $(TOP_FINAL_DEF) scripts/bump_sources.py
 # Hand-off views
 # ----------------------------------------------------------------------
 
+# The routed top that the views and the hand-off are taken from: the
+# release's own, or a metal-patched copy when make is called with these
+# set to its folder, stage and merged GDS.
+HANDOFF_TOP_LAYOUT ?= $(TOP_LAYOUT)
+HANDOFF_TOP_STAGE  ?= 6_final
+HANDOFF_TOP_GDS    ?= $(TOP_FINAL_GDS)
+HANDOFF_TOP        := $(HANDOFF_TOP_LAYOUT)/$(HANDOFF_TOP_STAGE)
+
 # The top's abstract and one timing view per corner, each corner in a
 # session of its own, from constraints without drivers, derates or case
 # analysis on the test ports.
@@ -106,9 +114,10 @@ TOP_VIEWS_DIR   := $(BUILD)/dpi_top/views
 TOP_VIEWS_SDC   := constraints/dpi_top/views/views.sdc
 TOP_VIEWS_FILES := $(TOP_VIEWS_DIR)/dpi_top.lef \
                    $(foreach corner,ss ff tt,$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib)
-TOP_VIEWS_ENV    = $(TOP_ENV) TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) TOP_VIEWS_SDC=$(TOP_VIEWS_SDC)
+TOP_VIEWS_ENV    = $(TOP_ENV) LAYOUT_DIR=$(HANDOFF_TOP_LAYOUT) VIEWS_STAGE=$(HANDOFF_TOP_STAGE) \
+                   TOP_VIEWS_DIR=$(TOP_VIEWS_DIR) TOP_VIEWS_SDC=$(TOP_VIEWS_SDC)
 
-$(TOP_VIEWS_DIR)/views.done: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.spef \
+$(TOP_VIEWS_DIR)/views.done: $(HANDOFF_TOP).odb $(HANDOFF_TOP).spef \
   $(call source_stamps,$(TOP_VIEWS_SDC) constraints/dpi_top/functional.sdc flow/top_views.tcl)
 	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=SS,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_ss.log)
 	$(call run_stage,$(TOP_VIEWS_ENV) LAYOUT_CORNER=FF,flow/top_views.tcl,$(TOP_VIEWS_DIR)/views_ff.log)
@@ -144,7 +153,7 @@ HANDOFF_COMPARE_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HAND
                            $(HANDOFF_SDC_DIR)/compare_$(mode)_$(corner).txt))
 
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-HANDOFF_SDC_INPUTS     = $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.spef $(SLICE_ROUTED_VIEWS) $(call source_stamps,scripts/port_timing.tcl scripts/read_kit.tcl)
+HANDOFF_SDC_INPUTS     = $(HANDOFF_TOP).def $(HANDOFF_TOP).spef $(SLICE_ROUTED_VIEWS) $(call source_stamps,scripts/port_timing.tcl scripts/read_kit.tcl)
 
 STA_RUN = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
@@ -153,8 +162,8 @@ STA_RUN = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 port_timing = PLATFORM_DIR=$(PLATFORM_DIR) \
   PORT_CORNER=$(2) \
   PORT_SDC=$(1) \
-  PORT_DEF=$(TOP_FINAL_DEF) \
-  PORT_SPEF=$(TOP_LAYOUT)/6_final.spef \
+  PORT_DEF=$(HANDOFF_TOP).def \
+  PORT_SPEF=$(HANDOFF_TOP).spef \
   PORT_SLICE_LEF=$(SLICE_VIEWS)/dpi_slice.lef \
   PORT_SLICE_LIB=$(SLICE_VIEWS)/dpi_slice_$(call lower,$(2)).lib \
   PORT_REPORT=$(3) \
@@ -237,6 +246,7 @@ selftest-handoff-sdc: $(HANDOFF_FUNC) $(HANDOFF_SDC_DIR)/dpi_top_func_ss.sdc
 # of each file. The small views are committed in handoff/ as well, where
 # sign-off compares them with the ones built here.
 HANDOFF_DIR        := $(BUILD)/handoff
+HANDOFF_COMMITTED  ?= handoff
 HANDOFF_TEST_DIR   := $(BUILD)/test_handoff
 HANDOFF_TEST_NAMES := dpi_top_scan_chains.txt dpi_slice_scan_chains.txt dpi_top_tap.txt dpi_top_mbist_vectors.txt
 HANDOFF_CORNERS    := ss tt ff
@@ -249,32 +259,34 @@ HANDOFF_SMALL := dpi_top.lef \
 
 # ASAP7 has one set of extraction rules, so the SS parasitics of each
 # level are also those of TT and FF, as links to one file.
-HANDOFF_FILES = $(TOP_FINAL_GDS):dpi_top.gds \
+HANDOFF_FILES = $(HANDOFF_TOP_GDS):dpi_top.gds \
                 $(TOP_VIEWS_DIR)/dpi_top.lef:dpi_top.lef \
                 $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS_DIR)/dpi_top_$(corner).lib:dpi_top_$(corner).lib) \
-                $(TOP_LAYOUT)/6_final.v:dpi_top.v \
+                $(HANDOFF_TOP).v:dpi_top.v \
                 $(SLICE_LAYOUT)/6_final.v:dpi_slice.v \
-                $(TOP_LAYOUT)/6_final.spef:dpi_top_ss.spef \
+                $(HANDOFF_TOP).spef:dpi_top_ss.spef \
                 $(SLICE_LAYOUT)/6_final.spef:dpi_slice_ss.spef \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_SDC_DIR)/dpi_top_$(mode)_$(corner).sdc:dpi_top_$(mode)_$(corner).sdc)) \
                 flow/top_pins.txt:dpi_top_pins.txt \
                 $(foreach name,$(HANDOFF_TEST_NAMES),$(HANDOFF_TEST_DIR)/$(name):$(name)) \
-                handoff/README.rst:README.rst
+                $(HANDOFF_COMMITTED)/README.rst:README.rst
 
 .PHONY: handoff handoff-tests handoff-update
 
 # The test files come from the target test-handoff, which a checkout
 # without its make include does not have.
+HANDOFF_TEST_TARGET ?= test-handoff
+
 handoff-tests:
-	@$(MAKE) --no-print-directory test-handoff || \
-	  { echo "handoff: make test-handoff failed or does not exist, and the hand-off needs its test files" >&2; exit 1; }
+	@$(MAKE) --no-print-directory $(HANDOFF_TEST_TARGET) || \
+	  { echo "handoff: make $(HANDOFF_TEST_TARGET) failed or does not exist, and the hand-off needs its test files" >&2; exit 1; }
 	@for name in $(HANDOFF_TEST_NAMES); do \
-	  test -s $(HANDOFF_TEST_DIR)/$$name || { echo "handoff: test-handoff wrote no $(HANDOFF_TEST_DIR)/$$name" >&2; exit 1; }; \
+	  test -s $(HANDOFF_TEST_DIR)/$$name || { echo "handoff: $(HANDOFF_TEST_TARGET) wrote no $(HANDOFF_TEST_DIR)/$$name" >&2; exit 1; }; \
 	done
 
-handoff: $(TOP_VIEWS_FILES) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final.v $(SLICE_LAYOUT)/6_final.v \
-         $(TOP_LAYOUT)/6_final.spef $(SLICE_LAYOUT)/6_final.spef $(HANDOFF_COMPARE_FILES) handoff-tests
+handoff: $(TOP_VIEWS_FILES) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP).v $(SLICE_LAYOUT)/6_final.v \
+         $(HANDOFF_TOP).spef $(SLICE_LAYOUT)/6_final.spef $(HANDOFF_COMPARE_FILES) handoff-tests
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@$(foreach entry,$(HANDOFF_FILES),cp $(word 1,$(subst :, ,$(entry))) $(HANDOFF_DIR)/$(word 2,$(subst :, ,$(entry))) &&) true
@@ -286,8 +298,8 @@ handoff: $(TOP_VIEWS_FILES) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final.v $(SLICE_LAY
 # The built small views replace the committed ones, to be committed with
 # the run that made them.
 handoff-update: handoff
-	@$(foreach name,$(HANDOFF_SMALL),cp $(HANDOFF_DIR)/$(name) handoff/$(name) &&) true
-	@echo "handoff/: $(words $(HANDOFF_SMALL)) small views from $(HANDOFF_DIR)"
+	@$(foreach name,$(HANDOFF_SMALL),cp $(HANDOFF_DIR)/$(name) $(HANDOFF_COMMITTED)/$(name) &&) true
+	@echo "$(HANDOFF_COMMITTED)/: $(words $(HANDOFF_SMALL)) small views from $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------
 # Pictures of the routed levels

@@ -25,7 +25,8 @@ proc mark_generated {file_name comment} {
   close $channel
 }
 
-load_stage 6_final $corner
+set stage $::env(VIEWS_STAGE)
+load_stage $stage $corner
 set_parasitics
 
 # ----------------------------------------------------------------------
@@ -38,7 +39,7 @@ set_parasitics
 set ::clock_tree_built 1
 read_constraints $::env(TOP_VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/6_final.spef
+read_spef $layout_dir/$stage.spef
 
 report_clock_latency -digits 1
 report_checks -path_delay max -digits 1 -format end -group_path_count 3
