@@ -126,7 +126,7 @@ help::
 	@echo "early-top        early sign-off of dpi_top (placed DEF, else netlist)"
 	@echo "check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "ci               the checks of every landing"
-	@echo "signoff          full sign-off of both levels (signoff-slice, signoff-top)"
+	@echo "signoff          full sign-off of both levels and of the patched top (signoff-slice, signoff-top, signoff-eco)"
 
 # ----------------------------------------------------------------------
 # Tool command lines and layout
@@ -138,12 +138,14 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/route_top.mk
--include eco/eco.mk
 -include eco/rtl.mk
+-include eco/eco.mk
+-include eco/masks.mk
 -include tools/checks.mk
 -include tools/mbist_faults.mk
 -include tools/test_handoff.mk
 -include tools/scan_expect.mk
+-include eco/tests.mk
 -include tools/reports.mk
 
 # ----------------------------------------------------------------------
@@ -156,7 +158,7 @@ synth-top: $(SYNTH_NETLIST_dpi_top)
 
 # The SDC sources its neighbours, so the whole folder counts.
 $(BUILD)/%/synth/inputs.sha: FORCE
-	$(call write_stamp,rtl/files.f $(SYNTH_FILES_$*) $(wildcard constraints/$*/*.sdc) $(SYNTH_SCRIPT),\
+	$(call write_stamp,rtl/files.f $(SYNTH_FILES_$*) $(wildcard $(dir $(SYNTH_SDC_$*))*.sdc) $(SYNTH_SCRIPT),\
 	  $(SYNTH_VERSION) $(SS_LIBS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES_$*))
 
 # ----------------------------------------------------------------------
@@ -209,9 +211,9 @@ CI_MUTANTS ?= 1
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)coverage$(comma)mutants)
 CI_JOBS    := 3
 CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice early-top check-floorplan \
-              spares-placed
+              spares-placed eco-sources
 
-.PHONY: ci ci-steps function-slice function-top eq-placed spares-placed
+.PHONY: ci ci-steps function-slice function-top eq-placed spares-placed eco-sources
 
 # Layout sessions get the same thread count as the other jobs, so that
 # three jobs side by side stay within the machine's cores.
@@ -226,6 +228,11 @@ function-slice:
 
 function-top:
 	signoff run signoff/dpi_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/dpi_top/function
+
+# The release 1.4 patches apply to the sources, the property proof holds
+# on them and fails on the frozen counters, and the bench runs pass.
+eco-sources:
+	$(MAKE) --no-print-directory eco-property selftest-eco-property eco-sim
 
 # The scan-stitched netlist from global placement is proved against the RTL.
 eq-placed: $(SLICE_PLACED_NETLIST)
@@ -394,7 +401,7 @@ help::
 # ----------------------------------------------------------------------
 
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top signoff-eco
 
 # Each level's run goes below the build folder, where the top's levels
 # check reads the slice's report. The project's own checks run after the

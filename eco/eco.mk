@@ -3,37 +3,160 @@
 # Metal-only patch of the routed top on spare cells
 # ----------------------------------------------------------------------
 
-# Include this after flow/route_top.mk, whose top environment and routed
-# database the rules below take over.
+# Include this after flow/route_top.mk and eco/rtl.mk, whose top
+# environment, routed database and patched sources the rules below take
+# over.
 
 include tools/eco_proof.mk
 
 ECO_PATCH      ?= eco/netlist_patch.txt
 ECO_BASE_STAGE ?= 6_final
-ECO_LAYOUT     ?= $(BUILD)/dpi_top/eco
+ECO_TOP        := $(BUILD)/dpi_top_eco
+ECO_LAYOUT     ?= $(ECO_TOP)/layout
 ECO_PROOF_DIR  ?= $(BUILD)/eco_proof
-ECO_CASES      := tests/cases/eco
 
 ECO_ENV = $(TOP_ROUTE_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_PATCH=$(ECO_PATCH) ECO_BASE_STAGE=$(ECO_BASE_STAGE)
+
+# ----------------------------------------------------------------------
+# Release 1.3 base
+# ----------------------------------------------------------------------
+
+# The routed DEF and GDS of both levels, rebuilt from the frozen sources,
+# must have the sums recorded at release 1.3 before the patch opens the
+# top. The sums name the files below the build folder.
+ECO_BASE_SUMS   := eco/release_1_3.sha256
+ECO_BASE_FILES   = $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final_top.gds $(TOP_FINAL_GDS)
+ECO_BASE_CHECKED := $(ECO_LAYOUT)/base.checked
+
+# Arguments: sums file, log.
+eco_base_sums = { mkdir -p $(dir $(2)) && cd $(BUILD) && sha256sum --check --strict $(abspath $(1)) > $(abspath $(2)) 2>&1; }
+
+$(ECO_BASE_CHECKED): $(ECO_BASE_SUMS) $(ECO_BASE_FILES)
+	@if ! $(call eco_base_sums,$(ECO_BASE_SUMS),$(ECO_LAYOUT)/base_sums.log); then \
+	  cat $(ECO_LAYOUT)/base_sums.log; \
+	  echo "FAIL  the rebuilt base differs from release 1.3 ($(ECO_BASE_SUMS))"; exit 1; \
+	fi
+	@echo "pass  eco-base: $$(grep -c ': OK$$' $(ECO_LAYOUT)/base_sums.log) files equal to release 1.3"
+	@touch $@
+
+# The routed top is copied, so that the patch never writes into the
+# release's own layout folder.
+$(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb: $(ECO_BASE_CHECKED)
+	@mkdir -p $(@D)
+	cp $(TOP_LAYOUT)/$(ECO_BASE_STAGE).odb $@
+
+# A sums file with one digit changed must fail.
+.PHONY: eco-base selftest-eco-base
+eco-base: $(ECO_BASE_CHECKED)
+
+selftest-eco-base: $(ECO_BASE_CHECKED)
+	@mkdir -p $(ECO_LAYOUT)/cases/base
+	@sed -f $(ECO_CASES)/base_sum_changed.sed $(ECO_BASE_SUMS) > $(ECO_LAYOUT)/cases/base/changed.sha256
+	@! cmp -s $(ECO_BASE_SUMS) $(ECO_LAYOUT)/cases/base/changed.sha256
+	@if $(call eco_base_sums,$(ECO_LAYOUT)/cases/base/changed.sha256,$(ECO_LAYOUT)/cases/base/changed.log); then \
+	  echo "FAIL  selftest-eco-base: a changed sum passed"; exit 1; fi
+	@grep -q ": FAILED$$" $(ECO_LAYOUT)/cases/base/changed.log || \
+	  { cat $(ECO_LAYOUT)/cases/base/changed.log; echo "FAIL  selftest-eco-base: stopped for another reason"; exit 1; }
+	@echo "pass  selftest-eco-base: $$(grep -h -m1 ': FAILED$$' $(ECO_LAYOUT)/cases/base/changed.log)"
 
 # ----------------------------------------------------------------------
 # Patched top
 # ----------------------------------------------------------------------
 
-# The routed top is copied, so that the patch never writes into the
-# release's own layout folder. The copy names no prerequisite, so that
-# make never rebuilds any part of the frozen layout behind it.
-$(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb:
-	@test -f $(TOP_LAYOUT)/$(ECO_BASE_STAGE).odb || \
-	  { echo "FAIL  no routed top $(TOP_LAYOUT)/$(ECO_BASE_STAGE).odb to patch"; exit 1; }
-	@mkdir -p $(@D)
-	cp $(TOP_LAYOUT)/$(ECO_BASE_STAGE).odb $@
-
 $(ECO_LAYOUT)/7_patch.odb: $(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb $(ECO_PATCH) \
   $(call source_stamps,eco/apply_patch.tcl flow/spares.tcl $(ROUTE_SETTINGS) $(ROUTE_HOOKS) $(TOP_MODES))
 	$(call run_stage,$(ECO_ENV),eco/apply_patch.tcl,$(ECO_LAYOUT)/7_patch.log)
 
-$(ECO_LAYOUT)/7_patch.def $(ECO_LAYOUT)/7_patch.v: $(ECO_LAYOUT)/7_patch.odb ;
+$(ECO_LAYOUT)/7_patch.def $(ECO_LAYOUT)/7_patch.v $(ECO_LAYOUT)/7_patch.spef: $(ECO_LAYOUT)/7_patch.odb ;
+
+# GDS of the patched top, alone and with the release 1.3 slices
+$(ECO_LAYOUT)/7_patch_top.gds: $(ECO_LAYOUT)/7_patch.def $(call source_stamps,scripts/def_to_gds.py)
+	@echo "gds $@"
+	@$(PYTHON) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)|dpi_slice' \
+	  --out $@ > $(ECO_LAYOUT)/7_patch_gds.log 2>&1 || { tail -5 $(ECO_LAYOUT)/7_patch_gds.log; exit 1; }
+
+$(ECO_LAYOUT)/7_patch.gds: $(ECO_LAYOUT)/7_patch_top.gds $(SLICE_FINAL_GDS) $(call source_stamps,scripts/merge_gds.py)
+	@echo "gds $@"
+	@$(PYTHON) scripts/merge_gds.py --top $< --block dpi_slice=$(SLICE_FINAL_GDS) \
+	  --out $@ >> $(ECO_LAYOUT)/7_patch_gds.log 2>&1 || { tail -5 $(ECO_LAYOUT)/7_patch_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched sources
+# ----------------------------------------------------------------------
+
+# Equivalence of the patched top is proved against this netlist.
+ECO_SYNTH_NETLIST            := $(ECO_TOP)/synth/synth.v
+SYNTH_MODULE_dpi_top_eco     := dpi_top
+SYNTH_FILES_dpi_top_eco       = $(addprefix $(ECO_RTL_DIR)/,$(TOP_FILES))
+SYNTH_BLACKBOXES_dpi_top_eco := $(SYNTH_BLACKBOXES_dpi_top)
+SYNTH_SDC_dpi_top_eco        := $(SYNTH_SDC_dpi_top)
+
+$(ECO_TOP)/synth/inputs.sha: $(ECO_RTL_STAMP)
+
+.PHONY: patch-top eco-synth
+patch-top: $(ECO_LAYOUT)/7_patch.gds
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------
+# Flat timing and hand-off of the patched top
+# ----------------------------------------------------------------------
+
+# The patched top with the release 1.3 slices, every mode at SS and FF.
+ECO_FLAT_DIR := $(ECO_TOP)/checks/flat_timing
+
+.PHONY: check-flat-timing-eco handoff-eco handoff-eco-update
+check-flat-timing-eco: $(ECO_LAYOUT)/7_patch.v $(ECO_LAYOUT)/7_patch.spef
+	@$(MAKE) --no-print-directory $(ECO_HELD) check-flat-timing FLAT_DIR=$(ECO_FLAT_DIR) \
+	  FLAT_TOP_NETLIST=$(ECO_LAYOUT)/7_patch.v FLAT_SPEF_TOP=$(ECO_LAYOUT)/7_patch.spef
+
+# The sub-makes below take the release's layouts and the patched top as
+# built. Every stage database, view and netlist of both levels is held
+# with -o, because a sub-make that walks the release's layout rules again
+# was seen to lay out stages whose prerequisites were all older (make
+# gave "unknown reasons"). The outer make has built or checked them.
+ECO_HELD = $(addprefix -o ,$(wildcard $(SLICE_LAYOUT)/*.odb $(TOP_LAYOUT)/*.odb \
+  $(SLICE_VIEWS)/dpi_slice.lef $(SLICE_VIEWS)/dpi_slice_*.lib $(SLICE_ROUTED_VIEWS) \
+  $(SYNTH_NETLIST_dpi_slice) $(SYNTH_NETLIST_dpi_top) $(BUILD)/dpi_slice/synth/inputs.sha $(BUILD)/dpi_top/synth/inputs.sha \
+  $(SLICE_FINAL_GDS) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final_top.gds $(ECO_BASE_CHECKED) \
+  $(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb $(ECO_LAYOUT)/7_patch.odb))
+
+# The hand-off rules of the release, taken over for the patched top, with
+# the test files of make eco-test-handoff. The sources are not switched
+# for the patched copy here, because the release's synthesis rules would
+# then take them as changed. The small views are committed in a folder of
+# their own.
+ECO_HANDOFF_DIR       := $(BUILD)/handoff_eco
+ECO_HANDOFF_COMMITTED := handoff/dpi_top_eco
+ECO_HANDOFF_VARIABLES  = HANDOFF_TOP_LAYOUT=$(ECO_LAYOUT) HANDOFF_TOP_STAGE=7_patch \
+  HANDOFF_TOP_GDS=$(ECO_LAYOUT)/7_patch.gds TOP_VIEWS_DIR=$(ECO_TOP)/views \
+  HANDOFF_SDC_DIR=$(ECO_TOP)/handoff_sdc HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+  HANDOFF_COMMITTED=$(ECO_HANDOFF_COMMITTED) HANDOFF_TEST_DIR=$(ECO_TEST_HANDOFF_DIR) \
+  HANDOFF_TEST_TARGET=eco-test-handoff
+
+handoff-eco: $(ECO_LAYOUT)/7_patch.gds $(ECO_LAYOUT)/7_patch.v $(ECO_LAYOUT)/7_patch.spef
+	@$(MAKE) --no-print-directory $(ECO_HELD) handoff $(ECO_HANDOFF_VARIABLES)
+
+handoff-eco-update: handoff-eco
+	@$(MAKE) --no-print-directory $(ECO_HELD) handoff-update $(ECO_HANDOFF_VARIABLES)
+
+# ----------------------------------------------------------------------
+# Sign-off of the patched top
+# ----------------------------------------------------------------------
+
+# The slices keep their release 1.3 sign-off, whose report the levels
+# check reads. The project's own checks of the patch run after the
+# sign-off command, whatever its verdict, and a failure of either fails
+# the target.
+ECO_OWN_CHECKS := eco-property eco-checks eco-masks check-flat-timing-eco
+
+.PHONY: signoff-eco
+signoff-eco: $(ECO_LAYOUT)/7_patch.gds $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) signoff-slice handoff-eco
+	@status=0; \
+	signoff run signoff/dpi_top_eco.toml -j $(THREADS) -D build=$(BUILD) -D slice_views=$(SLICE_VIEWS) \
+	  --out $(BUILD)/signoff/dpi_top_eco || status=1; \
+	$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_OWN_CHECKS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------
 # Logic of the patch
@@ -87,9 +210,7 @@ endef
 
 ECO_BASE := $(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb
 
-.PHONY: patch-top selftest-eco
-patch-top: $(ECO_LAYOUT)/7_patch.odb
-
+.PHONY: selftest-eco
 selftest-eco: $(ECO_BASE) $(ECO_LAYOUT)/7_patch.odb
 	$(call eco_refuses,bad_line,$(ECO_BASE),$(ECO_CASES)/bad_line.txt,expected instance$(comma) pin$(comma) net and was)
 	$(call eco_refuses,empty,$(ECO_BASE),$(ECO_CASES)/empty.txt,no connections in)
@@ -112,7 +233,14 @@ selftest-eco: $(ECO_BASE) $(ECO_LAYOUT)/7_patch.odb
 	$(call eco_refuses,spare_used,$(ECO_LAYOUT)/7_patch.odb,$(ECO_PATCH),is already used)
 
 help::
-	@echo "patch-top        metal-only patch of the routed top (ECO_PATCH, ECO_BASE_STAGE=6_final)"
+	@echo "eco-base         routed DEF and GDS of both levels against the release 1.3 sums"
+	@echo "selftest-eco-base  a changed sum, must fail"
+	@echo "patch-top        metal-only patch of the routed release 1.3 top: DEF, netlist, parasitics, GDS"
+	@echo "                 (ECO_PATCH, ECO_BASE_STAGE=6_final)"
+	@echo "eco-synth        synthesis of the patched sources of dpi_top"
+	@echo "check-flat-timing-eco  flat timing of the patched top with the release 1.3 slices"
+	@echo "handoff-eco      hand-off of the patched top (handoff-eco-update copies its small views)"
+	@echo "signoff-eco      sign-off of the patched top (signoff/dpi_top_eco.toml)"
 	@echo "eco-proof        enable logic of the patch against its formula, every input value"
 	@echo "selftest-eco-proof  the enable check on a mutant gate, must fail"
 	@echo "selftest-eco     bad patch tables that the patch must refuse"

@@ -33,8 +33,19 @@ $(ECO_RTL_STAMP): $(ECO_RTL_PATCHES) $(ECO_RTL_SOURCES)
 	@touch $@
 	@echo "patched copy of the sources in $(ECO_RTL_DIR)"
 
+# The design file of the patched copy, for its sign-off, names the
+# copy's sources and bench.
+ECO_DESIGN := $(ECO_RTL_DIR)/design.json
+
+$(ECO_DESIGN): design.json $(ECO_RTL_STAMP)
+	@$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+	  copy = lambda files: ["$(ECO_RTL_DIR)/" + name for name in files]; \
+	  d["files"] = copy(d["files"]); d["bench"]["files"] = copy(d["bench"]["files"]); d["model"] = copy(d["model"]); \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+	@echo "design file of the patched copy in $@"
+
 .PHONY: eco-rtl
-eco-rtl: $(ECO_RTL_STAMP)
+eco-rtl: $(ECO_RTL_STAMP) $(ECO_DESIGN)
 
 # ----------------------------------------------------------------------
 # Property proof of event_counters
