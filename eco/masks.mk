@@ -82,10 +82,15 @@ $(ECO_PICTURE): $(ECO_NEW_DEF) $(ECO_PATCH) \
 	  && convert -limit thread $(THREADS) $(@:.png=.svg) -resize 1600x $@ || { tail -3 $(@:.png=.log); exit 1; }
 	@cat $(@:.png=.log)
 
-.PHONY: eco-picture
+.PHONY: eco-picture eco-doc-picture
 eco-picture: $(ECO_PICTURE)
+
+# The documents' copy of the picture, from BUILD
+eco-doc-picture: $(ECO_PICTURE)
+	convert $(ECO_PICTURE) -resize 1100x doc/images/dpi_top_eco_patch.png
 
 help::
 	@echo "eco-masks        layers of the patched GDS against the release's (ECO_OLD_GDS, ECO_NEW_GDS)"
 	@echo "selftest-eco-masks  base-layer, placement, slice, top name and file faults that must be refused"
 	@echo "eco-picture      patched top with its spare cells, rerouted nets and the counters"
+	@echo "eco-doc-picture  the documents' copy of that picture, from BUILD"
