@@ -550,3 +550,9 @@ loads, so the scan chain files and the test expectations belong to one
 revision, and the tester chooses its pattern set by ``IDCODE[31:28]``.
 A change that needs new state gets a base-layer release and a full mask
 set.
+
+Release 1.4 is the first metal revision. Its hand-off is built by ``make
+handoff-eco`` in ``build/handoff_eco``, with the same files as that of
+release 1.3, and its small views are committed in
+``handoff/dpi_top_eco``. The notes there list the masks that change (V1
+to V6 and M2 to M7), the 38 spare cells used and the nets rerouted.

@@ -610,7 +610,7 @@ bits of a readable register read 0 and ignore writes.
      - ``ID``
      - RO
      - hclk
-     - 0x4450_0100
+     - 0x4450_0101
      - [31:8] 0x4450_01, [7:0] metal revision (section 14)
    * - 0x004
      - ``STATUS``
@@ -710,13 +710,13 @@ bits of a readable register read 0 and ignore writes.
      - RO
      - core
      - 0 (rst_n)
-     - malformed windows dropped
+     - malformed windows dropped, holds at 0xFFFF_FFFF
    * - 0x088
      - ``CNT_REPEATED``
      - RO
      - core
      - 0 (rst_n)
-     - repeated-direction windows dropped
+     - repeated-direction windows dropped, holds at 0xFFFF_FFFF
    * - 0x08C
      - ``CNT_RECORDS``
      - RO
@@ -728,9 +728,13 @@ bits of a readable register read 0 and ignore writes.
      - RO
      - core
      - 0 (rst_n)
-     - evicted records
+     - evicted records, holds at 0xFFFF_FFFF
 
-The counters are 32 bits wide and wrap. The staging registers (``TBL_ADDR``,
+The counters are 32 bits wide. ``CNT_WINDOWS`` and ``CNT_RECORDS`` are
+free-running and wrap. The error counters (``CNT_MALFORMED``, ``CNT_REPEATED``
+and ``CNT_EVICTIONS``) stop at 0xFFFF_FFFF and hold there until the core
+reset, so that an overflowed count is never read as a small one. In
+releases 1.0 to 1.3 the error counters wrap as well. The staging registers (``TBL_ADDR``,
 ``TBL_DATA0`` to ``TBL_DATA3``, ``ACT_ADDR``, ``ACT_DATA``) have no reset.
 They read back what was last written, their value is undefined after power-up
 until written, and ``hresetn`` never clears them. The write data of
@@ -967,7 +971,7 @@ instructions are listed below.
 ==========  ============  ===========  ==================================
 Code        Instruction   DR length    Capture-DR value
 ==========  ============  ===========  ==================================
-4'b0001     IDCODE        32           0x1D91_5001
+4'b0001     IDCODE        32           0x2D91_5001
 4'b1000     MBIST_CTRL    6            present ``MBIST_CTRL`` value
 4'b1001     MBIST_RESULT  698          done bits and all 77 results
 4'b1111     BYPASS        1            0
@@ -1654,4 +1658,11 @@ Release  ``ID[7:0]``  ``ID``           ``IDCODE[31:28]``  ``IDCODE``
 1.1      0x00         0x4450_0100      4'h1               0x1D91_5001
 1.2      0x00         0x4450_0100      4'h1               0x1D91_5001
 1.3      0x00         0x4450_0100      4'h1               0x1D91_5001
+1.4      0x01         0x4450_0101      4'h2               0x2D91_5001
 =======  ===========  ===============  =================  =================
+
+Release 1.4 is a metal revision of release 1.3. Software that reads
+``ID[7:0]`` = 0x01 or above can rely on the error counters holding at
+0xFFFF_FFFF (section 7.2), and the tester that reads version 4'h2 in
+``IDCODE`` applies the scan and MBIST patterns built from the release 1.4
+netlist. Nothing else visible at the ports changes.

@@ -602,6 +602,38 @@ order and the outline as built. Every metal revision sets ``ID[7:0]`` and
 can tell it from its base. A change that needs a new flip-flop, or more
 gates than the clusters within reach offer, gets a base-layer release.
 
+9.7 Release 1.4
+---------------
+
+Release 1.4 is the first metal revision, made on the routed top of
+release 1.3 with its slices unchanged. The error counters (``CNT_MALFORMED``,
+``CNT_REPEATED``, ``CNT_EVICTIONS``) stop at all ones, while
+``CNT_WINDOWS`` and ``CNT_RECORDS`` wrap as before (dpi Classifier
+Interface, section 7.2). An error counter steps only while its event
+arrives and its count is not all ones. The count is all ones exactly when
+``low_full`` is set and the high half is all ones, so the step condition
+reads ``low_full`` and a tree over the high half, never the 32 bits:
+
+   step = event & ~(low_full & &count_high)
+
+The RTL states the condition in this form because equivalence compares
+next-state functions in unreachable states too, where ``low_full`` can be
+set while the low half is not all ones. A property proof by k-induction
+shows that the error counters reach all ones and hold there, that the
+other two wrap, and that ``low_full`` equals the low half being all ones
+in every reachable state. The revision fields become ``ID[7:0]`` = 0x01
+and ``IDCODE[31:28]`` = 4'h2 by moving three revision nets to their other
+tie cells.
+
+The netlist patch uses spare cells of the five clusters nearest the
+counters, inputs taken off their cluster's tie-low net and outputs on new
+nets named ``eco_*``. Synthesis folded each event into the counter's
+next-state logic in both polarities, and the carry into the top bit of the
+high half holds the event and ``low_full`` too, so that carry cannot
+carry the new condition without closing a loop. The patch reuses the
+event-free partial products of the high half instead, and drives the
+folded event inputs from the new step condition.
+
 10. Power
 =========
 

@@ -782,6 +782,71 @@ The property proof of the event counters, the base comparison by SHA-256
 and the scan capture on the ECO netlist belong to release 1.4 (dpi Design
 Review, rows R22, R24 and R25).
 
+6.7 Release 1.4
+---------------
+
+Release 1.4 is a metal revision of the release 1.3 top (dpi Classifier
+Specification, section 9.7). The frozen sources, bench and scripts stay
+as released in 1.3, and every change is a patch in ``eco/`` that make
+applies to a copy (``make eco-rtl``): the RTL of the event counters and
+the revision values, and the bench's expected ``ID`` and ``IDCODE``. The
+patched top has a sign-off configuration of its own with the locked
+limits of the top, which compares its layout with the release 1.3 top
+(base layers, pins, pin order, outline and clock tree held), proves it
+equivalent to a fresh synthesis of the patched RTL and runs the patched
+bench on it. The checks of release 1.4 and their targets are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Check
+     - Release 1.4 target
+     - Covers
+   * - ``make eco-property``, by k-induction
+     - the three error counters reach all ones and hold, the other two
+       wrap, and ``low_full`` equals the low half being all ones in every
+       reachable state; ``make selftest-eco-property`` shows the proof
+       failing on the release 1.3 counters and on a gate mutant
+     - R22
+   * - ``make eco-sim`` and ``make selftest-eco-sim``
+     - the twelve bench runs pass on the patched sources, and the
+       release bench refuses them for ``ID`` and ``IDCODE`` alone
+     - R25
+   * - ``make eco-base`` and ``make selftest-eco-base``
+     - the SHA-256 of the rebuilt routed DEF and GDS of both levels equal
+       the release 1.3 records in ``eco/release_1_3.sha256``, and a
+       record with one digit changed fails
+     - R24
+   * - the patch stage (``make patch-top``) and ``make selftest-eco``
+     - no cell added, removed, moved or resized, every net of the patch
+       routed, no route violation; 19 bad patch tables refused before
+       the database changes
+     - R23
+   * - ``make eco-checks`` and ``make selftest-eco-checks``
+     - reset X, scan shift and capture against the patched RTL (0
+       mismatches, 0 X flops), MBIST all-pass and planted, and the vector
+       replay on the patched top with the release 1.3 slice; the checks
+       refuse the release 1.3 top for its ``IDCODE``
+     - R25
+   * - ``make eco-masks`` and ``make selftest-eco-masks``
+     - only metal and via layers differ between the merged GDS of
+       releases 1.3 and 1.4, and the slices are alike; bad GDS files are
+       refused
+     - R24
+   * - ``make check-flat-timing-eco``
+     - setup at SS and hold at FF met in every mode, with the release 1.3
+       slices
+     -
+
+Random scan patterns and the bench runs almost never bring an error
+counter to all ones, so the saturation itself is covered by the property
+proof and by equivalence with the patched RTL, not by simulation. The
+scan capture comparison passes on the release 1.3 top as well, and tells
+the two revisions apart only through the vector replay, which compares
+``IDCODE``.
+
 7. Continuous integration
 =========================
 
