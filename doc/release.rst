@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    release.rst
-   Releases 1.0 to 1.3 of the dpi classifier block
+   Releases 1.0 to 1.4 of the dpi classifier block
    ----------------------------------------------------------------------
 
 #############################
@@ -310,9 +310,13 @@ the base layers of both levels, so that a later change can be made in the
 metal and via layers alone. Function, latency, throughput, MBIST, the
 testbench and every expected value are those of release 1.2. Its layouts
 are those of run r20, with the top of build r23, signed off at both
-levels with every test of the routed netlists passing. The rebuild and
-the release bars from a clean checkout of the release commit are recorded
-after it. The RTL freeze is declared again at commit 7637f05.
+levels with every test of the routed netlists passing. Release 1.3 is
+commit ab8842a. Run r21 checked out that commit into an empty folder and
+ran ``make signoff``, which rebuilt both levels with routed DEF and GDS
+identical to build r23's, judged each with the sign-off command and ran
+the project's own checks, and then judged both levels again under the
+release bars. Every step passed. The RTL freeze is declared again at
+commit 7637f05.
 
 7.1 Changes
 -----------
@@ -385,10 +389,87 @@ scan capture against the RTL              0 mismatches       0 mismatches
 - Scan leaves 5,766 cells of the block unobserved besides the spares,
   5,681 of them outside the macro clock pins; the item stays open in
   ``signoff/pending`` under ``dpi:scan_unobserved`` (run r20, build r23).
-- The rebuild and the release bars from a clean checkout of the release
-  commit are recorded after it.
 - The trial patch was timed on the flow's own extraction; sign-off's
   extraction, the DRC deck and equivalence with the patched RTL belong to
   release 1.4.
 - The limits of section 4 on typical-only SRAM views, sampled DRC windows
   and simulations without cell delays still hold.
+
+8. Release 1.4
+==============
+
+Release 1.4 is a metal revision of release 1.3: it changes the metal and
+via layers V1 to V6 and M2 to M7 of the release 1.3 top, and nothing
+else. The slices, the pins, the outline, the clock tree and every cell in
+the base layers are those of release 1.3. Its patched top signed off
+under its own configuration with every check of the patch passing (run
+r22). The release commit and its release bars from a clean checkout have
+not been run yet, so release 1.4 is not released.
+
+8.1 What software and the tester see
+------------------------------------
+
+- ``CNT_MALFORMED``, ``CNT_REPEATED`` and ``CNT_EVICTIONS`` stop at
+  0xFFFF_FFFF and hold there until the core reset, so that an overflowed
+  count is never read as a small one. ``CNT_WINDOWS`` and ``CNT_RECORDS``
+  wrap as before.
+- ``ID`` reads 0x4450_0101 (``ID[7:0]`` = 0x01), so that software can
+  tell the saturating counters from the wrapping ones of releases 1.0 to
+  1.3.
+- ``IDCODE`` reads 0x2D91_5001 (version 4'h2). The tester applies the scan
+  chains, TAP file and MBIST vectors of ``handoff/dpi_top_eco``. The chain
+  files are those of release 1.3; the TAP file and two ``tdo`` bits of the
+  MBIST vectors (``IDCODE`` bits 28 and 29) change.
+
+8.2 Changes
+-----------
+
+- The frozen sources, bench and scripts of release 1.3 are unchanged. The
+  RTL (event counters and revision values) and the bench's expected
+  ``ID`` and ``IDCODE`` are patches in ``eco/``, applied by make to a copy.
+  A property proof by k-induction shows the error counters holding at all
+  ones and the other two wrapping, and fails on the release 1.3 counters.
+- ``make patch-top`` rebuilds the release 1.3 layouts, requires the SHA-256
+  of the routed DEF and GDS of both levels to equal
+  ``eco/release_1_3.sha256``, and applies ``eco/netlist_patch.txt`` to the
+  routed top: 38 spare cells in five clusters beside the event counters
+  and three revision nets moved to their other tie cell. The router
+  rerouted 82 nets.
+- ``signoff/dpi_top_eco.toml`` judges the patched top with the locked
+  limits of the top and holds its base layers, pins, pin order, outline,
+  clock tree and the layers V7 to M9 against release 1.3 (``[frozen]``).
+  Equivalence is proved against a fresh synthesis of the patched RTL.
+- ``make signoff`` now ends with the patch, its sign-off and its own
+  checks: the routed-netlist checks on the patched top, the mask layers,
+  and flat timing with the release 1.3 slices.
+
+8.3 Figures
+-----------
+
+The figures of the patched top are listed below beside those of the
+release 1.3 top. Setup is at SS and hold at FF.
+
+========================================  =================  ======================
+Item                                      Release 1.3 (r23)  Release 1.4 (r22)
+========================================  =================  ======================
+setup / hold, top                         +116.1 / +8.1 ps   +115.9 / +8.1 ps
+setup / hold, flat hierarchy              +99.0 / +8.3 ps    +99.3 / +8.3 ps
+worst patched path, flow extraction                          +134.3 / +71.5 ps
+spare cells used                          0                  38 in 5 clusters
+nets rerouted                                                82
+mask layers changed                                          V1 to V6, M2 to M7
+scan capture against the RTL              0 mismatches       0 mismatches
+MBIST, routed netlists                    17,856 cycles      17,856 cycles
+========================================  =================  ======================
+
+8.4 Open items and known limits
+-------------------------------
+
+- The release commit and the release bars from a clean checkout (``make
+  signoff``, then ``--release`` of dpi_slice and the patched top) have
+  not been run.
+- Random scan patterns and the bench do not bring an error counter to all
+  ones, so the saturation rests on the property proof and on equivalence
+  with the patched RTL.
+- The open item and limits of release 1.3 still hold.
+

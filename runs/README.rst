@@ -303,3 +303,25 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 2,693 (slice), 1,638 (top)
      - `r20 <r20_spares.rst>`_
+   * - r21
+     - both
+     - release 1.3 from a clean checkout of ab8842a: make signoff and the release bars
+     - as r20 (build r23), routed DEF and GDS of both levels identical
+     - +116.1 (top), +123.5 (slice)
+     - 0
+     - +8.1 (top), +7.5 (slice)
+     - 0
+     - 0
+     - as r20
+     - `r21 <r21_release.rst>`_
+   * - r22
+     - dpi_top
+     - release 1.4 metal patch on the rebuilt release 1.3 top, its sign-off and own checks
+     - as r21, 38 spare cells used, 82 nets rerouted
+     - +115.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,638
+     - `r22 <r22_metal_patch.rst>`_

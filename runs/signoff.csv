@@ -30,3 +30,19 @@ dpi_top,setup_slack_ns,0.116091
 dpi_top,synth_cells,7445
 dpi_top,timed_endpoints,21381
 dpi_top,wire_length_um,251237
+dpi_top_eco,bench_latency_cycles,11
+dpi_top_eco,bench_mbist_cycles,18045
+dpi_top_eco,bench_window_cycles,8
+dpi_top_eco,cell_area_um2,1637.55
+dpi_top_eco,core_area_um2,264044
+dpi_top_eco,die_area_um2,265174
+dpi_top_eco,excepted_endpoints,8108
+dpi_top_eco,exceptions,35
+dpi_top_eco,hold_slack_ns,0.008082
+dpi_top_eco,max_delays_ns,12.817
+dpi_top_eco,period_ns,0.941
+dpi_top_eco,power_mw,473.973
+dpi_top_eco,setup_slack_ns,0.115944
+dpi_top_eco,synth_cells,7725
+dpi_top_eco,timed_endpoints,21381
+dpi_top_eco,wire_length_um,251977

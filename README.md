@@ -25,6 +25,26 @@ are in `doc/images/`.*
 
 ## Status
 
+**Release 1.4** (in progress, not released) is a metal revision of release
+1.3. The error counters `CNT_MALFORMED`, `CNT_REPEATED` and `CNT_EVICTIONS`
+now stop at 0xFFFF_FFFF and hold until the core reset, while
+`CNT_WINDOWS` and `CNT_RECORDS` wrap as before; `ID` reads 0x4450_0101 and
+`IDCODE` 0x2D91_5001, so that software and the tester can tell it from
+release 1.3. Nothing else changes at the ports, and the tester applies the
+scan and MBIST patterns of the release 1.4 netlist (hand-off in
+`handoff/dpi_top_eco/`). The frozen sources, bench and scripts stay as
+released in 1.3; the RTL and bench changes are patches in `eco/` that make
+applies to a copy, with a property proof of the counters. `make
+patch-top` rebuilds the release 1.3 layouts, checks their SHA-256 against
+`eco/release_1_3.sha256`, and rewires 38 spare cells in five clusters
+beside the event counters on the routed top, changing only V1 to V6 and
+M2 to M7. The patched top gave SIGNOFF PASS under its own configuration,
+`signoff/dpi_top_eco.toml`, with the base layers, pins, pin order,
+outline and clock tree held against release 1.3 and equivalence proved
+against the patched RTL, and every check of the patch passed (run r22,
+`runs/r22_metal_patch.rst`). The release commit and its release bars from
+a clean checkout are still to run.
+
 **Release 1.3** puts spare cells and metal-programmable revision fields
 into the base layers of both levels, with no change of function, so that
 a later change can be made in the metal and via layers alone. Each bit of
@@ -42,9 +62,11 @@ Every test of the routed netlists passes on r23, and a trial of the
 release 1.4 patch routed clean on a copy of its top with +134.3 ps on
 its worst patched path. Both levels gave SIGNOFF PASS (slice on r20,
 top on r23), and the rebuilt hand-off views are committed. Release 1.3 is
-the release of run r20, with the top of build r23; the record of its
-rebuild and release bars from a clean checkout follows the release
-commit.
+commit ab8842a, with the layouts of run r20 (top of build r23). From a
+clean checkout of that commit, `make signoff` rebuilt both levels into an
+empty folder with routed DEF and GDS identical to build r23's (SHA-256),
+both levels gave SIGNOFF PASS with the project's own checks passing, and
+the release bars passed at both levels (run r21).
 
 **Release 1.2** is commit 9ac42ca, with the layouts of run r17. With
 `test_mode` at 1, each
@@ -73,24 +95,28 @@ passed (run r14). Both earlier releases stay buildable from their commits.
 The figures before and after are listed below (`make report-block-totals`
 and the sign-off runs; area and power at TT on the workload).
 
-| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) |
-|---|---|---|---|---|
-| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 | 128,936 |
-| Hold buffers | 18,774 | 8,980 | 7,791 | 7,915 |
-| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 | 121,021 |
-| Slice cells at synthesis | 10,558 | 10,558 | 14,317 | 14,317 |
-| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 | 12,410.8 um2 |
-| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW | 10.074 mW |
-| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW | 474.0 mW |
-| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps | +123.5 / +7.5 ps |
-| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps | +116.1 / +8.1 ps |
-| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps | +99.0 / +8.3 ps |
-| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps | 65.5 ps |
-| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 | 0 |
-| Cells that scan leaves unobserved, block | | 11,977 | 6,154 | 5,766, and 3,498 spares |
-| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 | 0 of 222 |
-| Spare clusters, slice / top | | | | 48 / 57 |
-| Farthest register from a spare cluster, slice / top | | | | 25.3 / 27.0 um |
+| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) | Release 1.4 (r22) |
+|---|---|---|---|---|---|
+| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 | 128,936 | 128,936 |
+| Hold buffers | 18,774 | 8,980 | 7,791 | 7,915 | 7,915 |
+| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 | 121,021 | 121,021 |
+| Slice cells at synthesis | 10,558 | 10,558 | 14,317 | 14,317 | 14,317 |
+| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 | 12,410.8 um2 | 12,410.8 um2 |
+| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW | 10.074 mW | |
+| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW | 474.0 mW | 474.0 mW |
+| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps | +123.5 / +7.5 ps | the 1.3 slice |
+| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps | +116.1 / +8.1 ps | +115.9 / +8.1 ps |
+| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps | +99.0 / +8.3 ps | +99.3 / +8.3 ps |
+| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps | 65.5 ps | |
+| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 | 0 | 0 |
+| Cells that scan leaves unobserved, block | | 11,977 | 6,154 | 5,766, and 3,498 spares | |
+| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 | 0 of 222 | |
+| Spare clusters, slice / top | | | | 48 / 57 | 48 / 57, 38 spare cells used |
+| Farthest register from a spare cluster, slice / top | | | | 25.3 / 27.0 um | as 1.3 |
+
+Release 1.4 adds, removes, moves and resizes no cell, so its instances,
+hold buffers and area are those of release 1.3; a blank cell was not
+measured on it.
 
 The bypass adds 3,759 cells to a slice at synthesis (multiplexers, the
 fold's XOR2 cells and the buffering of `test_mode`), which accounts for
@@ -135,7 +161,7 @@ run that produced it; the records are in `runs/`.
 | Latency, last word to record | 14 cycles | 11 | 4f0c53b | r06, bench `test=workload` |
 | MBIST through the TAP, 77 macros | 40,000 core cycles | 18,045 (bench), 17,856 (routed netlists) | 4f0c53b, 2c8fe04 | r06 |
 | RULES per slice | 192 to 320 accepted | 256, the rule bits of one lane's macro pair | b37b6bd | r01 |
-| Slice cells at synthesis | planned 20,000 | 14,317 with the SRAM bypass; 10,558 before | 1653976 | r17 |
+| Slice cells at synthesis | planned 20,000 | 14,317 with the SRAM bypass; 10,558 before | 1653976 | r17 | 14,317 |
 | Top cells at synthesis, own logic | planned 15,000 | 7,367 with the SRAM bypass; 6,944 before | 1653976 | r17 |
 | Slice placed instances, taps included | | 20,781 | 80a9f57 | r03 |
 | Top placed instances, own, taps included | | 15,165 | 80a9f57 | r03 |
@@ -163,14 +189,20 @@ run that produced it; the records are in `runs/`.
 | DRC windows seen over five draws | | release 1.2: slice 287 of 600 (47.8%), top 1,703 of 2,728 (62.4%); release 1.0: slice 292 (48.7%), top 1,702 (62.4%); no judged marker in any draw | 9ac42ca, 866ff5f | r17 DRC draws, r11 |
 | Slice pin budgets on the routed top, FF, every mode | no pin below its budget | 222 of 222, least headroom +5.3 ps (30 pins below in release 1.1) | 530e990 | r17 |
 | Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
-| Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 |
+| Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 | |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 28 / 29 of 30, 19 / 20 of 20 | 41f6aef | r17 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), 1e9f0fb (1.3 layouts) | r14, r16, r17, r18, r20 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), 1e9f0fb (1.3 layouts) | r14, r16, r17, r18, r20 (build r23) |
-| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca | r14, r16, r18 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3) | r14, r16, r17, r18, r20, r21 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3) | r14, r16, r17, r18, r20 (build r23), r21 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3) | r14, r16, r18, r21 |
 | Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 530e990, 1e9f0fb | r17, r20 (build r23) |
 | Spare clusters, every register within 30 um | every register | 48 a slice, 57 at the top, farthest register 27.0 um, 9 clusters within 50 um of the counters | 6dace86 | r20 |
 | Metal revision bits | 12, each with its pair | 12 of 12, ID 0x4450_0100 and IDCODE 0x1D91_5001 on the routed netlists | 7637f05 | r20 |
+| Release 1.3 layouts rebuilt for release 1.4 | routed DEF and GDS equal to the records | 5 of 5 SHA-256 equal to build r23's, from an empty folder | ab8842a | r21, r22 |
+| Property proof of the error counters | holds on the patched RTL, fails on release 1.3 | proved by k-induction; fails on release 1.3 and on a gate mutant | 26575c2 | r22 |
+| Patched top sign-off (release 1.4) | SIGNOFF PASS | PASS, 31 passed: frozen 9 of 9 against release 1.3, equivalence with the patched RTL, +115.9 ps at SS / +8.1 ps at FF | d263d27 | r22 |
+| Masks changed by release 1.4 | metal and via layers only | V1 to V6 and M2 to M7; no base layer, slices alike | d263d27 | r22 |
+| ID and IDCODE of release 1.4 | 0x4450_0101 and 0x2D91_5001 | read by the patched bench on the patched netlist; TAP file 0x2D91_5001 | d263d27 | r22 |
+| Scan capture against the patched RTL, patched top | no mismatch, no flop capturing X | 0 mismatches, 0 X flops; MBIST all-pass and planted, vector replay 0 mismatches | d263d27 | r22 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.7 mW for
 the whole block (r15). Figures through the SRAMs rest on their
@@ -230,6 +262,13 @@ seed 1 included; the project's check stays in `make signoff`.
 
 *The routed top and slice of release 1.3 (run r20, build r23).*
 
+<img src="doc/images/dpi_top_eco_patch.png" width="480" alt="dpi_top of release 1.4 with its used spare cells and rerouted nets, run r22">
+
+*The routed top of release 1.4 (run r22): the 38 spare cells used, in
+red, in five clusters beside the event counters (orange), the nets of the
+patch in blue and one neighbouring net that the router moved in purple;
+on the right the patched area enlarged.*
+
 <img src="doc/images/dpi_top_spares.png" width="240" alt="dpi_top placed with its spare clusters, run r20">
 <img src="doc/images/dpi_slice_spares.png" width="160" alt="dpi_slice placed with its spare clusters, run r20">
 
@@ -247,7 +286,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks of both levels, the slice flow through placement, equivalence of its netlist, the early sign-off of both levels, the floorplan check and the spares report on both placed levels with its self-test. `.ci/run` calls it. |
+| `make ci` | The test command: lock, design and bench checks of both levels, the slice flow through placement, equivalence of its netlist, the early sign-off of both levels, the floorplan check and the spares report on both placed levels with its self-test, and the release 1.4 patches with their property proof and bench runs. `.ci/run` calls it. |
 | `make sim` | The testbench runs with the simulator. |
 | `make synth-slice synth-top` | Synthesis of both levels. |
 | `make layout-slice layout-top` | Floorplan, power grid, scan, placement. |
@@ -260,7 +299,11 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
 | `make report-hold-margins report-block-totals` | The flow's hold estimates against sign-off's extraction by class, and the block's instances, area and power. |
 | `make report-spares selftest-spares` | The spare clusters of both levels with their reach and pins, the clusters near the event counters and the twelve revision bits (`SPARES_STAGE=placed` for the placed levels), and the bad layouts that the report must refuse. |
-| `make patch-top eco-proof selftest-eco selftest-eco-proof` | The trial of the release 1.4 metal patch on a copy of the routed top (not released), the check of its gates for every input value, and the bad tables and gates that must be refused. |
+| `make eco-rtl eco-property eco-sim eco-synth` | The release 1.4 sources as patches applied to a copy, the property proof of the event counters, the bench runs on the copy, and its synthesis. |
+| `make eco-base patch-top` | The release 1.3 layouts against their recorded SHA-256, then the release 1.4 metal patch on the routed top: DEF, netlist, parasitics and GDS of the patched top. |
+| `make eco-checks eco-masks check-flat-timing-eco eco-picture` | The routed-netlist checks on the patched top, the mask layers that differ from release 1.3, flat timing with the release 1.3 slices, and the picture of the patch. |
+| `make handoff-eco signoff-eco` | The hand-off of the patched top (small views in `handoff/dpi_top_eco/`) and its sign-off with `signoff/dpi_top_eco.toml`, then its own checks. |
+| `make eco-proof selftest-eco selftest-eco-base selftest-eco-checks selftest-eco-masks selftest-eco-property selftest-eco-sim` | The patch's gates for every input value, and the bad tables, sums, netlists, GDS files, counters and benches that the release 1.4 checks must refuse. |
 | `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
 | `make slice-budget-floor` | The top's hold targets at the slice pins, from the committed budgets and a top laid out without them. |
 | `make doc-pictures` | The documents' pictures of both levels, placed and routed, and placed with the spare clusters marked. |
@@ -268,7 +311,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make report-drc-marker-cells DRC_MARKER_RUN=...` | The placed cells under the markers of chosen rules in a top DRC run, slice copies included. |
 | `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks, the spares report among them. |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks, the spares report among them; then the release 1.4 patch on the rebuilt top, its sign-off and its own checks. |
 
 ## Documents
 
