@@ -98,6 +98,21 @@ $(ECO_TOP)/synth/inputs.sha: $(ECO_RTL_STAMP)
 patch-top: $(ECO_LAYOUT)/7_patch.gds
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# Worst paths through the new nets of the patch, setup at SS and hold at
+# FF, on the sign-off command's extraction of the patched top. Each corner
+# is timed in a session of its own.
+ECO_SIGNOFF_SPEF ?= $(BUILD)/signoff/dpi_top_eco/parasitics
+ECO_PATHS_ENV     = $(ECO_ENV) ECO_PATCH_STAGE=7_patch
+
+.PHONY: report-eco-paths
+report-eco-paths: $(ECO_LAYOUT)/7_patch.odb eco/patch_paths.tcl
+	@mkdir -p $(ECO_TOP)/reports
+	$(call run_stage,$(ECO_PATHS_ENV) LAYOUT_CORNER=SS ECO_PATCH_SPEF=$(ECO_SIGNOFF_SPEF)/SS.spef \
+	  ECO_PATCH_REPORT=$(ECO_TOP)/reports/patch_paths_SS.txt,eco/patch_paths.tcl,$(ECO_TOP)/reports/patch_paths_SS.log)
+	$(call run_stage,$(ECO_PATHS_ENV) LAYOUT_CORNER=FF ECO_PATCH_SPEF=$(ECO_SIGNOFF_SPEF)/FF.spef \
+	  ECO_PATCH_REPORT=$(ECO_TOP)/reports/patch_paths_FF.txt,eco/patch_paths.tcl,$(ECO_TOP)/reports/patch_paths_FF.log)
+	@grep -h "^patch paths" $(ECO_TOP)/reports/patch_paths_SS.log $(ECO_TOP)/reports/patch_paths_FF.log
+
 # ----------------------------------------------------------------------
 # Flat timing and hand-off of the patched top
 # ----------------------------------------------------------------------
@@ -148,7 +163,7 @@ handoff-eco-update: handoff-eco
 # check reads. The project's own checks of the patch run after the
 # sign-off command, whatever its verdict, and a failure of either fails
 # the target.
-ECO_OWN_CHECKS := eco-property eco-checks eco-masks check-flat-timing-eco
+ECO_OWN_CHECKS := eco-property eco-checks eco-masks check-flat-timing-eco report-eco-paths
 
 .PHONY: signoff-eco
 signoff-eco: $(ECO_LAYOUT)/7_patch.gds $(ECO_SYNTH_NETLIST) $(ECO_DESIGN) signoff-slice handoff-eco
@@ -238,6 +253,7 @@ help::
 	@echo "patch-top        metal-only patch of the routed release 1.3 top: DEF, netlist, parasitics, GDS"
 	@echo "                 (ECO_PATCH, ECO_BASE_STAGE=6_final)"
 	@echo "eco-synth        synthesis of the patched sources of dpi_top"
+	@echo "report-eco-paths worst setup (SS) and hold (FF) through the patch nets, sign-off's extraction"
 	@echo "check-flat-timing-eco  flat timing of the patched top with the release 1.3 slices"
 	@echo "handoff-eco      hand-off of the patched top (handoff-eco-update copies its small views)"
 	@echo "signoff-eco      sign-off of the patched top (signoff/dpi_top_eco.toml)"
