@@ -455,6 +455,7 @@ Item                                      Release 1.3 (r23)  Release 1.4 (r22)
 setup / hold, top                         +116.1 / +8.1 ps   +115.9 / +8.1 ps
 setup / hold, flat hierarchy              +99.0 / +8.3 ps    +99.3 / +8.3 ps
 worst patched path, flow extraction                          +134.3 / +71.5 ps
+worst patched path, sign-off extraction                      +144.1 / +69.7 ps
 spare cells used                          0                  38 in 5 clusters
 nets rerouted                                                82
 mask layers changed                                          V1 to V6, M2 to M7

@@ -33,7 +33,14 @@ and it wrote one::
    patch: 38 spare cells, 0 route violations, patched paths setup 134.3 ps at SS and hold 71.5 ps at FF
    top: setup WNS 126.5 ps, hold WNS 7.9 ps
 
-Those slacks are the flow's own extraction. The spare cells used lie in
+Those slacks are the flow's own extraction. On the sign-off command's
+extraction of the patched top, ``make report-eco-paths`` (commit 9c2d64e, run
+on build r22) gives the worst
+path through the 34 logic nets of the patch +144.1 ps of setup at SS and
++69.7 ps of hold at FF (the four tie-high nets carry no timed path)::
+
+   patch paths setup SS: worst 144.1 ps through 38 nets
+   patch paths hold FF: worst 69.7 ps through 38 nets The spare cells used lie in
 the five clusters nearest the event counters: 10 NAND2, 14 NOR2, 4
 inverters, 3 AOI22, 3 OAI22 and the tie-high cells of four clusters.
 The carry into the top bit of each high half holds the event and
@@ -98,6 +105,7 @@ Figure                                     Release 1.3 (r23)  Release 1.4 (r22)
 top setup at SS / hold at FF               +116.1 / +8.1 ps   +115.9 / +8.1 ps
 flat setup at SS / hold at FF              +99.0 / +8.3 ps    +99.3 / +8.3 ps
 worst patched path, flow extraction        n/a                +134.3 / +71.5 ps
+worst patched path, sign-off extraction    n/a                +144.1 / +69.7 ps
 spare cells used                           0                  38 in 5 clusters
 nets rerouted                              n/a                82
 mask layers changed                        n/a                V1 to V6, M2 to M7
