@@ -839,6 +839,10 @@ below.
      - setup at SS and hold at FF met in every mode, with the release 1.3
        slices
      -
+   * - ``make report-eco-paths``
+     - setup at SS and hold at FF met through every new net of the patch,
+       on the sign-off command's extraction
+     - R23
 
 Random scan patterns and the bench runs almost never bring an error
 counter to all ones, so the saturation itself is covered by the property

@@ -301,7 +301,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make report-spares selftest-spares` | The spare clusters of both levels with their reach and pins, the clusters near the event counters and the twelve revision bits (`SPARES_STAGE=placed` for the placed levels), and the bad layouts that the report must refuse. |
 | `make eco-rtl eco-property eco-sim eco-synth` | The release 1.4 sources as patches applied to a copy, the property proof of the event counters, the bench runs on the copy, and its synthesis. |
 | `make eco-base patch-top` | The release 1.3 layouts against their recorded SHA-256, then the release 1.4 metal patch on the routed top: DEF, netlist, parasitics and GDS of the patched top. |
-| `make eco-checks eco-masks check-flat-timing-eco eco-picture` | The routed-netlist checks on the patched top, the mask layers that differ from release 1.3, flat timing with the release 1.3 slices, and the picture of the patch. |
+| `make eco-checks eco-masks check-flat-timing-eco report-eco-paths eco-picture` | The routed-netlist checks on the patched top, the mask layers that differ from release 1.3, flat timing with the release 1.3 slices, the worst paths through the patch on the sign-off extraction, and the picture of the patch. |
 | `make handoff-eco signoff-eco` | The hand-off of the patched top (small views in `handoff/dpi_top_eco/`) and its sign-off with `signoff/dpi_top_eco.toml`, then its own checks. |
 | `make eco-proof selftest-eco selftest-eco-base selftest-eco-checks selftest-eco-masks selftest-eco-property selftest-eco-sim` | The patch's gates for every input value, and the bad tables, sums, netlists, GDS files, counters and benches that the release 1.4 checks must refuse. |
 | `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
