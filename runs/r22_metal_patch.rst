@@ -34,16 +34,17 @@ and it wrote one::
    top: setup WNS 126.5 ps, hold WNS 7.9 ps
 
 Those slacks are the flow's own extraction. On the sign-off command's
-extraction of the patched top, ``make report-eco-paths`` (commit 9c2d64e, run
-on build r22) gives the worst
-path through the 34 logic nets of the patch +144.1 ps of setup at SS and
-+69.7 ps of hold at FF (the four tie-high nets carry no timed path)::
+extraction of the patched top, ``make report-eco-paths`` (commit 9c2d64e,
+run on build r22) gives the worst path through the 34 logic nets of the
+patch +144.1 ps of setup at SS and +69.7 ps of hold at FF (the four
+tie-high nets carry no timed path)::
 
    patch paths setup SS: worst 144.1 ps through 38 nets
-   patch paths hold FF: worst 69.7 ps through 38 nets The spare cells used lie in
-the five clusters nearest the event counters: 10 NAND2, 14 NOR2, 4
-inverters, 3 AOI22, 3 OAI22 and the tie-high cells of four clusters.
-The carry into the top bit of each high half holds the event and
+   patch paths hold FF: worst 69.7 ps through 38 nets
+
+The spare cells used lie in the five clusters nearest the event
+counters: 10 NAND2, 14 NOR2, 4 inverters, 3 AOI22, 3 OAI22 and the
+tie-high cells of four clusters. The carry into the top bit of each high half holds the event and
 ``low_full``, so it could not be reused (as the release 1.3 trial found);
 the patch reuses event-free partial products of the high halves. The
 same stage on the top of build r23 (a copy of r20's folder) gave the same
