@@ -140,10 +140,11 @@ self-tests refused what they must: 19 bad patch tables
 
 Of the test files of the hand-off, both chain files are unchanged, the
 TAP file gives IDCODE 0x2D91_5001, and two ``tdo`` bits of the MBIST
-vectors change (IDCODE bits 28 and 29). The hand-off constraints moved by
-up to 0.2 ps where the router moved wires near the clock tree, and the
-Liberty views by the new wires; all 21 small views were committed in
-``handoff/dpi_top_eco``.
+vectors change (IDCODE bits 28 and 29). The clock arrivals that the
+hand-off constraints resolve moved by up to 0.2 ps on the patched top's
+extraction, although ``frozen`` finds the clock tree unchanged; the cause
+was not looked into. The Liberty views changed with the new wires. All 21
+small views were committed in ``handoff/dpi_top_eco``.
 
 Not checked or known weak
 =========================
