@@ -146,6 +146,23 @@ extraction, although ``frozen`` finds the clock tree unchanged; the cause
 was not looked into. The Liberty views changed with the new wires. All 21
 small views were committed in ``handoff/dpi_top_eco``.
 
+Rehearsal from an empty folder
+==============================
+
+A fresh clone of commit 56e5524, which has the whole flow of release 1.4
+but not yet its records, ran ``make signoff`` into an empty folder. It
+rebuilt both release 1.3 levels and signed them off (slice SIGNOFF PASS,
+29 passed; top SIGNOFF PASS, 31 passed, ``rebuilt`` 21 of 21, ``record``
+18 of 18), with every own check passing and every layout stage run once
+per level. It then checked the five sums of ``eco/release_1_3.sha256``
+(all OK), ran the patch stage, and built the patched top's hand-off,
+whose 21 small views the sign-off of the patched top found equal to the
+committed ones (``rebuilt`` 21 of 21, ``frozen`` 9 of 9). The patched
+top's DEF, netlist, own GDS and merged GDS came out byte for byte equal
+to those of build r22. That sign-off was still running when this record
+was written, and its verdict is not known; its ``record`` check has no
+rows to compare with on that commit.
+
 Not checked or known weak
 =========================
 
