@@ -72,14 +72,11 @@ $(ECO_LAYOUT)/7_patch.def $(ECO_LAYOUT)/7_patch.v $(ECO_LAYOUT)/7_patch.spef: $(
 # GDS of the patched top, alone and with the release 1.3 slices
 $(ECO_LAYOUT)/7_patch_top.gds: $(ECO_LAYOUT)/7_patch.def $(call source_stamps,scripts/def_to_gds.py)
 	@echo "gds $@"
-	@$(PYTHON) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)|dpi_slice' \
-	  --out $@ > $(ECO_LAYOUT)/7_patch_gds.log 2>&1 || { tail -5 $(ECO_LAYOUT)/7_patch_gds.log; exit 1; }
+	@$(call top_gds,$<,$@,$(ECO_LAYOUT)/7_patch_gds.log)
 
 $(ECO_LAYOUT)/7_patch.gds: $(ECO_LAYOUT)/7_patch_top.gds $(SLICE_FINAL_GDS) $(call source_stamps,scripts/merge_gds.py)
 	@echo "gds $@"
-	@$(PYTHON) scripts/merge_gds.py --top $< --block dpi_slice=$(SLICE_FINAL_GDS) \
-	  --out $@ >> $(ECO_LAYOUT)/7_patch_gds.log 2>&1 || { tail -5 $(ECO_LAYOUT)/7_patch_gds.log; exit 1; }
+	@$(call merged_gds,$<,$@,$(ECO_LAYOUT)/7_patch_gds.log)
 
 # ----------------------------------------------------------------------
 # Synthesis of the patched sources
@@ -126,15 +123,17 @@ check-flat-timing-eco: $(ECO_LAYOUT)/7_patch.v $(ECO_LAYOUT)/7_patch.spef
 	  FLAT_TOP_NETLIST=$(ECO_LAYOUT)/7_patch.v FLAT_SPEF_TOP=$(ECO_LAYOUT)/7_patch.spef
 
 # The sub-makes below take the release's layouts and the patched top as
-# built. Every stage database, view and netlist of both levels is held
-# with -o, because a sub-make that walks the release's layout rules again
-# was seen to lay out stages whose prerequisites were all older (make
-# gave "unknown reasons"). The outer make has built or checked them.
+# built. Every stage database, view, netlist and GDS of both levels and
+# of the patch is held with -o, because a sub-make that walks the
+# release's layout rules again was seen to lay out stages whose
+# prerequisites were all older (make gave "unknown reasons"), and to
+# stream the patched top's GDS again. The outer make has built or checked
+# them.
 ECO_HELD = $(addprefix -o ,$(wildcard $(SLICE_LAYOUT)/*.odb $(TOP_LAYOUT)/*.odb \
   $(SLICE_VIEWS)/dpi_slice.lef $(SLICE_VIEWS)/dpi_slice_*.lib $(SLICE_ROUTED_VIEWS) \
   $(SYNTH_NETLIST_dpi_slice) $(SYNTH_NETLIST_dpi_top) $(BUILD)/dpi_slice/synth/inputs.sha $(BUILD)/dpi_top/synth/inputs.sha \
   $(SLICE_FINAL_GDS) $(TOP_FINAL_GDS) $(TOP_LAYOUT)/6_final_top.gds $(ECO_BASE_CHECKED) \
-  $(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb $(ECO_LAYOUT)/7_patch.odb))
+  $(ECO_LAYOUT)/$(ECO_BASE_STAGE).odb $(ECO_LAYOUT)/7_patch.odb $(ECO_LAYOUT)/7_patch_top.gds $(ECO_LAYOUT)/7_patch.gds))
 
 # The hand-off rules of the release, taken over for the patched top, with
 # the test files of make eco-test-handoff. The sources are not switched

@@ -76,16 +76,21 @@ $(TOP_FINAL_DEF) $(TOP_LAYOUT)/6_final.v $(TOP_LAYOUT)/6_final.spef: $(TOP_LAYOU
 # DEF's folder.
 TOP_GDS_LEFS := $(GDS_LEFS) $(abspath $(SLICE_VIEWS)/dpi_slice.lef)
 
+# Arguments: DEF (or the top's own GDS for the merge), output, log. The
+# metal-patched top is streamed by the same commands.
+top_gds    = $(PYTHON) scripts/def_to_gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)|dpi_slice' \
+  --out $(2) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+merged_gds = $(PYTHON) scripts/merge_gds.py --top $(1) --block dpi_slice=$(SLICE_FINAL_GDS) \
+  --out $(2) >> $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
 $(TOP_LAYOUT)/6_final_top.gds: $(TOP_FINAL_DEF) $(call source_stamps,scripts/def_to_gds.py)
 	@echo "gds $@"
-	@$(PYTHON) scripts/def_to_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty '$(GDS_EMPTY)|dpi_slice' \
-	  --out $@ > $(TOP_LAYOUT)/6_final_gds.log 2>&1 || { tail -5 $(TOP_LAYOUT)/6_final_gds.log; exit 1; }
+	@$(call top_gds,$<,$@,$(TOP_LAYOUT)/6_final_gds.log)
 
 $(TOP_FINAL_GDS): $(TOP_LAYOUT)/6_final_top.gds $(SLICE_FINAL_GDS) $(call source_stamps,scripts/merge_gds.py)
 	@echo "gds $@"
-	@$(PYTHON) scripts/merge_gds.py --top $< --block dpi_slice=$(SLICE_FINAL_GDS) \
-	  --out $@ >> $(TOP_LAYOUT)/6_final_gds.log 2>&1 || { tail -5 $(TOP_LAYOUT)/6_final_gds.log; exit 1; }
+	@$(call merged_gds,$<,$@,$(TOP_LAYOUT)/6_final_gds.log)
 
 # ----------------------------------------------------------------------
 # Bump sources for the IR drop check
