@@ -25,7 +25,7 @@ are in `doc/images/`.*
 
 ## Status
 
-**Release 1.4** (in progress, not released) is a metal revision of release
+**Release 1.4** is a metal revision of release
 1.3. The error counters `CNT_MALFORMED`, `CNT_REPEATED` and `CNT_EVICTIONS`
 now stop at 0xFFFF_FFFF and hold until the core reset, while
 `CNT_WINDOWS` and `CNT_RECORDS` wrap as before; `ID` reads 0x4450_0101 and
@@ -42,8 +42,9 @@ M2 to M7. The patched top gave SIGNOFF PASS under its own configuration,
 `signoff/dpi_top_eco.toml`, with the base layers, pins, pin order,
 outline and clock tree held against release 1.3 and equivalence proved
 against the patched RTL, and every check of the patch passed (run r22,
-`runs/r22_metal_patch.rst`). The release commit and its release bars from
-a clean checkout are still to run.
+`runs/r22_metal_patch.rst`). Release 1.4 is the release of run r22; the
+record of its rebuild and release bars from a clean checkout follows the
+release commit.
 
 **Release 1.3** puts spare cells and metal-programmable revision fields
 into the base layers of both levels, with no change of function, so that
