@@ -91,8 +91,16 @@ on V7, M8, V8 and M9. Its figures give 82 nets rerouted, no cell resized
 or moved, and 4 cells added and 3 removed. The instance lists of both
 DEFs and of both netlists that it writes are identical, and the GDS
 comparison finds no placement of a cell with base-layer shapes changed,
-so the 4 and 3 count connections, not cells; which cells the command
-counts there was not found out. ``equiv`` proves the patched top against
+so the 4 and 3 count connections, not cells. The netlists that ``frozen``
+writes (``frozen/start.v`` and ``frozen/final.v`` of the run folder,
+read after run r22) account for both figures: the 4 added are the spare
+tie-high cells ``spare_10_7_tiehi``, ``spare_10_9_tiehi``,
+``spare_8_9_tiehi`` and ``spare_9_8_tiehi``, which have no connected pin
+in release 1.3 and drive patch inputs in release 1.4, and the 3 removed
+are the revision tie cells of ``ID[0]``, ``IDCODE[28]`` and ``IDCODE[29]``
+whose bits moved to the tie cell of the other value, so that they now
+have no connected pin. A cell with no connected pin thus counts as absent
+there, while its placement is unchanged. ``equiv`` proves the patched top against
 a fresh synthesis of the patched RTL (2,274 registers, 101 outputs, 1,067
 macro inputs), and the bench and gate-level runs of the patched bench
 read ``ID`` 0x4450_0101 and ``IDCODE`` 0x2D91_5001.
