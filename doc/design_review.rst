@@ -360,7 +360,9 @@ covering test or run.
      - the date-free GDS written twice from one DEF gave the same bytes,
        and two fresh builds gave the same routed DEF and GDS at both levels;
        their SHA-256 sums at 8 layout threads are recorded (r20). The base
-       comparison of release 1.4 is not yet run.
+       comparison of the release 1.4 build found all five sums equal, on
+       a copied build folder (r22) and from a clean checkout of the
+       release 1.4 commit into an empty folder (r24).
    * - R25
      - The draft made only ``ID[7:0]`` programmable, which is read over
        AHB. ``IDCODE`` reads 0x1D91_5001 in both releases, yet a capture

@@ -403,8 +403,11 @@ via layers V1 to V6 and M2 to M7 of the release 1.3 top, and nothing
 else. The slices, the pins, the outline, the clock tree and every cell in
 the base layers are those of release 1.3. Its patched top signed off
 under its own configuration with every check of the patch passing (run
-r22). Release 1.4 is the release of run r22. The rebuild and the release
-bars from a clean checkout of the release commit are recorded after it.
+r22). Release 1.4 is commit 74acfb2, with the patch of run r22. From a
+clean checkout of that commit, ``make signoff`` rebuilt the release 1.3
+layouts equal to their records and the patched top equal to run r22's,
+every level gave SIGNOFF PASS with the project's own checks passing, and
+the release bars passed for dpi_slice and the patched top (run r24).
 
 8.1 What software and the tester see
 ------------------------------------
@@ -466,9 +469,6 @@ MBIST, routed netlists                    17,856 cycles      17,856 cycles
 8.4 Open items and known limits
 -------------------------------
 
-- The rebuild and the release bars from a clean checkout of the release
-  commit (``make signoff``, then ``--release`` of dpi_slice and the
-  patched top) are recorded after it.
 - Random scan patterns and the bench do not bring an error counter to all
   ones, so the saturation rests on the property proof and on equivalence
   with the patched RTL.

@@ -325,3 +325,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 1,638
      - `r22 <r22_metal_patch.rst>`_
+   * - r24
+     - both
+     - release 1.4 from a clean checkout of 74acfb2: make signoff (release 1.3 levels, the patch and its sign-off) and the release bars
+     - as r21 and r22, routed DEF and GDS of both release 1.3 levels and the patched top identical
+     - +115.9 (patched top), +123.5 (slice)
+     - 0
+     - +8.1 (patched top), +7.5 (slice)
+     - 0
+     - 0
+     - as r22
+     - `r24 <r24_release.rst>`_

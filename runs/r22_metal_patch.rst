@@ -175,8 +175,8 @@ Not checked or known weak
 =========================
 
 - The release from a clean checkout of the release 1.4 commit (``make
-  signoff``, then ``--release`` of dpi_slice and the patched top) has not
-  been run; release 1.4 is not released.
+  signoff``, then ``--release`` of dpi_slice and the patched top) had not
+  been run when this record was written; run r24 ran it afterwards.
 - A sub-make that walks the release 1.3 layout rules again, on a build
   copied from another folder, laid out stages whose prerequisites were
   all older (make's "unknown reasons"; seen on the slice's placement and

@@ -42,9 +42,14 @@ M2 to M7. The patched top gave SIGNOFF PASS under its own configuration,
 `signoff/dpi_top_eco.toml`, with the base layers, pins, pin order,
 outline and clock tree held against release 1.3 and equivalence proved
 against the patched RTL, and every check of the patch passed (run r22,
-`runs/r22_metal_patch.rst`). Release 1.4 is the release of run r22; the
-record of its rebuild and release bars from a clean checkout follows the
-release commit.
+`runs/r22_metal_patch.rst`). Release 1.4 is commit 74acfb2, with the
+patch of run r22 on the release 1.3 layouts. From a clean checkout of that
+commit, `make signoff` rebuilt the release 1.3 levels into an empty folder
+with routed DEF and GDS equal to `eco/release_1_3.sha256`, and the patched
+top with DEF, netlist and GDS identical to run r22's; the slice, the
+release 1.3 top and the patched top gave SIGNOFF PASS with every own
+check passing, and the release bars passed for dpi_slice and the patched
+top (run r24, `runs/r24_release.rst`).
 
 **Release 1.3** puts spare cells and metal-programmable revision fields
 into the base layers of both levels, with no change of function, so that
@@ -96,7 +101,7 @@ passed (run r14). Both earlier releases stay buildable from their commits.
 The figures before and after are listed below (`make report-block-totals`
 and the sign-off runs; area and power at TT on the workload).
 
-| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) | Release 1.4 (r22) |
+| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) | Release 1.4 (r22, r24) |
 |---|---|---|---|---|---|
 | Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 | 128,936 | 128,936 |
 | Hold buffers | 18,774 | 8,980 | 7,791 | 7,915 | 7,915 |
@@ -192,15 +197,15 @@ run that produced it; the records are in `runs/`.
 | Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
 | Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 | |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 28 / 29 of 30, 19 / 20 of 20 | 41f6aef | r17 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3) | r14, r16, r17, r18, r20, r21 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3) | r14, r16, r17, r18, r20 (build r23), r21 |
-| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3) | r14, r16, r18, r21 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4) | r14, r16, r17, r18, r20, r21, r24 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4, patched top) | r14, r16, r17, r18, r20 (build r23), r21, r24 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4: dpi_slice and the patched top) | r14, r16, r18, r21, r24 |
 | Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 530e990, 1e9f0fb | r17, r20 (build r23) |
 | Spare clusters, every register within 30 um | every register | 48 a slice, 57 at the top, farthest register 27.0 um, 9 clusters within 50 um of the counters | 6dace86 | r20 |
 | Metal revision bits | 12, each with its pair | 12 of 12, ID 0x4450_0100 and IDCODE 0x1D91_5001 on the routed netlists | 7637f05 | r20 |
-| Release 1.3 layouts rebuilt for release 1.4 | routed DEF and GDS equal to the records | 5 of 5 SHA-256 equal to build r23's, from an empty folder | ab8842a | r21, r22 |
+| Release 1.3 layouts rebuilt for release 1.4 | routed DEF and GDS equal to the records | 5 of 5 SHA-256 equal to build r23's, from an empty folder | ab8842a, 74acfb2 | r21, r22, r24 |
 | Property proof of the error counters | holds on the patched RTL, fails on release 1.3 | proved by k-induction; fails on release 1.3 and on a gate mutant | 26575c2 | r22 |
-| Patched top sign-off (release 1.4) | SIGNOFF PASS | PASS, 31 passed: frozen 9 of 9 against release 1.3, equivalence with the patched RTL, +115.9 ps at SS / +8.1 ps at FF | d263d27 | r22 |
+| Patched top sign-off (release 1.4) | SIGNOFF PASS | PASS, 31 passed (32 with its record, from a clean checkout): frozen 9 of 9 against release 1.3, equivalence with the patched RTL, +115.9 ps at SS / +8.1 ps at FF | d263d27, 74acfb2 | r22, r24 |
 | Masks changed by release 1.4 | metal and via layers only | V1 to V6 and M2 to M7; no base layer, slices alike | d263d27 | r22 |
 | ID and IDCODE of release 1.4 | 0x4450_0101 and 0x2D91_5001 | read by the patched bench on the patched netlist; TAP file 0x2D91_5001 | d263d27 | r22 |
 | Scan capture against the patched RTL, patched top | no mismatch, no flop capturing X | 0 mismatches, 0 X flops; MBIST all-pass and planted, vector replay 0 mismatches | d263d27 | r22 |
