@@ -100,10 +100,10 @@ in release 1.3 and drive patch inputs in release 1.4, and the 3 removed
 are the revision tie cells of ``ID[0]``, ``IDCODE[28]`` and ``IDCODE[29]``
 whose bits moved to the tie cell of the other value, so that they now
 have no connected pin. A cell with no connected pin thus counts as absent
-there, while its placement is unchanged. ``equiv`` proves the patched top against
-a fresh synthesis of the patched RTL (2,274 registers, 101 outputs, 1,067
-macro inputs), and the bench and gate-level runs of the patched bench
-read ``ID`` 0x4450_0101 and ``IDCODE`` 0x2D91_5001.
+there, while its placement is unchanged. ``equiv`` proves the patched top
+against a fresh synthesis of the patched RTL (2,274 registers, 101
+outputs, 1,067 macro inputs), and the bench and gate-level runs of the
+patched bench read ``ID`` 0x4450_0101 and ``IDCODE`` 0x2D91_5001.
 
 The figures of the patched top beside those of the release 1.3 top (run
 r20, build r23) are listed below; the slices are those of release 1.3.

@@ -141,7 +141,8 @@ replay 0 mismatches, flat timing +99.0 / +8.3 ps, 222 of 222 slice pins at
 their budgets, floorplan check, GDS blocks, spares report).
 
 A fresh clone of the same commit ran ``.ci/run`` with an empty HOME while
-the first stages ran: 9 CI steps passed and none failed, in 11 min 20 s.
+the slice's sign-off of this run was going on: 9 CI steps passed and none
+failed, in 11 min 20 s.
 
 The one open item of ``signoff/pending``, ``dpi:scan_unobserved``, is a
 row of the project's own that no check of the sign-off command judges;
