@@ -126,7 +126,7 @@ help::
 	@echo "early-top        early sign-off of dpi_top (placed DEF, else netlist)"
 	@echo "check-floorplan  floorplan and scan targets on the placed levels"
 	@echo "ci               the checks of every landing"
-	@echo "signoff          full sign-off of both levels and of the patched top (signoff-slice, signoff-top, signoff-eco)"
+	@echo "signoff          full sign-off of both levels (signoff-slice, signoff-top)"
 
 # ----------------------------------------------------------------------
 # Tool command lines and layout
@@ -138,14 +138,10 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/route_top.mk
--include eco/rtl.mk
--include eco/eco.mk
--include eco/masks.mk
 -include tools/checks.mk
 -include tools/mbist_faults.mk
 -include tools/test_handoff.mk
 -include tools/scan_expect.mk
--include eco/tests.mk
 -include tools/reports.mk
 
 # ----------------------------------------------------------------------
@@ -211,9 +207,9 @@ CI_MUTANTS ?= 1
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)coverage$(comma)mutants)
 CI_JOBS    := 3
 CI_STEPS   := function-slice function-top eq-placed selftest-eq early-slice early-top check-floorplan \
-              spares-placed eco-sources
+              spares-placed counters-proof
 
-.PHONY: ci ci-steps function-slice function-top eq-placed spares-placed eco-sources
+.PHONY: ci ci-steps function-slice function-top eq-placed spares-placed
 
 # Layout sessions get the same thread count as the other jobs, so that
 # three jobs side by side stay within the machine's cores.
@@ -229,11 +225,6 @@ function-slice:
 function-top:
 	signoff run signoff/dpi_top.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/dpi_top/function
 
-# The release 1.4 patches apply to the sources, the property proof holds
-# on them and fails on the frozen counters, and the bench runs pass.
-eco-sources:
-	$(MAKE) --no-print-directory eco-property selftest-eco-property eco-sim
-
 # The scan-stitched netlist from global placement is proved against the RTL.
 eq-placed: $(SLICE_PLACED_NETLIST)
 	$(if $(SLICE_PLACED_NETLIST),,@echo "the layout flow names no placed netlist" >&2; exit 1)
@@ -243,6 +234,57 @@ eq-placed: $(SLICE_PLACED_NETLIST)
 # report's refusal of bad layouts
 spares-placed: $(SLICE_PLACED_DEF) $(TOP_PLACED_DEF)
 	$(MAKE) report-spares selftest-spares SPARES_STAGE=placed
+
+# ----------------------------------------------------------------------
+# Property proof of the event counters
+# ----------------------------------------------------------------------
+
+# Every state in which low_full matches the low half is a start, and
+# k-induction proves that match. The error counters must hold at all
+# ones and the others wrap. The proof must fail on counters that all
+# wrap, at holds_at_full, and on a hold gate that leaves out the high
+# half's top bit, at counts_events. A time-out is a failure.
+PROOF_DIR      := $(BUILD)/proof
+PROOF_JOB      := eco/proof/event_counters.sby
+PROOF_WRAPPER  := eco/proof/event_counters_proof.sv
+PROOF_COUNTERS := rtl/top/event_counters.sv
+PROOF_TIMEOUT  := 120
+
+# Arguments: run name, event_counters source.
+counters_proof = { mkdir -p $(PROOF_DIR) && \
+  sed -e "s|@COUNTERS@|$(abspath $(2))|" -e "s|@PROOF@|$(abspath $(PROOF_WRAPPER))|" \
+    $(PROOF_JOB) > $(PROOF_DIR)/$(1).sby && \
+  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_DIR)/$(1) $(PROOF_DIR)/$(1).sby > $(PROOF_DIR)/$(1).log 2>&1; }
+
+# Arguments: run name, sed script that makes the bad counters, failed assertion.
+define counters_proof_refuses
+	@sed -f $(2) $(PROOF_COUNTERS) > $(PROOF_DIR)/event_counters_$(1).sv
+	@! cmp -s $(PROOF_COUNTERS) $(PROOF_DIR)/event_counters_$(1).sv || \
+	  { echo "FAIL  selftest-counters-proof $(1): $(2) changed nothing"; exit 1; }
+	@if $(call counters_proof,$(1),$(PROOF_DIR)/event_counters_$(1).sv); then \
+	  echo "FAIL  selftest-counters-proof $(1): the proof passed"; exit 1; fi
+	@grep -q "DONE (FAIL" $(PROOF_DIR)/$(1).log && grep -q "failed assertion .*\.$(3) " $(PROOF_DIR)/$(1).log || \
+	  { tail -8 $(PROOF_DIR)/$(1).log || true; \
+	    echo "FAIL  selftest-counters-proof $(1): stopped for another reason ($(PROOF_DIR)/$(1).log)"; exit 1; }
+	@echo "pass  selftest-counters-proof $(1): $$(grep -h -m1 'failed assertion .*\.$(3) ' $(PROOF_DIR)/$(1).log | \
+	  sed 's/.*failed assertion/failed assertion/')"
+endef
+
+.PHONY: counters-proof selftest-counters-proof
+counters-proof: selftest-counters-proof
+	@if ! $(call counters_proof,counters,$(PROOF_COUNTERS)) || ! grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/counters.log; then \
+	  tail -8 $(PROOF_DIR)/counters.log || true; \
+	  echo "FAIL  counters-proof ($(PROOF_DIR)/counters.log)"; exit 1; \
+	fi
+	@echo "pass  counters-proof: $$(grep -h -m1 'successful proof' $(PROOF_DIR)/counters.log | sed 's/.*summary: //')"
+
+selftest-counters-proof:
+	@mkdir -p $(PROOF_DIR)
+	$(call counters_proof_refuses,all_wrap,tests/cases/counters_all_wrap.sed,holds_at_full)
+	$(call counters_proof_refuses,gate_mutant,tests/cases/eco/counters_gate_mutant.sed,counts_events)
+
+help::
+	@echo "counters-proof   property proof of the event counters, after the bad counters it must refuse"
 
 # ----------------------------------------------------------------------
 # Hardened blocks in the merged GDS
@@ -401,13 +443,13 @@ help::
 # ----------------------------------------------------------------------
 
 .PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top signoff-eco
+signoff: signoff-slice signoff-top
 
 # Each level's run goes below the build folder, where the top's levels
 # check reads the slice's report. The project's own checks run after the
 # command on the same layouts, whatever its verdict, and a failure of
 # either fails the target.
-SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing check-gds-blocks check-slice-budgets \
+SIGNOFF_OWN_CHECKS := checks check-final-layout check-flat-timing check-gds-blocks check-slice-budgets counters-proof \
                       report-spares
 
 signoff-slice: route-slice
