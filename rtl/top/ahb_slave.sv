@@ -59,7 +59,7 @@ module ahb_slave (
   localparam logic [5:0] REGISTER_CNT_WINDOWS    = 6'h20;
   localparam logic [5:0] REGISTER_CNT_EVICTIONS  = 6'h24;
 
-  localparam logic [31:0] ID_VALUE = 32'h4450_0101;
+  localparam logic [31:0] ID_VALUE = 32'h4450_0102;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -232,9 +232,12 @@ module ahb_slave (
     endcase
   end
 
+  // A transfer addressed at any edge while the synchronized reset is active,
+  // the last such edge included, ends with ERROR and no effect once the
+  // reset ends. With ahb_hready low the held transfer counts.
   always_ff @(posedge hclk) begin
     if (reset_active) begin
-      phase <= data_phase ? PHASE_ERROR_FIRST : PHASE_IDLE;
+      phase <= (ahb_hready ? transfer : data_phase) ? PHASE_ERROR_FIRST : PHASE_IDLE;
     end else begin
       phase <= phase_next;
     end

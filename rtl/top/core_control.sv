@@ -92,6 +92,7 @@ module core_control (
 
   logic       request_seen;
   logic       start_seen;
+  logic       start_settled;
   logic [4:0] select_seen;
   logic       start_previous;
   logic       start_edge;
@@ -127,8 +128,10 @@ module core_control (
     .data_out (request_seen)
   );
 
-  // Select is sampled at the end of the drain, long after start has settled,
-  // and needs no qualifier beyond its synchronizer.
+  // Start and select change on the same tck edge, and the crossing bounds
+  // their skew to one core period, so each synchronized bit may settle one
+  // cycle before or after another. Start takes one more stage, and select is
+  // sampled on the start edge, when every bit set with start has settled.
   sync_2ff #(
     .WIDTH (6)
   ) u_mbist_sync (
@@ -137,17 +140,21 @@ module core_control (
     .data_out ({select_seen, start_seen})
   );
 
+  always_ff @(posedge clk) begin
+    start_settled <= start_seen;
+  end
+
   // The edge detector resets to 1. A start bit left high across a core reset
   // never begins a run.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       start_previous <= 1'b1;
     end else begin
-      start_previous <= start_seen;
+      start_previous <= start_settled;
     end
   end
 
-  assign start_edge = start_seen & ~start_previous;
+  assign start_edge = start_settled & ~start_previous;
 
   // ---------------------------------------------------------------------------
   // Core state
@@ -241,9 +248,14 @@ module core_control (
       end else if (state == STATE_BIST && bist_finished) begin
         bist_active <= 1'b0;
       end
-      if (state == STATE_DRAIN && state_next == STATE_BIST) begin
+      // The core's own copy of select, taken on the start edge that begins a
+      // run and held until the run ends, so that a TAP reset that clears
+      // MBIST_CTRL afterwards changes nothing.
+      if (start_edge && !bist_active) begin
         bist_select <= select_seen;
-        bist_start  <= select_seen;
+      end
+      if (state == STATE_DRAIN && state_next == STATE_BIST) begin
+        bist_start  <= bist_select;
       end else if (state == STATE_BIST && bist_finished) begin
         bist_start  <= 5'd0;
       end

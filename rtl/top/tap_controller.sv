@@ -22,7 +22,7 @@ module tap_controller (
   localparam logic [3:0]  INSTRUCTION_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  INSTRUCTION_MBIST_RESULT = 4'b1001;
   localparam logic [3:0]  INSTRUCTION_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE             = 32'h2D91_5001;
+  localparam logic [31:0] IDCODE_VALUE             = 32'h3D91_5001;
   localparam int          RESULT_BITS              = 698;
 
   typedef enum logic [3:0] {
@@ -104,18 +104,22 @@ module tap_controller (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction_shift <= INSTRUCTION_CAPTURE;
-      instruction       <= INSTRUCTION_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        instruction_shift <= INSTRUCTION_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      end
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= INSTRUCTION_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= INSTRUCTION_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // As IEEE 1149.1 asks, the instruction is updated on the falling tck edge
+  // in Update-IR and Test-Logic-Reset, and holds while tck is stopped low.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= INSTRUCTION_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -154,7 +158,10 @@ module tap_controller (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The parallel output loads on the falling tck edge in Update-DR, so the
+  // Update-DR that sets start begins the run even with tck stopped low after
+  // that edge.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 6'd0;
     end else if (state == TEST_LOGIC_RESET) begin
