@@ -172,7 +172,16 @@ The bench runs and what each checks are listed below.
        releases 10.5 and 19 ns before an edge followed by ``tms`` = 0, 1, 0, 0,
        which must reach Shift-DR of IDCODE at once. Pause and Exit2 states,
        and ``MBIST_CTRL`` cleared by Test-Logic-Reset through ``tms``.
-     - S2, R25
+       Then two MBIST starts with ``tck`` stopped low after its falling
+       edge in Update-DR for 3,000 core cycles, each of which must set
+       done for every selected controller. Then three starts followed by
+       a TAP reset within the run's drain: ``trst_n`` 15 ns after the
+       falling edge in Update-DR with the core idle, and ``trst_n`` 40 core
+       cycles after it, or Test-Logic-Reset through ``tms``, with the start
+       given during the context initialization. The whole ``MBIST_RESULT``
+       is read 3,500 core cycles after the Update-DR, and every selected
+       controller must be done with its expected results.
+     - S2, R25, R26, R27
    * - ``tap`` with ``+sram_fold``
      - After the TAP checks the run raises ``test_mode`` before a core reset
        ends and works at the functional clocks with ``scan_en`` = 0. Between
@@ -199,8 +208,14 @@ The bench runs and what each checks are listed below.
      - Every ERROR case (size, alignment, unmapped, read-only write,
        write-only read), IDLE and BUSY with zero-wait OKAY, ``ahb_hsel`` = 0,
        a burst to ``TBL_DATA0`` to ``TBL_DATA3``, and no effect of any ERROR
-       access on register read-back.
-     - R11, R25
+       access on register read-back. Then eight kinds of transfer (writes of
+       ``ACT_DATA``, ``TBL_DATA0``, ``DEFAULT_ACTION`` and ``CTRL``, reads of
+       ``ID`` and ``CNT_WINDOWS``, an unmapped and a misaligned write), each
+       addressed at each of the first six ``hclk`` edges after ``hresetn``
+       rises from 4 to 8 cycles low. Each must end with ERROR and no effect
+       (before the fourth or sixth edge only) or be served in full, and
+       unmapped and misaligned ones with ERROR.
+     - R11, R25, R28
    * - ``rules``
      - Each of the 1,024 rules matched alone, so every rule index and every
        slice's encoder is seen, then 400 flows with random rule sets under
@@ -220,6 +235,10 @@ loads no tables, and ends with ``MBIST_CTRL`` cleared, which test mode
 requires. Its checker computes each macro's fold from the dpi Classifier
 Interface, sections 11.2 to 11.6, and compares the records, counters and
 ``MBIST_RESULT`` that follow from it with those seen at the ports.
+For the same reason the TAP edge and reset cases of release 1.5 are
+phases of the ``tap`` run, and the fabric reset's edges a phase of the
+``ahb`` run. Each phase can also run alone as ``+test=tap_update_edge``,
+``+test=mbist_tap_reset`` or ``+test=fabric_release``.
 
 With ``test_mode`` held at 1 the hi lanes give the same vector as the lo
 lanes, which the priority encoder prefers, so a fault in a hi lane macro
