@@ -249,10 +249,22 @@ if {![regexp "$control_register\\s*<=\\s*control\\s*;" $tap] || [signal_width $t
   fail "MBIST_CTRL does not capture its held register"
 }
 
-# The core passes the synchronized select bits to the controllers' start
-# lines, and their done lines back, bit for bit.
+# The held register and the instruction load on the falling tck edge, in
+# the process that holds their update.
+foreach {name update} {control control_shift instruction instruction_shift} {
+  set at [string first "$name <= $update;" $tap]
+  set opened [string last "always_ff @(" [string range $tap 0 $at]]
+  if {$at < 0 || $opened < 0 || ![string match "always_ff @(negedge tck*" [string range $tap $opened [expr {$opened + 40}]]]} {
+    fail "$name is not loaded from $update on the falling edge of tck"
+  }
+}
+
+# The core copies the synchronized select bits on the start edge and
+# passes the copy to the controllers' start lines, and their done lines
+# back, bit for bit.
 if {![regexp {\{\s*mbist_select\s*,\s*mbist_start\s*\}} $core] || ![regexp {\{\s*select_seen\s*,\s*start_seen\s*\}} $core]
-    || ![regexp {bist_start\s*<=\s*select_seen\s*;} $core]
+    || ![regexp {bist_select\s*<=\s*select_seen\s*;} $core]
+    || ![regexp {bist_start\s*<=\s*bist_select\s*;} $core]
     || ![regexp {done_report\s*<=\s*bist_done\s*&\s*bist_select\M} $core]} {
   fail "cannot follow the select and done bits through the core control unit"
 }
@@ -437,7 +449,7 @@ foreach row $table {
   lappend lines [format "%-13s %-7s %-13s %-14s %d" instruction {*}$row]
 }
 lappend lines ""
-lappend lines "# MBIST_CTRL fields (Update-DR loads the held register)"
+lappend lines "# MBIST_CTRL fields (the falling tck edge in Update-DR loads the held register)"
 lappend lines [format "# %-11s %-7s %-13s %s" "" bit field controller]
 lappend lines [format "%-13s %-7d %-13s %s" control $start_bit start "every selected one, on a rising edge"]
 for {set index 0} {$index < $controller_count} {incr index} {
