@@ -58,10 +58,11 @@ check-mbist-vectors: $(MBIST_VECTORS) $(CHECK_NETLIST_dpi_slice) $(CHECK_NETLIST
 # ----------------------------------------------------------------------
 
 TEST_HANDOFF_SELFTEST := $(TEST_HANDOFF_WORK)/selftest
-TAP_CASES             := opcode_expression opcode_twice version_unbuilt
+TAP_CASES             := opcode_expression opcode_twice version_unbuilt update_rising
 TAP_CASE_MESSAGE_opcode_expression := cannot parse the constant
 TAP_CASE_MESSAGE_opcode_twice      := opcode 1000 is given twice
-TAP_CASE_MESSAGE_version_unbuilt   := is not built bit by bit
+TAP_CASE_MESSAGE_version_unbuilt   := the IDCODE version idcode_version is not built bit by bit
+TAP_CASE_MESSAGE_update_rising     := control is not loaded from control_shift on the falling edge of tck
 
 # Arguments: case.
 tap_case_rtl = $(subst rtl/top/tap_controller.sv,$(TEST_HANDOFF_SELFTEST)/$(1)/tap_controller.sv,$(TAP_RTL))
