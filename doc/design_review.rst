@@ -21,7 +21,9 @@ to R20 are the findings of that review. The spare cells and revision fields
 of release 1.3, and the metal-only change of release 1.4 that they prepare,
 were worked through in the same way, against the requirements, the plan
 and the design of release 1.2. Rows R21 to R25 are the findings of that
-review. The fixes are part of the dpi
+review. Rows R26 to R28 are faults of release 1.4 that directed
+simulation showed at the ports of ``dpi_top``, mended in release 1.5. The
+fixes are part of the dpi
 Specification and the dpi Classifier Interface. Bench runs are named by their ``+test=`` plusarg, and
 flow runs by their check.
 
@@ -385,6 +387,37 @@ covering test or run.
        vector replay and ``make report-spares`` (r20). The ``IDCODE``
        change and the capture on the ECO netlist belong to release 1.4
        and are not yet run.
+   * - R26
+     - ``tck`` stopped low after its falling edge in the Update-DR that
+       sets start: ``MBIST_CTRL`` loaded only on the rising edge that
+       leaves Update-DR, so the run began when ``tck`` restarted and the
+       done bits read 0 after 3,000 core cycles. The instruction register
+       had the same fault in Update-IR.
+     - medium
+     - ``MBIST_CTRL`` and the instruction load on the falling ``tck`` edge
+       in Update-DR, Update-IR and Test-Logic-Reset (IEEE 1149.1).
+     - ``tap`` (phase ``tap_update_edge``)
+     - fails on release 1.4, passes on release 1.5 (r25)
+   * - R27
+     - ``trst_n`` or Test-Logic-Reset between the start and the end of the
+       drain: the core loaded select from the live synchronizer at the end
+       of the drain, so the cleared ``MBIST_CTRL`` gave a run with nothing
+       selected, or with some controllers dropped.
+     - high
+     - The core takes its copy of select on the start edge, one flop after
+       start is synchronized, and holds it until the run ends.
+     - ``tap`` (phase ``mbist_tap_reset``)
+     - fails on release 1.4, passes on release 1.5 (r25)
+   * - R28
+     - A transfer addressed at the last ``hclk`` edge of the synchronized
+       fabric reset got a zero-wait OKAY with no effect, read data 0, and
+       OKAY for an unmapped or misaligned address.
+     - high
+     - The reset branch of the data phase takes the transfer addressed at
+       its own edge, which then ends with the two-cycle ERROR response and
+       no effect.
+     - ``ahb`` (phase ``fabric_release``)
+     - fails on release 1.4, passes on release 1.5 (r25)
 
 2. Runs
 =======

@@ -348,20 +348,23 @@ is given as one ``block`` line with its positions, the slice instance, the
 pins where it enters and leaves (``u_slice``\ k ``scan_in[j]`` to
 ``scan_out[j]`` for top chain 8 + 8k + j) and the slice chain that it runs
 through. The elements inside are those of that chain in the slice file. The
-chains of run r13 are summarized below.
+chains of release 1.5 (run r25) are summarized below.
 
 =====  ======  ==========  ==========  ==============  =================
 Level  Chains  Flip-flops  Length      Lockup latches  Clocks
 =====  ======  ==========  ==========  ==============  =================
 slice  8       3,762       470, 471    0               ``clk``
-top    40      16,555      188 to 471  4               ``clk``, ``hclk``
+top    40      16,556      188 to 471  5               ``clk``, ``hclk``
 =====  ======  ==========  ==========  ==============  =================
 
 6.2 TAP and MBIST
 -----------------
 
-The TAP is IEEE 1149.1 with IDCODE 0x1D91_5001. Its version, bits 31:28,
-is a metal revision field (section 10). Its manufacturer code, bits
+The TAP follows IEEE 1149.1 in its state machine, its instruction and data
+register scans with their capture and update, and its ``tdo`` timing. It has
+no boundary-scan register and none of the standard's boundary-scan
+instructions, and every code it does not list selects BYPASS. IDCODE is
+0x3D91_5001. Its version, bits 31:28, is a metal revision field (section 10). Its manufacturer code, bits
 11:1, is delivered as 0 and must be set by chip integration. It is one
 constant in the top's TAP unit, so setting it needs a rebuild of the top or a
 metal change there.
@@ -551,8 +554,13 @@ revision, and the tester chooses its pattern set by ``IDCODE[31:28]``.
 A change that needs new state gets a base-layer release and a full mask
 set.
 
-Release 1.4 is the first metal revision. Its hand-off is built by ``make
-handoff-eco`` in ``build/handoff_eco``, with the same files as that of
-release 1.3, and its small views are committed in
-``handoff/dpi_top_eco``. The notes there list the masks that change (V1
-to V6 and M2 to M7), the 38 spare cells used and the nets rerouted.
+Release 1.4 is the first metal revision. Its hand-off was built by ``make
+handoff-eco`` at its release commit, with the same files as that of
+release 1.3, and its small views are kept in ``handoff/dpi_top_eco``. The
+notes there list the masks that change (V1 to V6 and M2 to M7), the 38
+spare cells used and the nets rerouted.
+
+Release 1.5 needs new state and a new clock edge in the TAP, so it is a
+base-layer release of the top, laid out again from its floorplan with the
+spare clusters placed anew. The slice keeps the masks of release 1.3. Its
+hand-off is that of ``make handoff`` in ``handoff/``.

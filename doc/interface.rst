@@ -20,7 +20,10 @@ BIST and reads its results.
 
 The logic runs on three asynchronous clocks: ``clk`` (core, 941 ps), ``hclk``
 (fabric, 1.876 ns) and ``tck`` (TAP, 20 ns). Each clock has its own
-active-low reset. The top level ``dpi_top`` contains four copies of the
+active-low reset. Every function holds with each clock at or below its
+nominal frequency, in any ratio. A bound counted in the cycles of another
+domain, such as the 32 ``hclk`` cycles of section 7.4, holds at the nominal
+frequencies. The top level ``dpi_top`` contains four copies of the
 partition ``dpi_slice`` (``u_slice0`` to ``u_slice3``), and slice k holds
 rules 256k to 256k + 255.
 
@@ -299,7 +302,8 @@ are on ``clk``.
    * - ``bist_start``
      - in
      - 1
-     - level, a run starts on a rising edge seen after the slice's reset
+     - level, a run starts on a rising edge seen after the slice's reset,
+       and an edge during a run starts the run again
    * - ``bist_done``
      - out
      - 1
@@ -610,8 +614,8 @@ bits of a readable register read 0 and ignore writes.
      - ``ID``
      - RO
      - hclk
-     - 0x4450_0101
-     - [31:8] 0x4450_01, [7:0] metal revision (section 14)
+     - 0x4450_0102
+     - [31:8] 0x4450_01, [7:0] revision (section 14)
    * - 0x004
      - ``STATUS``
      - RO
@@ -744,8 +748,8 @@ until written, and ``hresetn`` never clears them. The write data of
 initializing the contexts, flushing, nor draining for or running MBIST. ``STATUS.enable`` is
 ``CTRL.enable`` of the core. Both are the core's values passed through
 two-flop synchronizers into ``hclk``. The core changes ``CTRL.enable`` before
-it acknowledges the write, so a read of ``STATUS`` after a ``CTRL`` write
-has ended shows the new value. The same ``hclk`` copy of core_ready decides
+it acknowledges the write, so a read of ``STATUS`` addressed at or after the
+edge that ends a ``CTRL`` write shows the new value. The same ``hclk`` copy of core_ready decides
 between a served access and an ERROR response in section 7.4.
 
 The fields of ``TBL_ADDR`` select the macros that a commit or fill writes.
@@ -794,17 +798,23 @@ run. A core-domain access that is already waiting when the core stops being
 ready ends with ERROR as well, and it may or may not have taken effect
 (order free). A commit is never half written, because the entry is stored
 whole or not at all. A ``FLUSH`` write waits for its own flush,
-during which core_ready is 0, and ends with OKAY when the flush is done.
+during which core_ready is 0, and ends with OKAY when the flush is done. The
+hclk copy of core_ready is then already 1, so a core-domain access addressed
+after that OKAY is served unless the core stops being ready again.
 ``TBL_ADDR[7:0]`` and ``ACT_ADDR`` increment when the core performs their
 commit, so after a commit that ends with OKAY they always point at the next
-entry. A commit cut off by ``hresetn`` writes its entry whole or not at all,
-whatever its response. Its address steps only if the entry was written,
-but may stay unchanged even then, because the core finishes a request that
-the reset abandoned without acknowledging it. Software therefore writes
-``TBL_ADDR`` and ``ACT_ADDR`` again after a fabric reset.
+entry. A commit cut off by ``hresetn`` or ``rst_n`` writes its entry whole or not
+at all, whatever its response. Its address steps only if the entry was
+written, but may stay unchanged even then, because the core finishes a
+request that ``hresetn`` abandoned without acknowledging it, and the core can
+store the entry and be reset by ``rst_n`` before it acknowledges. Software
+therefore writes ``TBL_ADDR`` and ``ACT_ADDR`` again after either reset.
 
 Read data of a counter are taken at one cycle between the address phase and
-the OKAY response (order free against counting in the same interval).
+the OKAY response (order free against counting in the same interval). Each
+counter has counted the events of a window by the core edge e0 + 11, where
+e0 accepts the window's last word, so read data taken after that edge
+include them.
 ``DEFAULT_ACTION`` and ``CTRL`` writes cost the stream nothing.
 
 7.5 Table and action writes under traffic
@@ -877,9 +887,9 @@ address may stay unchanged after its entry was written (section 7.4). This regis
 least one rising ``hclk`` edge with ``ahb_hready`` = 1 and no transfer to this
 slave must occur while ``hresetn`` is low.
 
-Transfers addressed before the edges given in the table end with ERROR or
-are served normally (order free). The edges are counted from the rising edge
-of ``hresetn`` at the port.
+Transfers addressed before the edges given in the table end with the
+two-cycle ERROR response and no effect, or are served normally (order free).
+The edges are counted from the rising edge of ``hresetn`` at the port.
 
 8. Resets
 =========
@@ -964,14 +974,19 @@ including one addressed in the cycle after that read.
 9.1 Instructions
 ----------------
 
-The TAP follows IEEE 1149.1. The instruction register is 4 bits wide,
-captures 4'b0101 in Capture-IR, and holds IDCODE in Test-Logic-Reset. The
-instructions are listed below.
+The TAP follows IEEE 1149.1 in its state machine, in the instruction and
+data register scans with their capture and update, and in the timing of
+``tdo``. It has no boundary-scan register and none of the standard's
+boundary-scan instructions, and every code not listed selects BYPASS. The
+instruction register is 4 bits wide, captures 4'b0101 in Capture-IR, and
+holds IDCODE in Test-Logic-Reset. Each instruction and each ``MBIST_CTRL``
+value is loaded on the falling ``tck`` edge in Update-IR or Update-DR, and
+holds while ``tck`` is stopped. The instructions are listed below.
 
 ==========  ============  ===========  ==================================
 Code        Instruction   DR length    Capture-DR value
 ==========  ============  ===========  ==================================
-4'b0001     IDCODE        32           0x2D91_5001
+4'b0001     IDCODE        32           0x3D91_5001
 4'b1000     MBIST_CTRL    6            present ``MBIST_CTRL`` value
 4'b1001     MBIST_RESULT  698          done bits and all 77 results
 4'b1111     BYPASS        1            0
@@ -988,21 +1003,20 @@ outside Shift-IR and Shift-DR.
 The IDCODE register holds the fields below. Chip integration sets the
 manufacturer code, which is 0 as delivered.
 
-=======  ==========================  =========
+=======  ==========================  ==================
 Bits     Field                       Value
-=======  ==========================  =========
-31:28    version, metal revision     4'h1
-         (section 14)
+=======  ==========================  ==================
+31:28    version                     4'h3 (section 14)
 27:12    part number                 16'hD915
 11:1     manufacturer code           11'h000
 0        (fixed)                     1'b1
-=======  ==========================  =========
+=======  ==========================  ==================
 
 9.3 MBIST_CTRL
 --------------
 
-Update-DR of ``MBIST_CTRL`` loads a held register that drives the start and
-select lines into the core. The register is cleared in Test-Logic-Reset,
+The falling ``tck`` edge in Update-DR of ``MBIST_CTRL`` loads a held
+register that drives the start and select lines into the core. The register is cleared in Test-Logic-Reset,
 whether that state is entered through ``trst_n`` or through ``tms``.
 
 =====  ======  ==============================
@@ -1017,8 +1031,10 @@ Bit    Field   Meaning
 =====  ======  ==============================
 
 The core acts on a rising edge of the synchronized start bit that it sees
-after its own reset, and loads the select bits when the pipeline has
-drained. Select must not change while a run is busy. A start edge that
+after its own reset. On that edge it takes its own copy of the select bits,
+which it holds until the run ends, and it starts the selected controllers
+when the pipeline has drained. A later change of ``MBIST_CTRL`` does not
+change the run. A start edge that
 arrives during context initialization, a flush, or a commit or fill in
 progress starts the run when that ends, and the commit or fill completes
 with OKAY. An edge during a
@@ -1086,6 +1102,13 @@ MBIST_RESULT capture during a run gives done = 0 for the running controllers
 and undefined results for them. ``trst_n`` during a run clears
 ``MBIST_CTRL`` but does not stop the run, since the core holds its own copy
 of select.
+
+The run is begun once the core has seen the start edge. A TAP reset through
+``trst_n`` or through ``tms`` that begins 5 core cycles (4.7 ns at the
+nominal clock) or more after the falling ``tck`` edge of the Update-DR that
+sets start leaves the run and its select unchanged. An earlier one can
+cancel the run or leave some selected controllers out, because start and
+select may be cleared before the core samples them.
 
 10. Memory BIST
 ===============
@@ -1559,9 +1582,10 @@ The folds reach the ports as listed below.
 
 Latency is counted in rising ``clk`` edges from e0, the edge that accepts
 word 7 of a completing or evicting window, to the edge after which
-``m_res_valid`` first shows its record, with the FIFO empty and
-``m_res_ready`` high. The latency is 11 edges, against a limit of 14, and is
-reported as FIGURE latency_cycles.
+``m_res_valid`` first shows its record. The latency is 11 edges whenever every
+earlier record has left the result port by edge e0 + 11, against a limit of
+14, and ``m_res_ready`` has no other effect on it. It is reported as FIGURE
+latency_cycles.
 
 12.2 Throughput
 ---------------
@@ -1640,7 +1664,7 @@ summarized below.
 14. Revisions
 =============
 
-Two fields name the metal revision of a part: ``ID[7:0]``, which software
+Two fields name the revision of a part: ``ID[7:0]``, which software
 reads over AHB, and ``IDCODE[31:28]``, the TAP's version field, by which
 the tester chooses its pattern set. Up to release 1.2 both fields were
 constants of the base layers. From release 1.3 each of their bits is
@@ -1659,6 +1683,7 @@ Release  ``ID[7:0]``  ``ID``           ``IDCODE[31:28]``  ``IDCODE``
 1.2      0x00         0x4450_0100      4'h1               0x1D91_5001
 1.3      0x00         0x4450_0100      4'h1               0x1D91_5001
 1.4      0x01         0x4450_0101      4'h2               0x2D91_5001
+1.5      0x02         0x4450_0102      4'h3               0x3D91_5001
 =======  ===========  ===============  =================  =================
 
 Release 1.4 is a metal revision of release 1.3. Software that reads
@@ -1666,3 +1691,12 @@ Release 1.4 is a metal revision of release 1.3. Software that reads
 0xFFFF_FFFF (section 7.2), and the tester that reads version 4'h2 in
 ``IDCODE`` applies the scan and MBIST patterns built from the release 1.4
 netlist. Nothing else visible at the ports changes.
+
+Release 1.5 lays the top out again on the slice of release 1.3, with three
+changes at the ports. A transfer addressed at the last ``hclk`` edge of the
+fabric reset ends with ERROR and no effect (section 7.6). The core takes
+its copy of the MBIST select bits on the start edge, so a TAP reset after
+the start leaves the run unchanged (sections 9.3 and 9.6). The instruction
+and ``MBIST_CTRL`` load on the falling ``tck`` edge in Update-IR and
+Update-DR (section 9.1). The tester that reads version 4'h3 applies the
+scan and MBIST patterns built from the release 1.5 netlist.

@@ -25,6 +25,21 @@ are in `doc/images/`.*
 
 ## Status
 
+**Release 1.5** mends three faults that directed simulation showed at
+the ports of release 1.4, and lays the top out again from its floorplan
+on the slice of release 1.3, whose masks stay unchanged. A transfer
+addressed at the last `hclk` edge of the fabric reset now ends with the
+two-cycle ERROR response and no effect, where it got a zero-wait OKAY
+and was lost. The core takes its own copy of the MBIST select bits on the
+start edge, so a TAP reset after the Update-DR that sets start no longer
+cancels the run or drops controllers. `MBIST_CTRL` and the instruction
+register load on the falling `tck` edge in Update-DR and Update-IR, as
+IEEE 1149.1 asks, so a run begins even with `tck` stopped low after that
+edge. The bench's `ahb` and `tap` runs check each case; they fail on
+release 1.4 and pass on release 1.5. `ID` reads 0x4450_0102 and `IDCODE`
+0x3D91_5001, because the new top netlist brings new scan and MBIST
+patterns.
+
 **Release 1.4** is a metal revision of release
 1.3. The error counters `CNT_MALFORMED`, `CNT_REPEATED` and `CNT_EVICTIONS`
 now stop at 0xFFFF_FFFF and hold until the core reset, while
@@ -49,7 +64,10 @@ with routed DEF and GDS equal to `eco/release_1_3.sha256`, and the patched
 top with DEF, netlist and GDS identical to run r22's; the slice, the
 release 1.3 top and the patched top gave SIGNOFF PASS with every own
 check passing, and the release bars passed for dpi_slice and the patched
-top (run r24, `runs/r24_release.rst`).
+top (run r24, `runs/r24_release.rst`). The release 1.4 sources are now
+part of `rtl/`, and the patch flow (`eco/`, `signoff/dpi_top_eco.toml`,
+`handoff/dpi_top_eco/`) stays in the tree outside the build and CI: it
+needs the release 1.3 sources and runs at commit 74acfb2.
 
 **Release 1.3** puts spare cells and metal-programmable revision fields
 into the base layers of both levels, with no change of function, so that
@@ -130,14 +148,14 @@ the growth in instances and area. On the slice's worst read path the
 multiplexer takes 67.6 ps, and the path keeps +155.6 ps; the slice's worst
 path is still the port budget path into the table clock gate (run r17).
 
-**RTL freeze** is declared again at commit 7637f05, the last change to
-`rtl/`: the metal revision bits of `ID[7:0]` and `IDCODE[31:28]`,
-justified by the design review (row R25: once the masks of a release
-exist, a field that synthesis has folded into base-layer logic can no
-longer be changed in metal, and the tester could not tell a metal
-revision from its base). Function and every expected value are unchanged,
-and the testbench is unchanged. The freeze was declared before at commit
-1653976 (the SRAM wrappers' test-mode read data, release 1.2) and first
+**RTL freeze** is declared again at commit 50753c8, the last change to
+`rtl/`: the three faults of release 1.4 at the fabric reset's last edge,
+the TAP reset after an MBIST start and the TAP's update edge (design
+review rows R26 to R28, each shown by a failing bench run), with the
+revision values of release 1.5. Commit a57531d before it took the
+release 1.4 counters and revision values into `rtl/`. The freeze was
+declared before at commit 7637f05 (the metal revision bits, design review
+row R25), at commit 1653976 (the SRAM wrappers' test-mode read data, release 1.2) and first
 at commit 80a9f57. The macro simulation models gained test-only cell
 faults at commit bbaf22f and planted cells at commit e20f9d2; without
 their plusargs they behave as before. A later RTL change needs a reason
@@ -292,7 +310,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks of both levels, the slice flow through placement, equivalence of its netlist, the early sign-off of both levels, the floorplan check and the spares report on both placed levels with its self-test, and the release 1.4 patches with their property proof and bench runs. `.ci/run` calls it. |
+| `make ci` | The test command: lock, design and bench checks of both levels, the slice flow through placement, equivalence of its netlist, the early sign-off of both levels, the floorplan check and the spares report on both placed levels with its self-test, and the property proof of the event counters. `.ci/run` calls it. |
 | `make sim` | The testbench runs with the simulator. |
 | `make synth-slice synth-top` | Synthesis of both levels. |
 | `make layout-slice layout-top` | Floorplan, power grid, scan, placement. |
@@ -305,11 +323,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make report-hold-buffers report-clock-trees report-scan-unobserved` | Hold buffers by class, clock insertion and skew, and the logic that scan leaves unobserved. |
 | `make report-hold-margins report-block-totals` | The flow's hold estimates against sign-off's extraction by class, and the block's instances, area and power. |
 | `make report-spares selftest-spares` | The spare clusters of both levels with their reach and pins, the clusters near the event counters and the twelve revision bits (`SPARES_STAGE=placed` for the placed levels), and the bad layouts that the report must refuse. |
-| `make eco-rtl eco-property eco-sim eco-synth` | The release 1.4 sources as patches applied to a copy, the property proof of the event counters, the bench runs on the copy, and its synthesis. |
-| `make eco-base patch-top` | The release 1.3 layouts against their recorded SHA-256, then the release 1.4 metal patch on the routed top: DEF, netlist, parasitics and GDS of the patched top. |
-| `make eco-checks eco-masks check-flat-timing-eco report-eco-paths eco-picture` | The routed-netlist checks on the patched top, the mask layers that differ from release 1.3, flat timing with the release 1.3 slices, the worst paths through the patch on the sign-off extraction, and the picture of the patch. |
-| `make handoff-eco signoff-eco` | The hand-off of the patched top (small views in `handoff/dpi_top_eco/`) and its sign-off with `signoff/dpi_top_eco.toml`, then its own checks. |
-| `make eco-proof selftest-eco selftest-eco-base selftest-eco-checks selftest-eco-masks selftest-eco-property selftest-eco-sim` | The patch's gates for every input value, and the bad tables, sums, netlists, GDS files, counters and benches that the release 1.4 checks must refuse. |
+| `make counters-proof` | The property proof of the event counters by k-induction, after the counters that all wrap and the hold-gate mutant, which it must refuse. |
 | `make slice-budgets` | The slice pins' minimum delays, read off a signed-off top into the slice's constraints and sign-off configuration. |
 | `make slice-budget-floor` | The top's hold targets at the slice pins, from the committed budgets and a top laid out without them. |
 | `make doc-pictures` | The documents' pictures of both levels, placed and routed, and placed with the spare clusters marked. |
@@ -317,7 +331,7 @@ command `signoff`, whose verdict SIGNOFF PASS alone counts as signed off.
 | `make report-drc-marker-cells DRC_MARKER_RUN=...` | The placed cells under the markers of chosen rules in a top DRC run, slice copies included. |
 | `make selftest-checks selftest-flat-timing selftest-floorplan selftest-reports selftest-drc-windows` | Bad inputs that the project's own checks and reports must refuse. |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, stand-alone constraints per mode and corner, pin order and test files for chip integration; the small views are committed in `handoff/`. |
-| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks, the spares report among them; then the release 1.4 patch on the rebuilt top, its sign-off and its own checks. |
+| `make signoff` | Both levels from a clean checkout to GDS, the whole sign-off of each, then the project's own checks, the spares report and the counters' proof among them. |
 
 ## Documents
 
