@@ -388,7 +388,10 @@ SPARES_SLICE_DEF ?= $(if $(filter placed,$(SPARES_STAGE)),$(SLICE_PLACED_DEF),$(
 SPARES_TOP_DEF   ?= $(if $(filter placed,$(SPARES_STAGE)),$(TOP_PLACED_DEF),$(TOP_FINAL_DEF))
 SPARES_REPORT    := $(BUILD)/reports/spares.txt
 SPARES_SELFTEST  := $(BUILD)/checks/spares
-SPARES_CHECK      = $(PYTHON) scripts/spare_report.py $(addprefix --lef ,$(TOP_GDS_LEFS))
+# A register that a waiver names may lie beyond the reach, up to the
+# waiver's own distance; each waiver has its row in signoff/pending.
+SPARES_WAIVERS   := flow/spare_reach_waivers.txt
+SPARES_CHECK      = $(PYTHON) scripts/spare_report.py $(addprefix --lef ,$(TOP_GDS_LEFS)) --waive $(SPARES_WAIVERS)
 
 # Arguments: case, level (slice or top), message. The case's sed script
 # turns the level's DEF into a bad one, which the report must refuse with
@@ -432,6 +435,8 @@ selftest-spares:
 	$(call spares_case,master_unknown,slice,no LEF size for INVx2_ASAP7_75t_Q)
 	$(call check_refuses,selftest-spares missing_def,$(SPARES_SELFTEST)/missing_def.log,No such file or directory,\
 	  $(SPARES_CHECK) --slice-def $(SPARES_SELFTEST)/absent.def)
+	$(call check_refuses,selftest-spares waiver_tight,$(SPARES_SELFTEST)/waiver_tight.log,registers lie farther than 30 um,\
+	  $(SPARES_CHECK) --waive tests/cases/spares_waiver_tight.txt --top-def $(SPARES_TOP_DEF))
 
 help::
 	@echo "report-spares        spare clusters, their reach and pins, and the revision bits"

@@ -228,7 +228,22 @@ def nearest_cluster(point, centres):
     return min((distance(point, centre), key) for key, centre in centres.items())
 
 
-def report_reach(report, level, cells, centres):
+def read_waivers(path):
+    waivers = []
+    if path is None:
+        return waivers
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 4:
+                raise LayoutError(f"{path}:{number}: a waiver needs a level, a register prefix, a distance and a key")
+            waivers.append((fields[0], fields[1], float(fields[2]), fields[3]))
+    return waivers
+
+
+def report_reach(report, level, cells, centres, waivers):
     registers = [cell for cell in cells if REGISTER.match(cell[1])]
     if not registers:
         report.fail(level, "no register (master SDF* or DFF*) in the DEF")
@@ -238,12 +253,30 @@ def report_reach(report, level, cells, centres):
         gap, key = nearest_cluster((x + width / 2, y + height / 2), centres)
         reach.append((gap, name, master, key))
     gap, name, master, key = max(reach)
-    beyond = sum(1 for item in reach if item[0] > REACH_UM)
     print(f"  registers {len(registers)}, farthest from its nearest cluster: {gap:.2f} um, "
           f"{name} ({master}) to {cluster_name(key)}")
+
+    # A register beyond the reach is waived only by a waiver of its level
+    # whose prefix it starts with and whose distance it keeps.
+    beyond = []
+    waived = {}
+    for item in sorted(reach, reverse=True):
+        if item[0] <= REACH_UM:
+            break
+        match = [waiver for waiver in waivers
+                 if waiver[0] == level and item[1].replace("\\", "").startswith(waiver[1]) and item[0] <= waiver[2]]
+        if match:
+            waived.setdefault(match[0][3], []).append(item)
+        else:
+            beyond.append(item)
+    for waiver_key, items in waived.items():
+        print(f"  waived under {waiver_key}: {len(items)} registers farther than {REACH_UM:.0f} um, "
+              f"the farthest {items[0][1]} at {items[0][0]:.2f} um")
     if beyond:
-        report.fail(level, f"{beyond} registers lie farther than {REACH_UM:.0f} um from every cluster, "
+        gap, name, master, key = beyond[0]
+        report.fail(level, f"{len(beyond)} registers lie farther than {REACH_UM:.0f} um from every cluster, "
                            f"the farthest {name} at {gap:.2f} um from {cluster_name(key)}")
+    return sum(len(items) for items in waived.values())
 
 
 def report_counters(report, level, cells, centres):
@@ -383,7 +416,7 @@ def report_revision(report, level, cells, pins, nets, pin_nets):
 # Levels
 # ----------------------------------------------------------------------
 
-def report_level(report, level, path, sizes, pins, top):
+def report_level(report, level, path, sizes, pins, top, waivers):
     print(f"{level}  {path}")
     print()
     cells = def_components(path, sizes)
@@ -395,7 +428,7 @@ def report_level(report, level, path, sizes, pins, top):
     else:
         print(f"  {len(clusters)} spare clusters, centre and span in um:")
         centres = report_clusters(report, level, clusters)
-        report_reach(report, level, cells, centres)
+        summary["waived"] = report_reach(report, level, cells, centres, waivers)
         if top:
             summary["near"] = report_counters(report, level, cells, centres)
         report_pins(report, level, clusters, pins, nets, pin_nets)
@@ -412,6 +445,7 @@ def main():
     parser.add_argument("--slice-def", help="placed or routed DEF of dpi_slice")
     parser.add_argument("--top-def", help="placed or routed DEF of dpi_top")
     parser.add_argument("--lef", action="append", default=[], help="LEF with cell sizes and pins (repeat)")
+    parser.add_argument("--waive", help="registers that may lie beyond the reach: level, prefix, um, key a line")
     arguments = parser.parse_args()
     levels = [(level, path, top) for level, path, top in
               (("dpi_slice", arguments.slice_def, False), ("dpi_top", arguments.top_def, True)) if path]
@@ -423,8 +457,9 @@ def main():
     try:
         sizes = lef_sizes(arguments.lef)
         pins = lef_signal_pins(arguments.lef, CLUSTER_MASTERS)
+        waivers = read_waivers(arguments.waive)
         for level, path, top in levels:
-            summaries[level] = report_level(report, level, path, sizes, pins, top)
+            summaries[level] = report_level(report, level, path, sizes, pins, top, waivers)
     except (LayoutError, OSError, ValueError, IndexError) as error:
         report.fail("read", f"{error}")
         print(f"SPARES FAIL: the layout could not be read, {report.faults} faults")
@@ -434,6 +469,9 @@ def main():
         print(f"SPARES FAIL: {report.faults} faults")
         sys.exit(1)
     parts = [f"{summary['clusters']} clusters in {level}" for level, summary in summaries.items()]
+    waived = sum(summary.get("waived") or 0 for summary in summaries.values())
+    if waived:
+        parts.append(f"{waived} registers beyond the reach waived")
     if "dpi_top" in summaries:
         parts.append(f"{summaries['dpi_top']['near']} by the counters")
         parts.append(summaries["dpi_top"]["revision"])
