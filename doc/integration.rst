@@ -532,9 +532,10 @@ top    two columns down the spine, one row along the south   57
        strip, and a short column beside the event counters
 =====  ====================================================  ========
 
-Every register lies within 30 um of a cluster, measured as x plus y, and
-at the top at least eight clusters lie within 50 um of the event
-counters. The four slices hold the same clusters, since the slice is
+Every register lies within 30 um of a cluster, measured as x plus y,
+except two bits of the TAP result register of the release 1.5 top, the
+farthest at 32.1 um, and at the top at least eight clusters lie within
+50 um of the event counters. The four slices hold the same clusters, since the slice is
 hardened once. ``make report-spares`` gives the exact list from the routed
 layouts: every cluster with its place and its cells by type, the largest
 distance from a register to its nearest cluster, the clusters near the

@@ -509,7 +509,8 @@ state therefore gets a base-layer release (section 9.6).
 
 The clusters stand on a grid in the standard-cell area at a pitch of about
 30 um, so that every register of a level has a cluster within 30 um,
-measured as x plus y. The grid of each level is listed below.
+measured as x plus y. On the release 1.5 top two bits of the TAP result
+register lie up to 32.1 um away, a miss listed among the open items. The grid of each level is listed below.
 
 =====  ====================================================  ========
 Level  Grid                                                  Clusters
@@ -633,6 +634,16 @@ high half holds the event and ``low_full`` too, so that carry cannot
 carry the new condition without closing a loop. The patch reuses the
 event-free partial products of the high half instead, and drives the
 folded event inputs from the new step condition.
+
+9.8 Release 1.5
+---------------
+
+Release 1.5 needs a new flip-flop in the core control unit and the
+falling ``tck`` edge at two TAP registers, so it is a base-layer release
+of the top, laid out again from its floorplan with its spare clusters
+placed by the same rules. The slice and its masks are those of release
+1.3. The revision fields are built as ``ID[7:0]`` = 0x02 and
+``IDCODE[31:28]`` = 4'h3, with their tie-cell pairs as in section 9.5.
 
 10. Power
 =========

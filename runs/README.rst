@@ -336,3 +336,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - as r22
      - `r24 <r24_release.rst>`_
+   * - r25
+     - both
+     - release 1.5 (three RTL faults mended, top laid out again) from a clean checkout of fdd3357: make signoff, the top's record renewed, and the release bars
+     - top 7,560 at synthesis, 128,936 placed in the block; slice DEF and GDS identical to release 1.3
+     - +119.8 (top), +123.5 (slice)
+     - 0
+     - +3.8 (top), +7.5 (slice)
+     - 0
+     - 0
+     - 1,633 (top)
+     - `r25 <r25_release.rst>`_
