@@ -59,7 +59,7 @@ module ahb_slave (
   localparam logic [5:0] REGISTER_CNT_WINDOWS    = 6'h20;
   localparam logic [5:0] REGISTER_CNT_EVICTIONS  = 6'h24;
 
-  localparam logic [31:0] ID_VALUE = 32'h4450_0102;
+  localparam logic [31:0] ID_VALUE = 32'h4450_0103;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,

@@ -243,7 +243,9 @@ module core_control (
       end else if (bist_begin) begin
         bist_pending <= 1'b0;
       end
-      if (start_edge) begin
+      // A start edge while a run is active, in its last cycle too, is
+      // ignored: it neither sets a run nor keeps this one from ending.
+      if (start_edge && !bist_active) begin
         bist_active <= 1'b1;
       end else if (state == STATE_BIST && bist_finished) begin
         bist_active <= 1'b0;

@@ -22,7 +22,7 @@ module tap_controller (
   localparam logic [3:0]  INSTRUCTION_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  INSTRUCTION_MBIST_RESULT = 4'b1001;
   localparam logic [3:0]  INSTRUCTION_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE             = 32'h3D91_5001;
+  localparam logic [31:0] IDCODE_VALUE             = 32'h4D91_5001;
   localparam int          RESULT_BITS              = 698;
 
   typedef enum logic [3:0] {

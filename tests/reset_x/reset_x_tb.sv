@@ -12,7 +12,7 @@ module reset_x_tb;
   localparam real        TCK_PERIOD  = 20.0;
   localparam real        TRST_LOW    = 20.0;
   localparam real        SAMPLE_STEP = 0.1;
-  localparam logic [31:0] IDCODE     = 32'h3D91_5001;
+  localparam logic [31:0] IDCODE     = 32'h4D91_5001;
 
   logic        clk           = 1'b0;
   logic        hclk          = 1'b0;
