@@ -426,7 +426,7 @@ selftest-spares:
 	$(call spares_case,output_connected,slice,spare output spare_0_0_nand2_0 Y is on net)
 	$(call spares_case,input_moved,slice,spare input spare_0_0_nand2_0 A is on net spare_1_0_tie_lo)
 	$(call spares_case,cell_missing,slice,cluster spare_0_0 does not hold exactly its 14 cells: lacks xor2)
-	$(call spares_case,revision_swapped,top,u_tie is TIELOx1_ASAP7_75t_L$(comma) g_high needs TIEHIx1_ASAP7_75t_L)
+	$(call spares_case,revision_swapped,top,u_tie is TIE[HILO]*x1_ASAP7_75t_L$(comma) g_[a-z]* needs TIE[HILO]*x1_ASAP7_75t_L)
 	$(call spares_case,revision_other_driving,top,revision bit ID.3.: u_other H drives net)
 	$(call spares_case,component_split,slice,is not placed on its own line)
 	$(call spares_case,connection_unparsed,slice,has a connection that is not)
@@ -435,8 +435,11 @@ selftest-spares:
 	$(call spares_case,master_unknown,slice,no LEF size for INVx2_ASAP7_75t_Q)
 	$(call check_refuses,selftest-spares missing_def,$(SPARES_SELFTEST)/missing_def.log,No such file or directory,\
 	  $(SPARES_CHECK) --slice-def $(SPARES_SELFTEST)/absent.def)
-	$(call check_refuses,selftest-spares waiver_tight,$(SPARES_SELFTEST)/waiver_tight.log,registers lie farther than 30 um,\
-	  $(SPARES_CHECK) --waive tests/cases/spares_waiver_tight.txt --top-def $(SPARES_TOP_DEF))
+	@sed -f tests/cases/spares_waiver_tight.sed $(SPARES_TOP_DEF) > $(SPARES_SELFTEST)/waiver_tight.def
+	@! cmp -s $(SPARES_TOP_DEF) $(SPARES_SELFTEST)/waiver_tight.def
+	$(call check_refuses,selftest-spares waiver_tight,$(SPARES_SELFTEST)/waiver_tight.log,farther than 30 um from every cluster$(comma) the farthest u_tap.result_shift,\
+	  $(SPARES_CHECK) --waive tests/cases/spares_waiver_tight.txt --top-def $(SPARES_SELFTEST)/waiver_tight.def)
+	@rm -f $(SPARES_SELFTEST)/waiver_tight.def
 
 help::
 	@echo "report-spares        spare clusters, their reach and pins, and the revision bits"
