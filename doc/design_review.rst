@@ -22,7 +22,8 @@ of release 1.3, and the metal-only change of release 1.4 that they prepare,
 were worked through in the same way, against the requirements, the plan
 and the design of release 1.2. Rows R21 to R25 are the findings of that
 review. Rows R26 to R28 are faults of release 1.4 that directed
-simulation showed at the ports of ``dpi_top``, mended in release 1.5. The
+simulation showed at the ports of ``dpi_top``, mended in release 1.5, and
+row R29 is one of release 1.5, mended in release 1.6. The
 fixes are part of the dpi
 Specification and the dpi Classifier Interface. Bench runs are named by their ``+test=`` plusarg, and
 flow runs by their check.
@@ -418,6 +419,18 @@ covering test or run.
        no effect.
      - ``ahb`` (phase ``fabric_release``)
      - fails on release 1.4, passes on release 1.5 (r25)
+   * - R29
+     - Start written 0 and then 1 during an MBIST run, with the second
+       start edge seen in the core cycle in which the run ends: the edge
+       kept the run active while the core returned to initialization, so
+       the done bits read 0 and every later start was ignored until
+       ``rst_n``.
+     - high
+     - A start edge sets the run active only while no run is active, so
+       an edge in the run's last cycle is ignored like any other during
+       the run.
+     - ``mbist`` (phase ``mbist_restart``)
+     - fails on release 1.5, passes on release 1.6 (r26)
 
 2. Runs
 =======

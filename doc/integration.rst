@@ -348,7 +348,7 @@ is given as one ``block`` line with its positions, the slice instance, the
 pins where it enters and leaves (``u_slice``\ k ``scan_in[j]`` to
 ``scan_out[j]`` for top chain 8 + 8k + j) and the slice chain that it runs
 through. The elements inside are those of that chain in the slice file. The
-chains of release 1.5 (run r25) are summarized below.
+chains of release 1.6 (run r26) are summarized below.
 
 =====  ======  ==========  ==========  ==============  =================
 Level  Chains  Flip-flops  Length      Lockup latches  Clocks
@@ -364,7 +364,7 @@ The TAP follows IEEE 1149.1 in its state machine, its instruction and data
 register scans with their capture and update, and its ``tdo`` timing. It has
 no boundary-scan register and none of the standard's boundary-scan
 instructions, and every code it does not list selects BYPASS. IDCODE is
-0x3D91_5001. Its version, bits 31:28, is a metal revision field (section 10). Its manufacturer code, bits
+0x4D91_5001. Its version, bits 31:28, is a metal revision field (section 10). Its manufacturer code, bits
 11:1, is delivered as 0 and must be set by chip integration. It is one
 constant in the top's TAP unit, so setting it needs a rebuild of the top or a
 metal change there.
@@ -532,10 +532,9 @@ top    two columns down the spine, one row along the south   57
        strip, and a short column beside the event counters
 =====  ====================================================  ========
 
-Every register lies within 30 um of a cluster, measured as x plus y,
-except two bits of the TAP result register of the release 1.5 top, the
-farthest at 32.1 um, and at the top at least eight clusters lie within
-50 um of the event counters. The four slices hold the same clusters, since the slice is
+Every register lies within 30 um of a cluster, measured as x plus y, and
+at the top at least eight clusters lie within 50 um of the event
+counters. The four slices hold the same clusters, since the slice is
 hardened once. ``make report-spares`` gives the exact list from the routed
 layouts: every cluster with its place and its cells by type, the largest
 distance from a register to its nearest cluster, the clusters near the
@@ -563,5 +562,10 @@ spare cells used and the nets rerouted.
 
 Release 1.5 needs new state and a new clock edge in the TAP, so it is a
 base-layer release of the top, laid out again from its floorplan with the
-spare clusters placed anew. The slice keeps the masks of release 1.3. Its
-hand-off is that of ``make handoff`` in ``handoff/``.
+spare clusters placed anew. The slice keeps the masks of release 1.3.
+
+Release 1.6 changes one gate of the core control unit. It is a base-layer
+release of the top as well, laid out again from its floorplan with the
+flow of release 1.5, and the slice keeps the masks of release 1.3. Its
+hand-off is that of ``make handoff`` in ``handoff/``, and the hand-off of
+release 1.5 stays buildable from its commit.

@@ -614,7 +614,7 @@ bits of a readable register read 0 and ignore writes.
      - ``ID``
      - RO
      - hclk
-     - 0x4450_0102
+     - 0x4450_0103
      - [31:8] 0x4450_01, [7:0] revision (section 14)
    * - 0x004
      - ``STATUS``
@@ -986,7 +986,7 @@ holds while ``tck`` is stopped. The instructions are listed below.
 ==========  ============  ===========  ==================================
 Code        Instruction   DR length    Capture-DR value
 ==========  ============  ===========  ==================================
-4'b0001     IDCODE        32           0x3D91_5001
+4'b0001     IDCODE        32           0x4D91_5001
 4'b1000     MBIST_CTRL    6            present ``MBIST_CTRL`` value
 4'b1001     MBIST_RESULT  698          done bits and all 77 results
 4'b1111     BYPASS        1            0
@@ -1006,7 +1006,7 @@ manufacturer code, which is 0 as delivered.
 =======  ==========================  ==================
 Bits     Field                       Value
 =======  ==========================  ==================
-31:28    version                     4'h3 (section 14)
+31:28    version                     4'h4 (section 14)
 27:12    part number                 16'hD915
 11:1     manufacturer code           11'h000
 0        (fixed)                     1'b1
@@ -1037,9 +1037,11 @@ when the pipeline has drained. A later change of ``MBIST_CTRL`` does not
 change the run. A start edge that
 arrives during context initialization, a flush, or a commit or fill in
 progress starts the run when that ends, and the commit or fill completes
-with OKAY. An edge during a
-run is ignored, and writing start to 0 does not stop a run. A new run needs
-start written 0 and then 1.
+with OKAY. A run lasts from its start edge to the core cycle in which the
+core sees the done bit of every selected controller. An edge during a run,
+in that last cycle too, is ignored, and writing start to 0 does not stop a
+run. A new run needs start written 0 and then 1, and an edge seen after the
+last cycle of a run begins one.
 
 9.4 MBIST_RESULT
 ----------------
@@ -1684,6 +1686,7 @@ Release  ``ID[7:0]``  ``ID``           ``IDCODE[31:28]``  ``IDCODE``
 1.3      0x00         0x4450_0100      4'h1               0x1D91_5001
 1.4      0x01         0x4450_0101      4'h2               0x2D91_5001
 1.5      0x02         0x4450_0102      4'h3               0x3D91_5001
+1.6      0x03         0x4450_0103      4'h4               0x4D91_5001
 =======  ===========  ===============  =================  =================
 
 Release 1.4 is a metal revision of release 1.3. Software that reads
@@ -1700,3 +1703,9 @@ the start leaves the run unchanged (sections 9.3 and 9.6). The instruction
 and ``MBIST_CTRL`` load on the falling ``tck`` edge in Update-IR and
 Update-DR (section 9.1). The tester that reads version 4'h3 applies the
 scan and MBIST patterns built from the release 1.5 netlist.
+
+Release 1.6 lays the top out again with one change at the ports. A start
+edge that the core sees in the last cycle of an MBIST run is ignored, as
+one during the run, so the selected controllers report done and a later
+start begins a run (section 9.3). The tester that reads version 4'h4
+applies the scan and MBIST patterns built from the release 1.6 netlist.

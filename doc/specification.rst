@@ -509,8 +509,7 @@ state therefore gets a base-layer release (section 9.6).
 
 The clusters stand on a grid in the standard-cell area at a pitch of about
 30 um, so that every register of a level has a cluster within 30 um,
-measured as x plus y. On the release 1.5 top two bits of the TAP result
-register lie up to 32.1 um away, a miss listed among the open items. The grid of each level is listed below.
+measured as x plus y. The grid of each level is listed below.
 
 =====  ====================================================  ========
 Level  Grid                                                  Clusters
@@ -644,6 +643,18 @@ of the top, laid out again from its floorplan with its spare clusters
 placed by the same rules. The slice and its masks are those of release
 1.3. The revision fields are built as ``ID[7:0]`` = 0x02 and
 ``IDCODE[31:28]`` = 4'h3, with their tie-cell pairs as in section 9.5.
+
+9.9 Release 1.6
+---------------
+
+Release 1.6 changes one term of the core control unit: a start edge sets
+the MBIST run active only while no run is active. The change is one gate
+in front of a flip-flop, which a spare cell could give in the metal
+layers. It was made as a base-layer release instead: the top was laid out
+again from its floorplan with the flow and spare-cluster rules of release
+1.5, and no metal patch of release 1.5 was made. The slice and its masks
+are those of release 1.3. The revision fields are built as ``ID[7:0]`` = 0x03
+and ``IDCODE[31:28]`` = 4'h4.
 
 10. Power
 =========

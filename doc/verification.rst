@@ -164,7 +164,15 @@ The bench runs and what each checks are listed below.
        first failing address in ``MBIST_RESULT`` must equal those of March
        C- on the faulty column, and each start must clear what the run
        before left. With ``+skip_mbist_faults`` added the run must fail.
-     - R14
+       Last, start is written 0 and then 1 during a run, with the
+       Update-DR of the second start placed in quarter core cycles across
+       the run's last core cycle (48 settings over 12 core cycles, with the
+       top alone, the top and slice 0, or slices 0 and 1 selected). Every
+       selected controller must report done with passing results, whether
+       the edge was ignored or began a run, a top-only edge must be ignored
+       up to the run's last cycle and begin a run after it, and the next
+       start written 0 and then 1 must begin a run.
+     - R14, R29
    * - ``tap``
      - IDCODE after ``trst_n`` and after five ``tck`` cycles with ``tms`` = 1,
        IR capture 4'b0101, BYPASS as a one-bit delay for every other code.
@@ -237,8 +245,10 @@ Interface, sections 11.2 to 11.6, and compares the records, counters and
 ``MBIST_RESULT`` that follow from it with those seen at the ports.
 For the same reason the TAP edge and reset cases of release 1.5 are
 phases of the ``tap`` run, and the fabric reset's edges a phase of the
-``ahb`` run. Each phase can also run alone as ``+test=tap_update_edge``,
-``+test=mbist_tap_reset`` or ``+test=fabric_release``.
+``ahb`` run, and the MBIST restart of release 1.6 is a phase of the
+``mbist`` run. Each phase can also run alone as ``+test=tap_update_edge``,
+``+test=mbist_tap_reset``, ``+test=fabric_release`` or
+``+test=mbist_restart``.
 
 With ``test_mode`` held at 1 the hi lanes give the same vector as the lo
 lanes, which the priority encoder prefers, so a fault in a hi lane macro

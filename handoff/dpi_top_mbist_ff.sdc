@@ -20,9 +20,9 @@
 # at FF only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    FF         293.5     332.5  u_core.init_address[7]$_SDFFE_PP0P_/CLK
-# hclk   FF         295.1     333.7  u_ahb.core_result[27]$_DFF_P_/CLK
-# tck    FF         287.2     325.0  u_tap.result_shift[405]$_DFF_P_/CLK
+# clk    FF         292.8     331.4  u_spine.tbl_data[121]$_DFF_P_/CLK
+# hclk   FF         301.6     340.3  u_ahb.g_table_word[2].stored[9]$_DFF_P_/CLK
+# tck    FF         303.8     342.6  u_tap.result_shift[560]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -94,18 +94,18 @@ set_load 5.0 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set stream_outputs [get_ports s_axis_tready]
 
-set_input_delay  -clock clk -max 708.5 $stream_inputs
-set_input_delay  -clock clk -min 293.5 $stream_inputs
-set_output_delay -clock clk -max 43.5  $stream_outputs
-set_output_delay -clock clk -min -293.5 $stream_outputs
+set_input_delay  -clock clk -max 707.4 $stream_inputs
+set_input_delay  -clock clk -min 292.8 $stream_inputs
+set_output_delay -clock clk -max 44.6  $stream_outputs
+set_output_delay -clock clk -min -292.8 $stream_outputs
 
 set result_inputs  [get_ports m_res_ready]
 set result_outputs [get_ports {m_res_valid m_res_data[*]}]
 
-set_input_delay  -clock clk -max 756.5 $result_inputs
-set_input_delay  -clock clk -min 293.5 $result_inputs
-set_output_delay -clock clk -max 91.5  $result_outputs
-set_output_delay -clock clk -min -293.5 $result_outputs
+set_input_delay  -clock clk -max 755.4 $result_inputs
+set_input_delay  -clock clk -min 292.8 $result_inputs
+set_output_delay -clock clk -max 92.6  $result_outputs
+set_output_delay -clock clk -min -292.8 $result_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -114,10 +114,10 @@ set_output_delay -clock clk -min -293.5 $result_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 1271.7 $bus_inputs
-set_input_delay  -clock hclk -min 295.1 $bus_inputs
-set_output_delay -clock hclk -max 604.3 $bus_outputs
-set_output_delay -clock hclk -min -295.1 $bus_outputs
+set_input_delay  -clock hclk -max 1278.3 $bus_inputs
+set_input_delay  -clock hclk -min 301.6 $bus_inputs
+set_output_delay -clock hclk -max 597.7 $bus_outputs
+set_output_delay -clock hclk -min -301.6 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -126,10 +126,10 @@ set_output_delay -clock hclk -min -295.1 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8325.0 $tap_inputs
-set_input_delay  -clock tck -min 287.2  $tap_inputs
-set_output_delay -clock tck -max 7675.0 $tap_outputs
-set_output_delay -clock tck -min -287.2 $tap_outputs
+set_input_delay  -clock tck -max 8342.6 $tap_inputs
+set_input_delay  -clock tck -min 303.8  $tap_inputs
+set_output_delay -clock tck -max 7657.4 $tap_outputs
+set_output_delay -clock tck -min -303.8 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

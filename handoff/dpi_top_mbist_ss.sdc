@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         491.1     558.2  u_merge.result_rule[6]$_DFF_P_/CLK
-# hclk   SS         497.8     565.2  u_ahb.action_data[6]$_DFF_P_/CLK
-# tck    SS         466.4     528.2  u_tap.result_shift[186]$_DFF_P_/CLK
+# clk    SS         488.6     554.8  u_result_fifo.g_entry[0].stored[34]$_DFF_P_/CLK
+# hclk   SS         508.0     575.7  u_ahb.g_table_word[2].stored[7]$_DFF_P_/CLK
+# tck    SS         519.1     588.0  u_tap.result_shift[52]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -94,18 +94,18 @@ set_load 5.0 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set stream_outputs [get_ports s_axis_tready]
 
-set_input_delay  -clock clk -max 934.2 $stream_inputs
-set_input_delay  -clock clk -min 491.1 $stream_inputs
-set_output_delay -clock clk -max -182.2 $stream_outputs
-set_output_delay -clock clk -min -491.1 $stream_outputs
+set_input_delay  -clock clk -max 930.8 $stream_inputs
+set_input_delay  -clock clk -min 488.6 $stream_inputs
+set_output_delay -clock clk -max -178.8 $stream_outputs
+set_output_delay -clock clk -min -488.6 $stream_outputs
 
 set result_inputs  [get_ports m_res_ready]
 set result_outputs [get_ports {m_res_valid m_res_data[*]}]
 
-set_input_delay  -clock clk -max 982.2 $result_inputs
-set_input_delay  -clock clk -min 491.1 $result_inputs
-set_output_delay -clock clk -max -134.2 $result_outputs
-set_output_delay -clock clk -min -491.1 $result_outputs
+set_input_delay  -clock clk -max 978.8 $result_inputs
+set_input_delay  -clock clk -min 488.6 $result_inputs
+set_output_delay -clock clk -max -130.8 $result_outputs
+set_output_delay -clock clk -min -488.6 $result_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -114,10 +114,10 @@ set_output_delay -clock clk -min -491.1 $result_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 1503.2 $bus_inputs
-set_input_delay  -clock hclk -min 497.8 $bus_inputs
-set_output_delay -clock hclk -max 372.8 $bus_outputs
-set_output_delay -clock hclk -min -497.8 $bus_outputs
+set_input_delay  -clock hclk -max 1513.7 $bus_inputs
+set_input_delay  -clock hclk -min 508.0 $bus_inputs
+set_output_delay -clock hclk -max 362.3 $bus_outputs
+set_output_delay -clock hclk -min -508.0 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -126,10 +126,10 @@ set_output_delay -clock hclk -min -497.8 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8528.2 $tap_inputs
-set_input_delay  -clock tck -min 466.4  $tap_inputs
-set_output_delay -clock tck -max 7471.8 $tap_outputs
-set_output_delay -clock tck -min -466.4 $tap_outputs
+set_input_delay  -clock tck -max 8588.0 $tap_inputs
+set_input_delay  -clock tck -min 519.1  $tap_inputs
+set_output_delay -clock tck -max 7412.0 $tap_outputs
+set_output_delay -clock tck -min -519.1 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

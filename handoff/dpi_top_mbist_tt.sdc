@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         365.8     415.0  u_act2.u_collar.bist_fail_address[3]$_SDFFE_PP0P_/CLK
-# hclk   TT         370.9     419.2  u_ahb.command_register[0]$_DFF_P_/CLK
-# tck    TT         353.6     398.7  u_tap.idcode_shift[27]$_DFFE_PP_/CLK
+# clk    TT         364.6     413.5  u_core.init_address[0]$_SDFFE_PP0P_/CLK
+# hclk   TT         378.2     427.7  u_ahb.g_table_word[2].stored[1]$_DFF_P_/CLK
+# tck    TT         383.5     432.6  u_tap.result_shift[214]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -94,18 +94,18 @@ set_load 5.0 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*]}]
 set stream_outputs [get_ports s_axis_tready]
 
-set_input_delay  -clock clk -max 791.0 $stream_inputs
-set_input_delay  -clock clk -min 365.8 $stream_inputs
-set_output_delay -clock clk -max -39.0 $stream_outputs
-set_output_delay -clock clk -min -365.8 $stream_outputs
+set_input_delay  -clock clk -max 789.5 $stream_inputs
+set_input_delay  -clock clk -min 364.6 $stream_inputs
+set_output_delay -clock clk -max -37.5 $stream_outputs
+set_output_delay -clock clk -min -364.6 $stream_outputs
 
 set result_inputs  [get_ports m_res_ready]
 set result_outputs [get_ports {m_res_valid m_res_data[*]}]
 
-set_input_delay  -clock clk -max 839.0 $result_inputs
-set_input_delay  -clock clk -min 365.8 $result_inputs
-set_output_delay -clock clk -max 9.0   $result_outputs
-set_output_delay -clock clk -min -365.8 $result_outputs
+set_input_delay  -clock clk -max 837.5 $result_inputs
+set_input_delay  -clock clk -min 364.6 $result_inputs
+set_output_delay -clock clk -max 10.5  $result_outputs
+set_output_delay -clock clk -min -364.6 $result_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -114,10 +114,10 @@ set_output_delay -clock clk -min -365.8 $result_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 1357.2 $bus_inputs
-set_input_delay  -clock hclk -min 370.9 $bus_inputs
-set_output_delay -clock hclk -max 518.8 $bus_outputs
-set_output_delay -clock hclk -min -370.9 $bus_outputs
+set_input_delay  -clock hclk -max 1365.7 $bus_inputs
+set_input_delay  -clock hclk -min 378.2 $bus_inputs
+set_output_delay -clock hclk -max 510.3 $bus_outputs
+set_output_delay -clock hclk -min -378.2 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -126,10 +126,10 @@ set_output_delay -clock hclk -min -370.9 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8398.7 $tap_inputs
-set_input_delay  -clock tck -min 353.6  $tap_inputs
-set_output_delay -clock tck -max 7601.3 $tap_outputs
-set_output_delay -clock tck -min -353.6 $tap_outputs
+set_input_delay  -clock tck -max 8432.6 $tap_inputs
+set_input_delay  -clock tck -min 383.5  $tap_inputs
+set_output_delay -clock tck -max 7567.4 $tap_outputs
+set_output_delay -clock tck -min -383.5 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -20,9 +20,9 @@
 # at FF only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    FF         293.2     332.1  u_context.evict_shift[6]$_SDFF_PP0_/CLK
-# hclk   FF         295.6     333.5  u_ahb.u_status_sync.data_out[2]$_DFF_P_/CLK
-# tck    FF         287.3     323.3  u_done_sync.first_stage[4]$_DFF_P_/CLK
+# clk    FF         290.7     329.1  u_context.evict_shift[2]$_SDFF_PP0_/CLK
+# hclk   FF         301.1     339.5  u_ahb.u_status_sync.first_stage[2]$_DFF_P_/CLK
+# tck    FF         305.6     343.5  u_tap.state[0]$_DFF_PN0_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -89,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4332.1 $core_inputs
-set_input_delay  -clock clk -min 293.2  $core_inputs
-set_output_delay -clock clk -max 3667.9 $core_outputs
-set_output_delay -clock clk -min -293.2 $core_outputs
+set_input_delay  -clock clk -max 4329.1 $core_inputs
+set_input_delay  -clock clk -min 290.7  $core_inputs
+set_output_delay -clock clk -max 3670.9 $core_outputs
+set_output_delay -clock clk -min -290.7 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -101,10 +101,10 @@ set_output_delay -clock clk -min -293.2 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4333.5 $bus_inputs
-set_input_delay  -clock hclk -min 295.6  $bus_inputs
-set_output_delay -clock hclk -max 3666.5 $bus_outputs
-set_output_delay -clock hclk -min -295.6 $bus_outputs
+set_input_delay  -clock hclk -max 4339.5 $bus_inputs
+set_input_delay  -clock hclk -min 301.1  $bus_inputs
+set_output_delay -clock hclk -max 3660.5 $bus_outputs
+set_output_delay -clock hclk -min -301.1 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -113,10 +113,10 @@ set_output_delay -clock hclk -min -295.6 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8323.3 $tap_inputs
-set_input_delay  -clock tck -min 287.3  $tap_inputs
-set_output_delay -clock tck -max 7676.7 $tap_outputs
-set_output_delay -clock tck -min -287.3 $tap_outputs
+set_input_delay  -clock tck -max 8343.5 $tap_inputs
+set_input_delay  -clock tck -min 305.6  $tap_inputs
+set_output_delay -clock tck -max 7656.5 $tap_outputs
+set_output_delay -clock tck -min -305.6 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

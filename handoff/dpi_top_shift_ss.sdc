@@ -20,9 +20,9 @@
 # at SS only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    SS         490.2     557.1  u_counters.count_high[19]$_SDFFE_PP0P_/CLK
-# hclk   SS         495.3     560.3  u_ahb.table_address[14]$_DFFE_PP_/CLK
-# tck    SS         471.6     532.2  u_tap.state[2]$_DFF_PN0_/CLK
+# clk    SS         486.5     550.8  u_counters.count_low[35]$_SDFFE_PP0P_/CLK
+# hclk   SS         507.9     575.2  u_ahb.address[0]$_DFFE_PP_/CLK
+# tck    SS         527.9     593.9  u_tap.idcode_shift[21]$_DFFE_PP_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -89,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4557.1 $core_inputs
-set_input_delay  -clock clk -min 490.2  $core_inputs
-set_output_delay -clock clk -max 3442.9 $core_outputs
-set_output_delay -clock clk -min -490.2 $core_outputs
+set_input_delay  -clock clk -max 4550.8 $core_inputs
+set_input_delay  -clock clk -min 486.5  $core_inputs
+set_output_delay -clock clk -max 3449.2 $core_outputs
+set_output_delay -clock clk -min -486.5 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -101,10 +101,10 @@ set_output_delay -clock clk -min -490.2 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4560.3 $bus_inputs
-set_input_delay  -clock hclk -min 495.3  $bus_inputs
-set_output_delay -clock hclk -max 3439.7 $bus_outputs
-set_output_delay -clock hclk -min -495.3 $bus_outputs
+set_input_delay  -clock hclk -max 4575.2 $bus_inputs
+set_input_delay  -clock hclk -min 507.9  $bus_inputs
+set_output_delay -clock hclk -max 3424.8 $bus_outputs
+set_output_delay -clock hclk -min -507.9 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -113,10 +113,10 @@ set_output_delay -clock hclk -min -495.3 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8532.2 $tap_inputs
-set_input_delay  -clock tck -min 471.6  $tap_inputs
-set_output_delay -clock tck -max 7467.8 $tap_outputs
-set_output_delay -clock tck -min -471.6 $tap_outputs
+set_input_delay  -clock tck -max 8593.9 $tap_inputs
+set_input_delay  -clock tck -min 527.9  $tap_inputs
+set_output_delay -clock tck -max 7406.1 $tap_outputs
+set_output_delay -clock tck -min -527.9 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

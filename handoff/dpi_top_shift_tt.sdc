@@ -20,9 +20,9 @@
 # at TT only. Each corner has a file of its own.
 #
 # clock  corner  early_ps   late_ps  register
-# clk    TT         366.4     413.4  u_core.slots_left[8]$_SDFFE_PP0P_/CLK
-# hclk   TT         370.0     417.9  u_ahb.table_address[1]$_DFFE_PP_/CLK
-# tck    TT         354.1     399.2  u_done_sync.first_stage[0]$_DFF_P_/CLK
+# clk    TT         362.5     410.8  u_merge.result_rule[16]$_DFF_P_/CLK
+# hclk   TT         378.0     427.2  u_ahb.u_status_sync.first_stage[2]$_DFF_P_/CLK
+# tck    TT         387.8     435.7  u_done_sync.data_out[0]$_DFF_P_/CLK
 
 # ----------------------------------------------------------------------
 # Clocks
@@ -89,10 +89,10 @@ set_load 5.0 [all_outputs]
 set core_inputs  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tlast s_axis_tuser[*] m_res_ready scan_en scan_in[*]}]
 set core_outputs [get_ports {s_axis_tready m_res_valid m_res_data[*] scan_out[*]}]
 
-set_input_delay  -clock clk -max 4413.4 $core_inputs
-set_input_delay  -clock clk -min 366.4  $core_inputs
-set_output_delay -clock clk -max 3586.6 $core_outputs
-set_output_delay -clock clk -min -366.4 $core_outputs
+set_input_delay  -clock clk -max 4410.8 $core_inputs
+set_input_delay  -clock clk -min 362.5  $core_inputs
+set_output_delay -clock clk -max 3589.2 $core_outputs
+set_output_delay -clock clk -min -362.5 $core_outputs
 
 # ----------------------------------------------------------------------
 # Fabric clock: AHB-Lite
@@ -101,10 +101,10 @@ set_output_delay -clock clk -min -366.4 $core_outputs
 set bus_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
-set_input_delay  -clock hclk -max 4417.9 $bus_inputs
-set_input_delay  -clock hclk -min 370.0  $bus_inputs
-set_output_delay -clock hclk -max 3582.1 $bus_outputs
-set_output_delay -clock hclk -min -370.0 $bus_outputs
+set_input_delay  -clock hclk -max 4427.2 $bus_inputs
+set_input_delay  -clock hclk -min 378.0  $bus_inputs
+set_output_delay -clock hclk -max 3572.8 $bus_outputs
+set_output_delay -clock hclk -min -378.0 $bus_outputs
 
 # ----------------------------------------------------------------------
 # Test clock: TAP
@@ -113,10 +113,10 @@ set_output_delay -clock hclk -min -370.0 $bus_outputs
 set tap_inputs  [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
 
-set_input_delay  -clock tck -max 8399.2 $tap_inputs
-set_input_delay  -clock tck -min 354.1  $tap_inputs
-set_output_delay -clock tck -max 7600.8 $tap_outputs
-set_output_delay -clock tck -min -354.1 $tap_outputs
+set_input_delay  -clock tck -max 8435.7 $tap_inputs
+set_input_delay  -clock tck -min 387.8  $tap_inputs
+set_output_delay -clock tck -max 7564.3 $tap_outputs
+set_output_delay -clock tck -min -387.8 $tap_outputs
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -17,19 +17,19 @@ dpi_slice,wire_length_um,452137
 dpi_top,bench_latency_cycles,11
 dpi_top,bench_mbist_cycles,18045
 dpi_top,bench_window_cycles,8
-dpi_top,cell_area_um2,1633.18
+dpi_top,cell_area_um2,1664.39
 dpi_top,core_area_um2,264044
 dpi_top,die_area_um2,265174
 dpi_top,excepted_endpoints,8092
 dpi_top,exceptions,35
-dpi_top,hold_slack_ns,0.003784
+dpi_top,hold_slack_ns,0.008633
 dpi_top,max_delays_ns,12.817
 dpi_top,period_ns,0.941
-dpi_top,power_mw,474.007
-dpi_top,setup_slack_ns,0.119829
-dpi_top,synth_cells,7560
+dpi_top,power_mw,473.995
+dpi_top,setup_slack_ns,0.1207
+dpi_top,synth_cells,7553
 dpi_top,timed_endpoints,21394
-dpi_top,wire_length_um,249373
+dpi_top,wire_length_um,251648
 dpi_top_eco,bench_latency_cycles,11
 dpi_top_eco,bench_mbist_cycles,18045
 dpi_top_eco,bench_window_cycles,8

@@ -25,6 +25,20 @@ are in `doc/images/`.*
 
 ## Status
 
+**Release 1.6** mends one more fault of the MBIST start handling, shown at
+the ports of release 1.5. When start was written 0 and then 1 during a run
+and the core saw the new edge in the run's last core cycle, the edge kept
+the run active while the core went back to initialization: the done bits
+read 0 and every later start was ignored until `rst_n`. A start edge now
+sets a run active only while none is, so such an edge is ignored like any
+other during a run (interface section 9.3). The `mbist` bench run sweeps
+the second start across the run's end in quarter core cycles; it fails on
+release 1.5 and passes on release 1.6. `ID` reads 0x4450_0103 and `IDCODE`
+0x4D91_5001, because the new top netlist brings new scan and MBIST
+patterns. The top was laid out again from its floorplan on the slice of
+release 1.3, and every register of the new top lies within 30 um of a
+spare cluster, which closes the spares miss of release 1.5.
+
 **Release 1.5** mends three faults that directed simulation showed at
 the ports of release 1.4, and lays the top out again from its floorplan
 on the slice of release 1.3, whose masks stay unchanged. A transfer
@@ -160,11 +174,13 @@ the growth in instances and area. On the slice's worst read path the
 multiplexer takes 67.6 ps, and the path keeps +155.6 ps; the slice's worst
 path is still the port budget path into the table clock gate (run r17).
 
-**RTL freeze** is declared again at commit 50753c8, the last change to
-`rtl/`: the three faults of release 1.4 at the fabric reset's last edge,
-the TAP reset after an MBIST start and the TAP's update edge (design
-review rows R26 to R28, each shown by a failing bench run), with the
-revision values of release 1.5. Commit a57531d before it took the
+**RTL freeze** is declared again at commit d954d2b, the last change to
+`rtl/`: a start edge in an MBIST run's last cycle (design review row R29,
+shown by a failing bench run), with the revision values of release 1.6.
+It was declared before at commit 50753c8, for the three faults of release
+1.4 at the fabric reset's last edge, the TAP reset after an MBIST start
+and the TAP's update edge (rows R26 to R28), with the revision values of
+release 1.5. Commit a57531d before it took the
 release 1.4 counters and revision values into `rtl/`. The freeze was
 declared before at commit 7637f05 (the metal revision bits, design review
 row R25), at commit 1653976 (the SRAM wrappers' test-mode read data, release 1.2) and first
@@ -176,10 +192,8 @@ um) and the top die (430.0 x 616.7 um) stay as fixed with the first
 freeze, and the slice floorplan takes the core as fixed figures; the
 specification's limits hold both outlines as goals.
 
-Open items: two, in `signoff/pending` under the project's own keys,
-which no sign-off check judges. Under `dpi:spare_reach`, 2 registers of
-the release 1.5 top lie farther than 30 um from every spare cluster, the
-farthest at 32.1 um (run r25). Under `dpi:scan_unobserved`, scan leaves 5,766
+Open items: one, in `signoff/pending` under the project's own key,
+which no sign-off check judges. Under `dpi:scan_unobserved`, scan leaves 5,766
 cells of the block unobserved on the release 1.3 layouts (run r20, build r23),
 besides the 3,498 spare cells and open revision ties that are unobserved
 by design; 5,681 of them lie outside the macro clock pins: buffers and
