@@ -578,3 +578,86 @@ The top's hold at FF is +3.8 ps in shift and capture, on a path from
   builds are made by one ``make signoff`` call into an empty folder.
 - The limits of section 4 on typical-only SRAM views, sampled DRC windows
   and simulations without cell delays still hold.
+
+10. Release 1.6
+===============
+
+Release 1.6 ignores a start edge that the core sees in the last cycle of
+an MBIST run and lays the top out again from its floorplan; the slice,
+its layout and its masks are those of release 1.3. Release 1.6 is commit
+74080c4. Run r26 checked out that commit into an empty folder and ran
+``make signoff``, which rebuilt both levels, judged each with the
+sign-off command and ran the project's own checks.
+Both levels gave SIGNOFF PASS, the slice with the routed DEF and GDS of
+release 1.3, and every own check passed. Both levels passed the release
+bars on the same layouts.
+
+10.1 What software and the tester see
+-------------------------------------
+
+- A start edge that the core sees in the last cycle of an MBIST run is
+  ignored, as any other edge during a run. Every selected controller
+  reports done with its results, and a later start written 0 and then 1
+  begins a run. In release 1.5 such an edge left the done bits at 0 and
+  MBIST dead until ``rst_n`` (dpi Classifier Interface, section 9.3).
+- ``ID`` reads 0x4450_0103 and ``IDCODE`` 0x4D91_5001. The tester applies
+  the scan chains, TAP file and MBIST vectors of ``handoff/``, which come
+  from the release 1.6 netlist.
+
+10.2 Changes
+------------
+
+- ``core_control`` sets its run active on a start edge only while no run
+  is active. The other registers of the core's MBIST and command control
+  were read for the same fault and have none.
+- The ``mbist`` bench run ends with a start written 0 and then 1 during a
+  run, its Update-DR swept in quarter core cycles across the run's last
+  cycle (``+test=mbist_restart`` alone). It fails on release 1.5.
+- The top was laid out again with the flow and settings of release 1.5.
+  The committed small views of the hand-off were rebuilt: the top's
+  Liberty views, the 12 constraint files, the top's scan chain file, the
+  TAP file and three ``tdo`` bits of the MBIST vectors.
+- Every register of the new top lies within 30 um of a spare cluster, so
+  the spares report needs no waiver. Its self-test cases for a swapped
+  revision pair and for a waiver now hold for every revision and layout.
+
+10.3 Figures
+------------
+
+The figures of releases 1.5 and 1.6 are listed below. Setup is at SS and
+hold at FF; area and power are at TT on the workload.
+
+========================================  =================  ======================
+Item                                      Release 1.5 (r25)  Release 1.6 (r26)
+========================================  =================  ======================
+setup / hold, slice                       +123.5 / +7.5 ps   +123.5 / +7.5 ps
+setup / hold, top                         +119.8 / +3.8 ps   +120.7 / +8.6 ps
+setup / hold, flat hierarchy              +104.7 / +8.2 ps   +119.9 / +8.3 ps
+clk insertion, flat, SS mean / skew       545.7 / 79.3 ps    538.7 / 56.6 ps
+hold buffers, block                       7,875              8,378
+placed instances, taps and SRAMs          128,936            129,529
+standard-cell area, block                 12,406.5 um2       12,437.7 um2
+leakage power, block                      10.073 mW          10.071 mW
+total power, block                        474.0 mW           474.0 mW
+top cells at synthesis                    7,560              7,553
+SLVT share, slice / top                   3.4% / 5.8%        3.4% / 6.0%
+static IR drop, top, VDD / VSS            0.77% / 0.96%      0.78% / 0.96%
+farthest register from a cluster          25.3 / 32.1 um     25.3 / 26.7 um
+slice pins below their budget on the top  0 of 222           0 of 222
+mutants caught at the top, all / control  29/30 and 20/20    29/30 and 20/20
+MBIST, routed netlists                    17,856 cycles      17,856 cycles
+scan capture against the RTL              0 mismatches       0 mismatches
+========================================  =================  ======================
+
+Top cells at synthesis are the sign-off's count.
+
+10.4 Open items and known limits
+--------------------------------
+
+- Scan still leaves cells unobserved (``dpi:scan_unobserved``): 5,702
+  besides the spare cells on the release 1.6 layouts, 5,617 of them
+  outside the macro clock pins.
+- The bench's 12 runs take 49 s in the sign-off's simulator, which the
+  sign-off notes as slow for its gate-level simulation and mutants.
+- The limits of section 4 on typical-only SRAM views, sampled DRC windows
+  and simulations without cell delays still hold.

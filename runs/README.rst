@@ -347,3 +347,14 @@ gives its report lines, the cause of what failed and the fix that followed.
      - 0
      - 1,633 (top)
      - `r25 <r25_release.rst>`_
+   * - r26
+     - both
+     - release 1.6 (MBIST start in a run's last cycle mended, top laid out again) from a clean checkout of 74080c4: make signoff and the release bars
+     - top 7,553 at synthesis, 129,529 placed in the block; slice DEF and GDS identical to release 1.3
+     - +120.7 (top), +123.5 (slice)
+     - 0
+     - +8.6 (top), +7.5 (slice)
+     - 0
+     - 0
+     - 1,664 (top)
+     - `r26 <r26_release.rst>`_

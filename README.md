@@ -16,28 +16,30 @@ and software loads rules and actions over AHB-Lite. The block runs at
 SRAMs and an IEEE 1149.1 TAP. The top level `dpi_top` holds four copies of
 the hardened partition `dpi_slice`, 256 rules each.
 
-<img src="doc/images/dpi_top_routed_small.png" width="240" alt="dpi_top routed, run r25">
+<img src="doc/images/dpi_top_routed_small.png" width="240" alt="dpi_top routed, run r26">
 
-*dpi_top routed, release 1.5 (run r25): four slices around the spine, the
+*dpi_top routed, release 1.6 (run r26): four slices around the spine, the
 context and action macros at its centre, every port on the south edge. Both
 levels, placed and routed, and placed with their spare clusters marked,
 are in `doc/images/`.*
 
 ## Status
 
-**Release 1.6** mends one more fault of the MBIST start handling, shown at
-the ports of release 1.5. When start was written 0 and then 1 during a run
-and the core saw the new edge in the run's last core cycle, the edge kept
-the run active while the core went back to initialization: the done bits
-read 0 and every later start was ignored until `rst_n`. A start edge now
-sets a run active only while none is, so such an edge is ignored like any
-other during a run (interface section 9.3). The `mbist` bench run sweeps
-the second start across the run's end in quarter core cycles; it fails on
-release 1.5 and passes on release 1.6. `ID` reads 0x4450_0103 and `IDCODE`
-0x4D91_5001, because the new top netlist brings new scan and MBIST
-patterns. The top was laid out again from its floorplan on the slice of
-release 1.3, and every register of the new top lies within 30 um of a
-spare cluster, which closes the spares miss of release 1.5.
+**Release 1.6** ignores a start edge that the core sees in the last cycle
+of an MBIST run, as it ignores any other edge during a run, so every
+selected controller reports done and a later start begins a run
+(interface section 9.3, design review row R29). The `mbist` bench run
+sweeps a second start across the end of a run in quarter core cycles; it
+fails on release 1.5 and passes on release 1.6. `ID` reads 0x4450_0103 and
+`IDCODE` 0x4D91_5001, because the new top netlist brings new scan and
+MBIST patterns. The top was laid out again from its floorplan on the
+slice of release 1.3, and every register of the new top lies within
+30 um of a spare cluster. Release 1.6 is commit 74080c4. From a clean
+checkout of that commit, `make signoff` rebuilt both levels into an empty
+folder in 199 minutes, the slice with the routed DEF and GDS of release
+1.3; both levels gave SIGNOFF PASS, every own check of the routed levels
+passed, and both levels passed the release bars on the same layouts
+(run r26, `runs/r26_release.rst`).
 
 **Release 1.5** mends three faults that directed simulation showed at
 the ports of release 1.4, and lays the top out again from its floorplan
@@ -145,24 +147,24 @@ passed (run r14). Both earlier releases stay buildable from their commits.
 The figures before and after are listed below (`make report-block-totals`
 and the sign-off runs; area and power at TT on the workload).
 
-| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) | Release 1.4 (r22, r24) | Release 1.5 (r25) |
-|---|---|---|---|---|---|---|
-| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 | 128,936 | 128,936 | 128,936 |
-| Hold buffers | 18,774 | 8,980 | 7,791 | 7,915 | 7,915 | 7,875 |
-| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 | 121,021 | 121,021 | 121,061 |
-| Slice cells at synthesis | 10,558 | 10,558 | 14,317 | 14,317 | 14,317 | 14,317 |
-| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 | 12,410.8 um2 | 12,410.8 um2 | 12,406.5 um2 |
-| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW | 10.074 mW | | 10.073 mW |
-| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW | 474.0 mW | 474.0 mW | 474.0 mW |
-| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps | +123.5 / +7.5 ps | the 1.3 slice | the 1.3 slice |
-| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps | +116.1 / +8.1 ps | +115.9 / +8.1 ps | +119.8 / +3.8 ps |
-| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps | +99.0 / +8.3 ps | +99.3 / +8.3 ps | +104.7 / +8.2 ps |
-| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps | 65.5 ps | | 79.3 ps |
-| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 | 0 | 0 | 0 |
-| Cells that scan leaves unobserved, block | | 11,977 | 6,154 | 5,766, and 3,498 spares | | not run |
-| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 | 0 of 222 | | 0 of 222 |
-| Spare clusters, slice / top | | | | 48 / 57 | 48 / 57, 38 spare cells used | 48 / 57 |
-| Farthest register from a spare cluster, slice / top | | | | 25.3 / 27.0 um | as 1.3 | 25.3 / 32.1 um, 2 top registers beyond 30 um |
+| Figure | Release 1.0 (r06, r14) | Release 1.1 (r15) | Release 1.2 (r17) | Release 1.3 (r20, r23) | Release 1.4 (r22, r24) | Release 1.5 (r25) | Release 1.6 (r26) |
+|---|---|---|---|---|---|---|---|
+| Placed instances, taps and SRAMs included | 118,618 | 109,053 | 124,791 | 128,936 | 128,936 | 128,936 | 129,529 |
+| Hold buffers | 18,774 | 8,980 | 7,791 | 7,915 | 7,915 | 7,875 | 8,378 |
+| Placed instances without hold buffers | 99,844 | 100,073 | 117,000 | 121,021 | 121,021 | 121,061 | 121,151 |
+| Slice cells at synthesis | 10,558 | 10,558 | 14,317 | 14,317 | 14,317 | 14,317 | 14,317 |
+| Standard-cell area, block | 11,583.5 um2 | 10,774.6 um2 | 12,098.6 um2 | 12,410.8 um2 | 12,410.8 um2 | 12,406.5 um2 | 12,437.7 um2 |
+| Leakage power, block | 10.024 mW | 10.019 mW | 10.109 mW | 10.074 mW | | 10.073 mW | 10.071 mW |
+| Total power, block | 473.9 mW | 473.6 mW | 473.7 mW | 474.0 mW | 474.0 mW | 474.0 mW | 474.0 mW |
+| Slice setup at SS / hold at FF | +86.4 / +7.9 ps | +117.6 / +7.8 ps | +117.4 / +3.0 ps | +123.5 / +7.5 ps | the 1.3 slice | the 1.3 slice | the 1.3 slice |
+| Top setup at SS / hold at FF | +66.7 / +10.0 ps | +92.5 / +7.5 ps | +118.3 / +7.8 ps | +116.1 / +8.1 ps | +115.9 / +8.1 ps | +119.8 / +3.8 ps | +120.7 / +8.6 ps |
+| Flat setup at SS / hold at FF | +59.8 / +7.4 ps | +58.7 / +8.3 ps | +98.2 / +8.2 ps | +99.0 / +8.3 ps | +99.3 / +8.3 ps | +104.7 / +8.2 ps | +119.9 / +8.3 ps |
+| Flat clk skew at SS | 189.2 ps | 60.2 ps | 66.1 ps | 65.5 ps | | 79.3 ps | 56.6 ps |
+| Flops capturing X in scan capture, block | 9,661 | 9,661 | 0 | 0 | 0 | 0 | 0 |
+| Cells that scan leaves unobserved, block | | 11,977 | 6,154 | 5,766, and 3,498 spares | | not run | 5,702, and 3,498 spares |
+| Slice pins below their budget on the top | | 30 of 222 | 0 of 222 | 0 of 222 | | 0 of 222 | 0 of 222 |
+| Spare clusters, slice / top | | | | 48 / 57 | 48 / 57, 38 spare cells used | 48 / 57 | 48 / 57 |
+| Farthest register from a spare cluster, slice / top | | | | 25.3 / 27.0 um | as 1.3 | 25.3 / 32.1 um, 2 top registers beyond 30 um | 25.3 / 26.7 um |
 
 Release 1.4 adds, removes, moves and resizes no cell, so its instances,
 hold buffers and area are those of release 1.3; a blank cell was not
@@ -193,13 +195,13 @@ freeze, and the slice floorplan takes the core as fixed figures; the
 specification's limits hold both outlines as goals.
 
 Open items: one, in `signoff/pending` under the project's own key,
-which no sign-off check judges. Under `dpi:scan_unobserved`, scan leaves 5,766
-cells of the block unobserved on the release 1.3 layouts (run r20, build r23),
+which no sign-off check judges. Under `dpi:scan_unobserved`, scan leaves 5,702
+cells of the block unobserved on the release 1.6 layouts (run r26),
 besides the 3,498 spare cells and open revision ties that are unobserved
-by design; 5,681 of them lie outside the macro clock pins: buffers and
+by design; 5,617 of them lie outside the macro clock pins: buffers and
 inverters that synthesis and the layout's repairs put between the fold's
 tap and the macro pins, and the `test_mode` gates that scan holds
-constant (6,073 in release 1.2, run r17). Three attempts missed the
+constant (5,681 in release 1.3, run r20; 6,073 in release 1.2, run r17). Three attempts missed the
 target of release 1.2 (run r17 describes them). The other known limits
 are listed in the integration notes: SRAM timing on typical-only views
 and DRC on sampled windows (below).
@@ -214,13 +216,13 @@ run that produced it; the records are in `runs/`.
 | MBIST through the TAP, 77 macros | 40,000 core cycles | 18,045 (bench), 17,856 (routed netlists) | 4f0c53b, 2c8fe04 | r06 |
 | RULES per slice | 192 to 320 accepted | 256, the rule bits of one lane's macro pair | b37b6bd | r01 |
 | Slice cells at synthesis | planned 20,000 | 14,317 with the SRAM bypass; 10,558 before | 1653976 | r17 | 14,317 |
-| Top cells at synthesis, own logic | planned 15,000 | 7,569 in release 1.5; 7,367 with the SRAM bypass; 6,944 before | 50753c8, 1653976 | r25, r17 |
+| Top cells at synthesis, own logic | planned 15,000 | 7,562 in release 1.6 (7,569 in release 1.5); 7,367 with the SRAM bypass; 6,944 before | d954d2b, 1653976 | r26, r17 |
 | Slice placed instances, taps included | | 20,781 | 80a9f57 | r03 |
 | Top placed instances, own, taps included | | 15,165 | 80a9f57 | r03 |
 | Routed instances, taps and SRAMs included | about 95,000 planned | 124,791, of them 7,791 hold buffers (table below); 109,053 in release 1.1 | 530e990 | r17 |
 | Slice setup / hold, signed off | 0 ps | +117.4 ps at SS / +3.0 ps at FF | 530e990 | r17 |
-| Top setup / hold, signed off | 0 ps | +119.8 ps at SS / +3.8 ps at FF (release 1.5; +118.3 / +7.8 ps in release 1.2) | fdd3357, 530e990 | r25, r17 |
-| Flat timing, both levels, 4 modes | 0 ps | +104.7 ps at SS / +8.2 ps at FF (release 1.5; +98.2 / +8.2 ps in release 1.2) | fdd3357, 530e990 | r25, r17 |
+| Top setup / hold, signed off | 0 ps | +120.7 ps at SS / +8.6 ps at FF (release 1.6; +119.8 / +3.8 ps in release 1.5, +118.3 / +7.8 ps in release 1.2) | 74080c4, 530e990 | r26, r17 |
+| Flat timing, both levels, 4 modes | 0 ps | +119.9 ps at SS / +8.3 ps at FF (release 1.6; +104.7 / +8.2 ps in release 1.5, +98.2 / +8.2 ps in release 1.2) | 74080c4, 530e990 | r26, r17 |
 | Slice utilization, routed without fill | 50% | 49.9% | 530e990 | r17 |
 | Slice placed, scan-inserted cell area | | 2,331 um2 | 80a9f57 | r03 |
 | Slice core outline | 3:2 | 193.4 x 291.6 um, fixed in the floorplan from release 1.2 | 866ff5f, b8677ba | r06, r17 |
@@ -228,34 +230,36 @@ run that produced it; the records are in `runs/`.
 | Top die | | 430.0 x 616.7 um (0.265 mm2) | 866ff5f | r06 |
 | Top die area, goal | 265,500 um2 | 265,174 um2 | 866ff5f | r10, r14, r17 |
 | Channel between slices | 12 um | 10.1 um | 1a4dde5 | r06 |
-| Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189, ordered by clock leaf, 5 lockup latches at the top (4 before release 1.5) | fdd3357, 530e990 | r25, r17 |
-| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone; every macro's chip enable low in shift and capture | fdd3357, 530e990 | r25, r17 |
-| Scan capture against the RTL, routed netlists | no mismatch, no flop capturing X | 0 mismatches and 0 X flops at both levels, 16,556 top flops (9,661 X flops in release 1.1) | fdd3357, 530e990 | r25, r17 |
-| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass, 17,856 core cycles | fdd3357, 530e990 | r25, r17 |
-| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | fdd3357, 530e990 | r25, r17 |
+| Scan chains, each within 2% of the mean | 8 per level | slice 8 x 470-471, top 8 x 188-189, ordered by clock leaf, 5 lockup latches at the top (4 before release 1.5) | 74080c4, 530e990 | r26, r17 |
+| Scan shift and capture, routed netlists | every chain | 40 chains; each clock captures alone; every macro's chip enable low in shift and capture | 74080c4, 530e990 | r26, r17 |
+| Scan capture against the RTL, routed netlists | no mismatch, no flop capturing X | 0 mismatches and 0 X flops at both levels, 16,556 top flops (9,661 X flops in release 1.1) | 74080c4, 530e990 | r26, r17 |
+| MBIST with planted cells, routed netlists | planted macros fail at their address | 8 of 8, the other 69 pass, 17,856 core cycles | 74080c4, 530e990 | r26, r17 |
+| MBIST tester vectors replayed, routed netlists | every compared bit | 754 tdo bits, no mismatch | 74080c4, 530e990 | r26, r17 |
 | Clock insertion and skew, flat, clk at SS | | mean 519.5 ps, skew 66.1 ps; 60.2 ps in release 1.1 | 530e990 | r17 |
 | Static IR drop, slice | 0.4% | 0.23% | 530e990 | r17 |
 | Static IR drop, top, bump model | 2.0% | 0.77% VDD, 0.96% VSS | 530e990 | r17 |
 | SLVT share of standard cells | 32% | 9.3% slice, 7.0% top (0.2% and 2.8% in release 1.1) | 530e990 | r17 |
 | DRC and LVS | clean | clean at both levels | 530e990 | r17 |
 | DRC windows seen over five draws | | release 1.2: slice 287 of 600 (47.8%), top 1,703 of 2,728 (62.4%); release 1.0: slice 292 (48.7%), top 1,702 (62.4%); no judged marker in any draw | 9ac42ca, 866ff5f | r17 DRC draws, r11 |
-| Slice pin budgets on the routed top, FF, every mode | no pin below its budget | 222 of 222, least headroom +6.7 ps (release 1.5; +5.3 ps in release 1.2, 30 pins below in release 1.1) | fdd3357, 530e990 | r25, r17 |
+| Slice pin budgets on the routed top, FF, every mode | no pin below its budget | 222 of 222, least headroom +8.2 ps (release 1.6; +6.7 ps in release 1.5, +5.3 ps in release 1.2, 30 pins below in release 1.1) | 74080c4, 530e990 | r26, r17 |
 | Hold buffers, block | at most 9,000 | 7,791 (8,980 in release 1.1) | 530e990 | r17 |
 | Cells that scan leaves unobserved, block | only cells at macro clock pins | 6,154, 6,073 of them elsewhere: missed, listed in `signoff/pending` | 1653976 | r17 | |
 | Mutants caught, slice / top | 26 of 30 and 14 of 20 | 28 / 29 of 30, 19 / 20 of 20 | 41f6aef | r17 |
-| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4), fdd3357 (1.5) | r14, r16, r17, r18, r20, r21, r24, r25 |
-| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4, patched top) | r14, r16, r17, r18, r20 (build r23), r21, r24 |
-| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4: dpi_slice and the patched top) | r14, r16, r18, r21, r24 |
-| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | fdd3357, 530e990, 1e9f0fb | r25, r17, r20 (build r23) |
-| Spare clusters, every register within 30 um | every register | 48 a slice, 57 at the top; farthest register 25.3 um in the slice, 32.1 um at the top in release 1.5, where 2 registers lie beyond 30 um: missed, listed in `signoff/pending` (27.0 um in release 1.3); 9 clusters within 50 um of the counters | 6dace86, fdd3357 | r20, r25 |
-| Metal revision bits | 12, each with its pair | 12 of 12 (release 1.3: ID 0x4450_0100 and IDCODE 0x1D91_5001 on the routed netlists; release 1.5: ID[7:0] 0x02 and IDCODE[31:28] 0x3 in the spares report of the routed top) | 7637f05, 50753c8 | r20, r25 |
+| Slice sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4), fdd3357 (1.5), 74080c4 (1.6) | r14, r16, r17, r18, r20, r21, r24, r25, r26 |
+| Top sign-off | SIGNOFF PASS | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4, patched top), 74080c4 (1.6) | r14, r16, r17, r18, r20 (build r23), r21, r24, r26 |
+| Release bars, both levels | SIGNOFF PASS under --release | PASS | b59605f (1.0), 35ff576 (1.1), 9ac42ca (1.2), ab8842a (1.3), 74acfb2 (1.4: dpi_slice and the patched top), 74080c4 (1.6) | r14, r16, r18, r21, r24, r26 |
+| Committed hand-off views equal to the rebuilt ones | every view | 21 of 21 | 74080c4, fdd3357, 530e990, 1e9f0fb | r26, r25, r17, r20 (build r23) |
+| Spare clusters, every register within 30 um | every register | 48 a slice, 57 at the top; farthest register 25.3 um in the slice, 26.7 um at the top in release 1.6 (32.1 um in release 1.5, where 2 registers lay beyond 30 um; 27.0 um in release 1.3); 9 clusters within 50 um of the counters | 6dace86, 74080c4 | r20, r26 |
+| Metal revision bits | 12, each with its pair | 12 of 12 (release 1.3: ID 0x4450_0100 and IDCODE 0x1D91_5001 on the routed netlists; release 1.6: ID[7:0] 0x03 and IDCODE[31:28] 0x4 in the spares report of the routed top) | 7637f05, d954d2b | r20, r26 |
 | Release 1.3 layouts rebuilt for release 1.4 | routed DEF and GDS equal to the records | 5 of 5 SHA-256 equal to build r23's, from an empty folder | ab8842a, 74acfb2 | r21, r22, r24 |
-| Property proof of the error counters | holds on the RTL, fails on wrapping counters | proved by k-induction; fails on release 1.3 and on a gate mutant (patched copy), and on counters that all wrap and the gate mutant (`make counters-proof` on `rtl/`) | 26575c2, a57531d | r22, r25 |
+| Property proof of the error counters | holds on the RTL, fails on wrapping counters | proved by k-induction; fails on release 1.3 and on a gate mutant (patched copy), and on counters that all wrap and the gate mutant (`make counters-proof` on `rtl/`) | 26575c2, a57531d | r22, r25, r26 |
 | Patched top sign-off (release 1.4) | SIGNOFF PASS | PASS, 31 passed (32 with its record, from a clean checkout): frozen 9 of 9 against release 1.3, equivalence with the patched RTL, +115.9 ps at SS / +8.1 ps at FF | d263d27, 74acfb2 | r22, r24 |
 | Masks changed by release 1.4 | metal and via layers only | V1 to V6 and M2 to M7; no base layer, slices alike | d263d27 | r22 |
 | ID and IDCODE of release 1.4 | 0x4450_0101 and 0x2D91_5001 | read by the patched bench on the patched netlist; TAP file 0x2D91_5001 | d263d27 | r22 |
 | Transfers at the fabric reset's first six edges, TAP reset after the MBIST start, tck stopped in Update-DR | ERROR without effect or full service; done for every selected controller | bench runs `ahb` and `tap` fail on release 1.4 (11 and 5 failures) and pass on release 1.5 | 50753c8, ee1af15 | r25 |
 | ID and IDCODE of release 1.5 | 0x4450_0102 and 0x3D91_5001 | read by the bench on the RTL and the synthesized netlist; IDCODE by the reset check and the MBIST vector replay on the routed netlists; TAP file 0x3D915001 | 50753c8, fdd3357 | r25 |
+| MBIST start written 0 and then 1 during a run, swept across its last cycle | done for every selected controller, a later start begins a run | bench run `mbist` (phase `mbist_restart`) fails on release 1.5 (46 failures) and passes on release 1.6 | d954d2b, bffefa4 | r26 |
+| ID and IDCODE of release 1.6 | 0x4450_0103 and 0x4D91_5001 | read by the bench on the RTL; IDCODE by the reset check and the MBIST vector replay on the routed netlists; TAP file 0x4D915001 | d954d2b, 74080c4 | r26 |
 | Scan capture against the patched RTL, patched top | no mismatch, no flop capturing X | 0 mismatches, 0 X flops; MBIST all-pass and planted, vector replay 0 mismatches | d263d27 | r22 |
 
 Power at TT on the workload is 112.2 mW for a slice and 473.7 mW for
@@ -311,10 +315,10 @@ project's own `make check-gds-blocks` stands in for it. Tried again on
 the release 1.2 layouts, the item passed in all five draws of the top,
 seed 1 included; the project's check stays in `make signoff`.
 
-<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r25">
+<img src="doc/images/dpi_top_routed.png" width="240" alt="dpi_top routed, run r26">
 <img src="doc/images/dpi_slice_routed.png" width="160" alt="dpi_slice routed, run r20">
 
-*The routed top of release 1.5 (run r25) and the routed slice, unchanged since release 1.3 (run r20).*
+*The routed top of release 1.6 (run r26) and the routed slice, unchanged since release 1.3 (run r20).*
 
 <img src="doc/images/dpi_top_eco_patch.png" width="480" alt="dpi_top of release 1.4 with its used spare cells and rerouted nets, run r22">
 
@@ -323,10 +327,10 @@ red, in five clusters beside the event counters (orange), the nets of the
 patch in blue and one neighbouring net that the router moved in purple;
 on the right the patched area enlarged.*
 
-<img src="doc/images/dpi_top_spares.png" width="240" alt="dpi_top placed with its spare clusters, run r25">
+<img src="doc/images/dpi_top_spares.png" width="240" alt="dpi_top placed with its spare clusters, run r26">
 <img src="doc/images/dpi_slice_spares.png" width="160" alt="dpi_slice placed with its spare clusters, run r20">
 
-*The placed top of release 1.5 (run r25) and the placed slice of release
+*The placed top of release 1.6 (run r26) and the placed slice of release
 1.3 (run r20) with the spare clusters in red and, at the top, the revision
 bits' tie cells in yellow; registers are dark grey. The top's short third
 column of clusters stands beside the event counters. The dpi_top_eco_patch
